@@ -1,0 +1,461 @@
+=================================
+Georgette-FBC design specification
+=================================
+
+1 Design
+========
+
+Georgette-FBC is the feedback canceller of a four-stream 5G NR TDD smart
+repeater, built in IHP SG13G2 with a 125 MHz core clock. The repeater
+amplifies one TDD carrier in both directions. Part of its transmitted signal
+leaks from the transmit panel into the receive panel, and the canceller
+removes that leakage from the received samples before the gain stage. Each
+stream carries one complex sample (12-bit I and Q with a valid strobe) at
+most every second cycle, so 61.44 Msps fits with 1.7% to spare.
+
+The leakage is estimated by a complex FIR filter whose input is the
+transmitted signal, delayed by a programmable bulk delay. The filter adapts
+by LMS and refreshes one tap per sample. Each beam and direction keeps its
+own coefficient set in SRAM, and the partition swaps the active set wherever
+the slot schedule changes the direction or the beam.
+
+The design has two levels. The partition ``fbc_part`` serves one stream and
+is hardened once and placed four times as ``u_part0`` (southwest, stream 0),
+``u_part1`` (southeast), ``u_part2`` (northwest) and ``u_part3`` (northeast).
+The top ``fbc_top`` holds the RX and TX ports, the gain stage, the slot and
+guard timer with its schedule SRAM, the register port, the memory BIST
+controller and the test clock controller. The ports and registers are given
+in the interface specification.
+
+2 Sizes
+=======
+
+The number of taps ``TAPS`` is a constant of the package ``fbc_pkg`` and
+is never overridden, because the hardened partition must match its RTL. The
+accepted range is 4 to 10. ``ceil(TAPS/2)`` complex multiplier sets serve the
+FIR, each computing two taps a sample, one a cycle. The value in force and
+the cell counts that chose it are given in section 12.
+
+3 Data flow and latency
+=======================
+
+A sample of stream k passes the registers below on its way from the RX port
+to the TX port. Cycle 0 is the cycle in which the sample is in the RX port
+register.
+
+===== =========================== =========================================
+Cycle Register                    Work
+===== =========================== =========================================
+0     RX port register (top)      overrun filter
+1     RX spine register (top)     carries the sample to the partition
+2     partition input register    sample tick: the estimate is subtracted
+3     partition error register    rounded and saturated error, to the top
+4     gain input register (top)
+5     gain stage 1 (top)          partial products
+6     gain stage 2 (top)          final sum, rounding, saturation, mute
+7     TX port register (top)      drives ``tx_*``
+===== =========================== =========================================
+
+A sample presented at the RX port before clock edge k is taken into the RX
+port register at edge k and into the TX port register at edge k+7, so the
+latency is 8 cycles against the limit of 9. The TX port register's sample
+also goes back to the partition as its reference, through one reference
+spine register (cycle 8) and the partition's reference input register
+(cycle 9).
+
+4 Number formats
+================
+
+Samples (``rx``, ``ref``, ``err``, ``tx``) are signed 12-bit integers in
+two's complement. A coefficient is a complex number whose I and Q parts are
+signed 16-bit integers c with the value c / 2^15. All rounding below is half
+up (add half an LSB, then shift right arithmetically), and saturation clips
+to the range of the result's width. The formulas are exact integer
+arithmetic. ``sat12`` clips to -2048 to 2047 and ``sat16`` to -32768 to
+32767.
+
+The estimate of sample m is::
+
+  acc_i = sum over k of (c_i[k] * x_i[m-D-k] - c_q[k] * x_q[m-D-k])
+  acc_q = sum over k of (c_i[k] * x_q[m-D-k] + c_q[k] * x_i[m-D-k])
+  est   = (acc + 2^14) >> 15          (18-bit signed, never clipped)
+
+where x is the reference stream and k runs from 0 to TAPS-1. The error is::
+
+  err = sat12(rx - est)
+
+The LMS product of sample m for tap k = m mod TAPS, with s = MU_SHIFT, is::
+
+  g_i   = err_i * x_i[m-D-k] + err_q * x_q[m-D-k]
+  g_q   = err_q * x_i[m-D-k] - err_i * x_q[m-D-k]
+  delta = (g + 2^(s-1)) >> s          (delta = g when s = 0)
+  c[k]  = sat16(c[k] + delta)
+
+so the update adds mu times err times the conjugate of the reference, with
+mu = 2^-s in coefficient units of 2^-15. The gain stage computes, with G the
+unsigned 16-bit gain of the stream::
+
+  tx = sat12((err * G + 2^11) >> 12)
+
+5 Partition
+===========
+
+5.1 Sample tick
+---------------
+
+The partition counts its accepted RX samples from 0 after reset. The cycle in
+which sample n is in the partition input register is the tick of sample n.
+A valid in the cycle after an accepted valid is dropped and sets
+STATUS.RX_OVERRUN. Reference samples are counted alike, and a dropped one
+sets STATUS.REF_OVERRUN. In the system the reference of index j is the TX
+sample made from RX sample j, because the top passes every sample, muted
+ones as zeros.
+
+5.2 Delay line
+--------------
+
+Reference sample j is written to address j mod 512 of the delay line SRAM.
+The macro has one port. A write that meets a read in the same cycle waits one
+cycle, which is always enough because each stream strobes at most every
+second cycle.
+
+Behind the SRAM a tap line holds the TAPS reference samples of one
+estimate. At the tick of sample n the tap line takes the word that was read
+at the previous tick, so it then holds x[m-D] to x[m-D-TAPS+1] for the
+sample m = n+3 that the FIR starts on, and the read for index n+4-D is
+issued. The read data lands in the register beside the macro one cycle
+later.
+
+A tap value is zero, and marked invalid, when its reference index r is
+below the base. The base is the RX sample count at the last reset, DELAY
+write or exit from memory BIST. Writing DELAY also clears the tap line.
+A tap whose reference has not yet been written (r at or above the count of
+written references) is zero as well and sets STATUS.REF_LATE. No SRAM word is
+used unless it was written after the base.
+
+The least bulk delay follows from the loop. Reference j is in the reference
+input register 7 cycles after the tick of sample j (section 3), and is
+written at the latest one cycle later, so a read issued 9 cycles after the
+tick of sample j returns it. The read for index r = n+4-D is issued at the
+tick of sample n, at least 2(n-r) = 2(D-4) cycles after the tick of sample r.
+2(D-4) >= 9 gives D >= 9, so DELAY is clamped to at least 9. With that
+bound the reference is always written in time, for any spacing of the
+samples of two cycles or more.
+
+5.3 FIR bank and estimate
+-------------------------
+
+The FIR starts at every tick. Multiplier set s reads tap 2s in the first
+cycle after the tick and tap 2s+1 in the second, with the coefficient of the
+same tap from the bank that the FIR uses (section 5.6). Each set is a complex
+multiplier of two stages (partial products with reduction, then the final
+adder). The products of all sets are summed, the two cycles' sums are added,
+and the estimate is rounded and stored at the end of the fifth cycle after
+the tick at the latest. When TAPS is
+odd the last set's second tap is zero.
+
+Estimates run three samples ahead: the FIR started at the tick of sample n
+computes the estimate of sample n+3 and stores it in slot (n+3) mod 4 of a
+four-entry estimate store. With ticks at least 2 cycles apart, the tick of
+sample n+3 comes at least 6 cycles later, after the estimate is stored. Each
+entry also keeps the tap index k = (n+3) mod TAPS, the reference of that tap
+in the estimate's tap line, the bank that the FIR read, and whether every tap
+was valid. This is the reference pipeline of the LMS, so the product pairs
+err[m] with the reference that produced estimate m. After reset every entry
+is zero and marked invalid.
+
+5.4 Canceller
+-------------
+
+At the tick of sample m the partition takes entry m mod 4 and computes
+err[m] = sat12(rx[m] - est[m]) (section 4). err[m] is in the partition error
+register in the next cycle, which drives ``err_i``, ``err_q`` and
+``err_valid``.
+
+5.5 LMS update
+--------------
+
+At the tick of sample m, an update from err[m] is made for tap
+k = m mod TAPS if all of these hold:
+
+- CTRL.ADAPT_EN is 1 and the partition is not in memory BIST;
+- ``tdd_guard`` is 0 in the tick cycle;
+- every tap of estimate m was valid;
+- the active bank is loaded (section 5.6);
+- the bank that estimate m used is the bank that the FIR started at this same
+  tick reads.
+
+The product is pipelined over three cycles after the error register. The
+update is added to tap k of the bank that estimate m used at the tick of
+sample m+3, in the same clock edge at which that tick's FIR is about to read
+the bank. So estimate m contains every update from samples up to m-6 and
+none later, whatever the spacing of the samples. If the bank has been
+flipped out before that tick, the update is added as soon as it is ready.
+Updates made within three samples touch different taps, because TAPS is at
+least 4.
+
+5.6 Coefficient banks and swap
+------------------------------
+
+Two banks of TAPS registers hold 16-bit I and Q each. The active bank feeds
+the FIR and takes the LMS updates. The standby bank is preloaded for the
+next slot. Each bank keeps the direction and beam it was loaded from and a
+loaded flag, cleared by reset and on entry to memory BIST. The active bank
+is all zero and not loaded after reset, so the first estimates are zero and
+adaptation waits for the first swap.
+
+A ``tdd_load`` strobe with a beam of 48 or more is ignored, sets
+STATUS.BEAM_ERR and clears the standby bank's loaded flag. Otherwise the
+standby bank's flag is cleared and TAPS words beam x TAPS + k are read from
+the macro of the strobe's direction (downlink or uplink), one a cycle, into
+the standby bank. When the last word is in, the bank records the direction
+and beam and its flag is set.
+
+A ``tdd_switch`` strobe flips the banks if the standby bank is loaded, and
+otherwise sets STATUS.SWITCH_ERR and leaves the banks alone. The flip takes
+effect at the end of the strobe's cycle, or one cycle later when the strobe
+falls in the first FIR read cycle after a tick, so that no estimate mixes
+the banks. Estimates started at ticks at or after the strobe's cycle use the
+new bank. The old bank is then written back to its own direction and beam,
+if its flag is set, once the updates made for it have been added. Updates
+from samples whose estimate used the old bank but whose tick follows the
+flip are dropped (section 5.5).
+
+The top issues ``tdd_switch`` so that it reaches the partition input
+register one cycle after the tick of slot sample SLOT_LEN-4, and the new set
+then serves every sample of the new slot. Samples SLOT_LEN-3 to SLOT_LEN-1
+are still cancelled with the old set, and their updates are dropped, so the
+set written back contains the updates of samples up to SLOT_LEN-4.
+
+A swap takes about TAPS+6 cycles from the strobe to the last write-back
+write (14 at TAPS = 8), against the limit of 32. A switch strobe during a
+preload or write-back is held until it has ended. A load strobe during a
+preload or write-back restarts the preload, after the write-back. The swap
+control has priority over register access on the two coefficient macros.
+
+5.7 Configuration slave
+-----------------------
+
+The slave decodes ``cfg_addr`` as the interface specification lists. An
+access to a coefficient macro waits for any preload or write-back and for the
+macro's read latency, and is answered within 40 cycles.
+
+5.8 BIST collar
+---------------
+
+While ``mbist_en`` is high the collar owns the three macros. On its rise the
+collar forces the functional enables low, sets each macro's A_BIST_EN one
+cycle later and accepts BIST accesses from the second cycle after that. On
+its fall the collar stops BIST accesses, clears A_BIST_EN one cycle later
+and releases the functional port two cycles after that. So A_MEN and
+A_BIST_MEN are both low one cycle either side of every A_BIST_EN change, as
+the macro's datasheet requires. A BIST read is compared with the data
+background when its data is in the register beside the macro, and a
+mismatch sets that macro's fail flag until ``mbist_clr``.
+
+While in BIST, RX samples still tick and are cancelled with zero taps, the
+LMS is frozen, reference writes are dropped, load and switch strobes are
+ignored, and SRAM window accesses read zero and drop writes. Both banks'
+loaded flags are cleared on entry. On exit the base of the delay line is set
+to the RX sample count (section 5.2). Memory BIST destroys the contents of
+every macro, so the schedule and the coefficient sets must be written again.
+
+5.9 Reset
+---------
+
+``rst_n`` is synchronized by two stages on ``clk``, and the synchronized
+reset is held released while ``test_mode`` is high. While the partition is in
+reset it accepts no RX sample, reference, strobe or configuration request.
+
+6 Top
+=====
+
+6.1 RX port and spine
+---------------------
+
+The RX port register takes every stream's sample and strobe and applies the
+overrun rule (interface specification, section 2.2). One spine register
+carries the samples to the partitions. The RX port accepts nothing until both
+its own reset and every partition's reset have been released; the top's
+reset synchronizer has three stages against the partitions' two for this
+reason.
+
+6.2 Gain stage and TX port
+--------------------------
+
+The gain stage multiplies each partition's error by GAINk in two pipeline
+stages with the rounding and saturation of section 4. A sample whose RX
+sample fell in a guard period (section 6.3) is muted: it leaves as zero with
+``tx_valid`` high and ``tx_guard`` high, and it is also the reference that
+returns to the partition, so the delay line holds zeros for the muted time.
+``tx_dir`` gives the direction of the sample's slot.
+
+6.3 Slot and guard timer
+------------------------
+
+The timer counts the samples of stream 0 at the RX port register. The four
+streams are expected to strobe together. With CTRL.TIMER_EN low the timer is
+idle and sends no strobe. After TIMER_EN is set the timer reads schedule
+entry 0 and waits for a sample with ``rx_frame`` high, which is sample 0 of
+slot 0. Later frame marks are ignored until the timer is enabled again.
+
+Every slot has SLOT_LEN samples, numbered 0 to SLOT_LEN-1. At slot sample
+SLOT_LEN-LOAD_LEAD the timer reads the entry of the next slot
+((slot+1) mod SCHED_LEN). If its direction or beam differs from the current
+slot's, the timer sends ``tdd_load`` with the new direction and beam, and
+sends ``tdd_switch`` at slot sample SLOT_LEN-4. If the direction differs,
+samples 0 to GUARD_LEN-1 of the new slot are a guard period. An entry with a
+beam of 48 or more also sets STATUS.BEAM_ERR. The timer sends it as any
+other, and the partitions ignore its load, so the switch finds no loaded
+standby bank and the active set stays.
+
+The first slot after the timer is enabled always loads, switches and
+guards: the load is sent at sample 0, the switch at sample 16 (so the set
+serves samples 20 onwards), and samples 0 to GUARD_LEN-1 are guarded. The
+least GUARD_LEN of 24 covers this.
+
+A sample is guarded if it lies in such a guard period, or if the timer is
+enabled and still waits for the frame mark. Guarded samples are muted at the
+TX port and their LMS updates are dropped. TIMER_EN should be changed while
+the streams pause, since a sample that meets the change in flight is guarded
+or not as its cycle decides.
+
+The timer works on the sample in the RX port register. The strobes, the
+direction, the beam and the guard level pass through the same number of
+registers to every partition (timer output register, TDD spine register and
+the partition input register), so each strobe reaches the partitions in the
+cycle after the tick of the sample that set it. As each stream-0 sample
+passes, the timer drives the guard level of the next sample, so the guard
+level at the tick of sample m is the guard of sample m.
+
+6.4 Register port and crossing
+------------------------------
+
+The register domain runs on ``reg_clk``, or on the top's stagger clock in
+test mode through a clock mux. A request is taken into command registers on
+``reg_clk``, which hold it for the whole access and have no reset, and a
+request level crosses into the core domain by a two-stage synchronizer. The
+core side performs the access when it sees the request level high and its
+acknowledge level low, and raises its acknowledge level when done. The
+acknowledge level crosses back by a two-stage synchronizer whose stages reset
+to the busy value. The register side raises ``reg_ack`` when it sees the
+acknowledge, then waits for ``reg_req`` to fall, lowers its request level and
+waits for the acknowledge level to fall before it takes the next request.
+
+A core reset alone clears the core side. A request level that is still high
+afterwards is performed again, so an access pending at a core reset
+completes after the release, against the reset state. A register reset alone
+clears the register side. An access already in the core still takes effect,
+its response is dropped, and the port takes no new request until it has seen
+the core side idle through its synchronizer.
+
+6.5 Configuration master
+------------------------
+
+The master decodes the address (interface specification, section 4), runs
+top-local accesses in one cycle and partition accesses over the
+configuration bus, and returns zero for unmapped reads.
+
+6.6 Memory BIST controller
+--------------------------
+
+``mbist_mode`` and ``mbist_start`` are synchronized on ``core_clk``. While
+``mbist_mode`` is high the controller drives ``mbist_en`` to every collar,
+the schedule macro's included. On a rising edge of ``mbist_start``, at least
+8 cycles after ``mbist_en`` rose, it clears the fail flags and runs March C-
+on all 13 macros in parallel over addresses 0 to 511: up (w0); up (r0, w1);
+up (r1, w0); down (r0, w1); down (r1, w0); up (r0). That is 5,120 access
+cycles. The schedule macro's collar masks its enables and compares for
+addresses 256 and above, because that macro decodes eight address bits. At
+the end ``mbist_done`` rises and ``mbist_fail`` gives the OR of the 13 fail
+flags. Both hold until the next start or reset. The flags stay readable in
+the MBIST register.
+
+6.7 Test clock controller
+-------------------------
+
+A one-hot phase counter of five states runs on the ungated ``core_clk``. It
+is reset by ``core_rst_n`` directly, is not scanned, and returns to a single
+phase from any state within five cycles. ``test_phase0`` is high in phase 0.
+
+Five clock gates with test enable make the clock of each stagger group: the
+top (group 0) and partitions 0 to 3 (groups 1 to 4). In functional mode the
+test enable holds every gate open. In test mode the gate pattern is chosen
+once a rotation, at the start of phase 0:
+
+- shift rotation: gate g opens in phase g, so the shift edges of two groups
+  are 8 ns apart;
+- capture rotation: every gate opens in phase 0;
+- idle rotation: no gate opens.
+
+``scan_en`` is registered on ``core_clk``. At the start of each phase 0 the
+controller compares it with the pattern of the last rotation. If it differs,
+the rotation is idle and the scan enable that drives every scan flop takes
+the new value, so the flops see it a whole 40 ns before the next pulse. The
+following rotations are shift rotations while ``scan_en`` is high and
+capture rotations while it is low. Every group therefore shifts the same
+number of times, however the tester places ``scan_en``, and the tester uses
+``test_phase0`` to count rotations. The scan enable reaches the partitions'
+``scan_en`` ports and the top's scan flops through a buffer tree, and is
+timed in capture mode.
+
+7 Resets
+========
+
+The following table gives each reset's minimum length and what it does alone.
+
+============== ============ =================================================
+Reset          Minimum      Alone
+============== ============ =================================================
+``core_rst_n`` 4 cycles     Clears the top's core domain, the partitions and
+                            the phase counter. Streams are dropped while it
+                            is low and for the three cycles of release. A
+                            pending register access completes after release.
+``reg_rst_n``  2 register   Clears the register side of the crossing and
+               cycles       ``reg_ack``. An access in flight still takes
+                            effect, and the port waits for the core side to
+                            be idle before it takes a request.
+============== ============ =================================================
+
+Four cycles cover the two and three synchronizer stages and the pulse width
+that the flops need. Two register cycles cover the acknowledge synchronizer
+on ``reg_clk``. SRAM contents survive both resets but are never read before
+they are written (section 5.2), and the schedule is read only after the timer
+is enabled.
+
+8 Test modes
+============
+
+The modes hold their static inputs as listed below.
+
+======= =========== ========= ============ ================================
+Mode    test_mode   scan_en   mbist_mode   Clocks
+======= =========== ========= ============ ================================
+func    0           0         0            core_clk 8 ns, reg_clk 50 ns
+shift   1           1         0            core_clk 8 ns, tclk_top and
+                                           tclk_p0 to tclk_p3 at 40 ns,
+                                           rising at 0, 8, 16, 24, 32 ns
+capture 1           timed     0            core_clk 8 ns, every tclk_* at
+                                           40 ns, rising together
+mbist   0           0         1            core_clk 8 ns, reg_clk 50 ns
+======= =========== ========= ============ ================================
+
+To enter scan test, hold ``core_rst_n`` low for at least 4 cycles with
+``core_clk`` running, raise ``test_mode`` and ``scan_en``, release
+``core_rst_n`` and wait one idle rotation (10 cycles) before loading. Leave by
+lowering ``test_mode`` with ``core_rst_n`` low. To run memory BIST, raise
+``mbist_mode``, wait 8 cycles, pulse ``mbist_start`` for at least 3 cycles and
+wait for ``mbist_done``.
+
+Every scan chain stays inside one stagger group, two chains a group, so no
+chain needs a lockup latch. The test clock controller's registers and the
+first stages of synchronizers end no chain.
+
+9 Verification plan
+===================
+
+The self-checking testbench drives ``fbc_top`` and compares the TX streams
+and register read-backs with the reference model. Its runs are listed in the
+testbench's own documentation. The model computes the partition in samples
+with the rules of sections 4 to 6.3, and its expected data is kept in
+tests/cases/.
