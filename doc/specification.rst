@@ -1,6 +1,6 @@
-=================================
+==================================
 Georgette-FBC design specification
-=================================
+==================================
 
 1 Design
 ========
@@ -451,8 +451,121 @@ Every scan chain stays inside one stagger group, two chains a group, so no
 chain needs a lockup latch. The test clock controller's registers and the
 first stages of synchronizers end no chain.
 
-9 Verification plan
-===================
+9 Floorplan
+===========
+
+The partitions sit in a 2 x 2 array around a horizontal spine that holds the
+top's own logic, because the RX samples enter on the west edge, leave as TX on
+the east edge and visit every partition on the way. Each partition has its
+ports on its north edge (in its own frame) with ``clk`` at the east end of
+that edge. The instances are placed as ``u_part0`` R0 (southwest),
+``u_part1`` MY (southeast), ``u_part2`` MX (northwest) and ``u_part3`` R180
+(northeast), so that every partition faces the spine and all four clock
+pins lie at the die centre.
+
+Inside the partition the two coefficient SRAMs stand side by side along the
+south edge, orientation MX with their pins towards the logic. The delay line
+SRAM stands at the west end of the north edge, orientation R0, near the
+reference input. The multiplier sets fill the middle, with the coefficient
+banks between them and the coefficient SRAMs.
+
+Utilization is the standard-cell area, scan flops included, over the core
+area less the macros and their halos. It starts at 62% at the floorplan for
+the partition and for the spine. The plan's first areas use 19 um2 a cell,
+which the first synthesis replaces (section 12). The channels between the
+partition columns hold port buffers and repeaters only and do not count.
+
+The following table derives the outline from the plan's cell estimates.
+
+============ ================================= ============ =================
+Region       Content                           Area at 62%  Outline
+============ ================================= ============ =================
+fbc_part     28,000 cells (532,000 um2), three 1.244 mm2    1,120 x 1,110 um
+             SRAMs of 79,720 um2 with halos
+Spine        16,000 cells (304,000 um2), one   0.607 mm2    2,280 x 266 um
+             SRAM of 49,488 um2 with a 20 um
+             halo
+Channels     port buffers and repeaters                     two of 40 x
+                                                            1,110 um
+Die          partitions, spine, channels and                2,400 x 2,606 um
+             a 60 um ring on each side                      (6.25 mm2)
+============ ================================= ============ =================
+
+The die width is 60 + 1,120 + 40 + 1,120 + 60 = 2,400 um and its height
+60 + 1,110 + 266 + 1,110 + 60 = 2,606 um, within the limit of 7 mm2. The
+south channel carries the 112 register, test and reset nets from the south
+edge up to the spine on Metal2 and Metal4. Partitions route signals on Metal1
+to Metal5 and use TopMetal1 for their grid. The top may use every layer up to
+TopMetal2.
+
+10 Clocking
+===========
+
+``core_clk`` enters at the southwest corner, where the chip's clock
+generator sits. Its trunk runs to the die centre, where the five group clock
+gates of the test clock controller stand and where the clock pins of the
+four partitions meet. The top's own flops get branches from the centre that
+are padded to the partitions' internal latency.
+
+The following table gives the budget of insertion delay from the
+``core_clk`` pin, against the limit of 5.1 ns.
+
+==================== ========
+Segment              Budget
+==================== ========
+Trunk to the centre  1.3 ns
+Group clock gate     0.2 ns
+Partition tree       1.8 ns
+Margin               0.2 ns
+Total                3.5 ns
+==================== ========
+
+The planned skew across all flops is 0.35 ns against 0.7 ns. The top builds
+its tree against the latency in the partition's timing views, and flat
+timing across the hierarchy confirms the result.
+
+The SRAM clock pins are tapped about 0.7 ns ahead of the registers that
+drive and capture them. The macros need about 0.85 ns of hold on their inputs
+at the slow corner, and their input paths have several nanoseconds of setup
+slack, so the early clock removes most hold buffers there and adds the same
+time to the 6.45 ns read path, which ends in the register beside the macro.
+
+Port budgets count from the mean clock arrival at the registers. The RX and
+TX port registers stand at the west and east ends of the spine and their
+clock arrivals must lie within 300 ps of that mean.
+
+In shift mode the five gates open in turn, so the shift edges of two groups
+are 8 ns apart against the required 6 ns. The ``reg_clk`` domain moves to the
+top's group clock through a clock mux in test mode.
+
+11 Power
+========
+
+The partition's grid has Metal1 rails, Metal5 stripes across its SRAMs (whose
+supply pins run upright on Metal4) and TopMetal1 stripes that form its block
+pins. The top has a ring of TopMetal1 and TopMetal2 in the 60 um margin,
+TopMetal2 stripes across the whole die that land on the partitions'
+TopMetal1 pins, and TopMetal1 stripes in the spine and the channels. The
+supply enters at six taps per rail on TopMetal2, three on the north edge and
+three on the south edge, over the west ring side, the channel and the east
+ring side.
+
+The requirement is at most 2% static drop per rail at 1.25 times the power of
+each workload. Static drop scales with current, so at the workload's own
+power the limit is 2% / 1.25 = 1.6%. The drops of the two levels add, and
+the share is 0.3% for ``fbc_part`` and 1.3% for ``fbc_top`` (3.6 mV and
+15.6 mV of 1.2 V). The partition is fed at all its TopMetal1 pins, so its own
+drop is small, while the top carries the current of every partition from the
+edges. The scan shift workload (50% toggle) is held to the same shares.
+
+12 Sizes and results
+====================
+
+This section records the figures of the implementation runs. It is filled in
+from the first synthesis on.
+
+13 Verification plan
+====================
 
 The self-checking testbench drives ``fbc_top`` and compares the TX streams
 and register read-backs with the reference model. Its runs are listed in the
