@@ -176,7 +176,8 @@ with ``reg_addr[11:0]`` as ``cfg_addr``. Every other address reads zero and
 ignores writes.
 
 The following table lists the top's registers. W1C bits are sticky and are
-cleared by writing 1.
+cleared by writing 1. A flag that is set in the cycle of the clearing write
+stays set.
 
 =========== ============= ===== ============ ================================
 Address     Name          Type  Reset        Fields

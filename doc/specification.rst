@@ -309,6 +309,10 @@ beam of 48 or more also sets STATUS.BEAM_ERR. The timer sends it as any
 other, and the partitions ignore its load, so the switch finds no loaded
 standby bank and the active set stays.
 
+The timer fetches the next slot's entry early and follows register writes to
+it, so the entry is used as it stands at the preload point. A SCHED_LEN write
+less than three cycles before a preload point takes effect one slot later.
+
 The first slot after the timer is enabled always loads, switches and
 guards: the load is sent at sample 0, the switch at sample 16 (so the set
 serves samples 20 onwards), and samples 0 to GUARD_LEN-1 are guarded. The
@@ -369,7 +373,9 @@ cycles. The schedule macro's collar masks its enables and compares for
 addresses 256 and above, because that macro decodes eight address bits. At
 the end ``mbist_done`` rises and ``mbist_fail`` gives the OR of the 13 fail
 flags. Both hold until the next start or reset. The flags stay readable in
-the MBIST register.
+the MBIST register. A start that comes before the collars are ready is held
+until they are, and a fall of ``mbist_mode`` during the test aborts it and
+leaves ``mbist_done`` low.
 
 6.7 Test clock controller
 -------------------------
@@ -388,10 +394,13 @@ once a rotation, at the start of phase 0:
 - capture rotation: every gate opens in phase 0;
 - idle rotation: no gate opens.
 
+A group's pulse is the clock edge at the end of its phase cycle.
 ``scan_en`` is registered on ``core_clk``. At the start of each phase 0 the
 controller compares it with the pattern of the last rotation. If it differs,
-the rotation is idle and the scan enable that drives every scan flop takes
-the new value, so the flops see it a whole 40 ns before the next pulse. The
+the rotation is idle, and the scan enable that drives every scan flop takes
+the new value at the end of that idle phase 0. The flops therefore see it
+8 ns after the last pulse of the previous rotation and a whole 40 ns before
+the next pulse. The
 following rotations are shift rotations while ``scan_en`` is high and
 capture rotations while it is low. Every group therefore shifts the same
 number of times, however the tester places ``scan_en``, and the tester uses

@@ -5,7 +5,7 @@
 package fbc_pkg;
 
   // Sizing
-  localparam int TAPS        = 8;
+  localparam int TAPS        = 6;
   localparam int MULT_SETS   = (TAPS + 1) / 2;
   localparam int BEAMS       = 48;
 

@@ -65,11 +65,11 @@ module fbc_sram_512x32 (
   end
 
   bist_en_quiet_before : assert property (
-    @(posedge clk) (bist_en !== bist_en_q) |-> (!men_any && !men_any_q)
+    @(posedge clk) (bist_en != bist_en_q) |-> (!men_any && !men_any_q)
   );
 
   bist_en_quiet_after : assert property (
-    @(posedge clk) (bist_en_q !== bist_en_qq) |-> !men_any
+    @(posedge clk) (bist_en_q != bist_en_qq) |-> !men_any
   );
 
 endmodule
