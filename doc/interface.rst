@@ -238,7 +238,9 @@ Address     Name          Type  Reset        Fields
 0xBFF
 =========== ============= ===== ============ ================================
 
-A DELAY value below 9 is stored as 9. Writing DELAY clears the tap line
+A sticky STATUS flag that is set in the cycle of the clearing write stays
+set. ``err_i`` and ``err_q`` hold their last value between strobes, and
+``cfg_rdata`` is zero for a write. A DELAY value below 9 is stored as 9. Writing DELAY clears the tap line
 (specification, section 5.2). SWAP_CYCLES counts from the cycle in which
 ``tdd_switch`` is in the partition's input register to the cycle of the last
 write-back write, both included, or to the flip when nothing is written back.
@@ -277,6 +279,12 @@ address or resource.
 | Load strobe during a preload     | The preload restarts with the new        |
 | or write-back                    | direction and beam, after the write-back |
 |                                  | has ended.                               |
++----------------------------------+------------------------------------------+
+| Load strobe with a beam of 48 or | It also cancels a running or waiting     |
+| more during a preload            | preload.                                 |
++----------------------------------+------------------------------------------+
+| Load and switch strobes in the   | The switch is held one cycle, and when   |
+| same cycle, or both waiting      | both wait the preload goes first.        |
 +----------------------------------+------------------------------------------+
 | Two valid strobes in consecutive | The second is dropped and flagged        |
 | cycles                           | (RX_OVERRUN, REF_OVERRUN).               |

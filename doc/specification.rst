@@ -128,7 +128,9 @@ later.
 
 A tap value is zero, and marked invalid, when its reference index r is
 below the base. The base is the RX sample count at the last reset, DELAY
-write or exit from memory BIST. Writing DELAY also clears the tap line.
+write or exit from memory BIST. Writing DELAY also clears the tap line at
+the next tick. The new value acts from the cycle after the request is in the
+partition's input register, and the base counts a tick in that cycle.
 A tap whose reference has not yet been written (r at or above the count of
 written references) is zero as well and sets STATUS.REF_LATE. No SRAM word is
 used unless it was written after the base.
@@ -227,8 +229,12 @@ then serves every sample of the new slot. Samples SLOT_LEN-3 to SLOT_LEN-1
 are still cancelled with the old set, and their updates are dropped, so the
 set written back contains the updates of samples up to SLOT_LEN-4.
 
-A swap takes about TAPS+6 cycles from the strobe to the last write-back
-write (14 at TAPS = 8), against the limit of 32. A switch strobe during a
+A swap takes TAPS+6 cycles from the strobe to the last write-back write
+(12 at TAPS = 6) when the stream runs, because the write-back starts in the
+cycle after the last update has been added, against the limit of 32. With no
+traffic it takes TAPS+2 cycles, and one or two when nothing is written back.
+Updates that a flip makes due together are added in the same cycle, since
+they touch different taps. A switch strobe during a
 preload or write-back is held until it has ended. A load strobe during a
 preload or write-back restarts the preload, after the write-back. The swap
 control has priority over register access on the two coefficient macros.
@@ -253,7 +259,10 @@ the macro's datasheet requires. A BIST read is compared with the data
 background when its data is in the register beside the macro, and a
 mismatch sets that macro's fail flag until ``mbist_clr``.
 
-While in BIST, RX samples still tick and are cancelled with zero taps, the
+The partition counts as in BIST from the cycle in which ``mbist_en`` is in
+its input register until the collar releases the functional port, at least
+6 cycles. While in BIST, RX samples still tick and are cancelled with zero
+taps (and LMS updates still pending are dropped), the
 LMS is frozen, reference writes are dropped, load and switch strobes are
 ignored, and SRAM window accesses read zero and drop writes. Both banks'
 loaded flags are cleared on entry. On exit the base of the delay line is set
