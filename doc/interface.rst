@@ -192,7 +192,8 @@ Address     Name          Type  Reset        Fields
 0x0005      LOAD_LEAD     RW    64           [7:0] samples from preload
                                              to boundary
 0x0006      SCHED_LEN     RW    20           [8:0] slots in the schedule
-0x0007      TIMER_STATE   RO    0            [7:0] slot, [8] direction,
+0x0007      TIMER_STATE   RO    0            [7:0] schedule index of the
+                                             current slot, [8] direction,
                                              [21:16] beam
 0x0008 to   GAIN0 to      RW    0x1000       [15:0] gain of stream k,
 0x000B      GAIN3                            unsigned, 4096 is 1.0
@@ -202,7 +203,8 @@ Address     Name          Type  Reset        Fields
 0x01FF                                       [0] direction, [13:8] beam
 =========== ============= ===== ============ ================================
 
-TT in ID is the value of TAPS. The timer uses SLOT_LEN, GUARD_LEN and
+TT in ID is the value of TAPS. TIMER_RUN is set from the frame mark until
+TIMER_EN is cleared, and TIMER_STATE reads zero while the timer does not run. The timer uses SLOT_LEN, GUARD_LEN and
 LOAD_LEAD clamped to at least 512, 24 and 16, and a SCHED_LEN of 0 or above
 256 as 256. The registers read back as written. The MBIST fail flags are
 bit 3p for partition p's delay line, 3p+1 for its downlink macro, 3p+2 for

@@ -131,6 +131,8 @@ below the base. The base is the RX sample count at the last reset, DELAY
 write or exit from memory BIST. Writing DELAY also clears the tap line at
 the next tick. The new value acts from the cycle after the request is in the
 partition's input register, and the base counts a tick in that cycle.
+Estimates already started keep the old delay and taps, and their LMS updates
+are kept.
 A tap whose reference has not yet been written (r at or above the count of
 written references) is zero as well and sets STATUS.REF_LATE. No SRAM word is
 used unless it was written after the base.
@@ -206,7 +208,8 @@ loaded flag, cleared by reset and on entry to memory BIST. The active bank
 is all zero and not loaded after reset, so the first estimates are zero and
 adaptation waits for the first swap.
 
-A ``tdd_load`` strobe with a beam of 48 or more is ignored, sets
+A flip and an ignored load leave a bank's recorded direction and beam
+unchanged. A ``tdd_load`` strobe with a beam of 48 or more is ignored, sets
 STATUS.BEAM_ERR and clears the standby bank's loaded flag. Otherwise the
 standby bank's flag is cleared and TAPS words beam x TAPS + k are read from
 the macro of the strobe's direction (downlink or uplink), one a cycle, into
@@ -313,7 +316,8 @@ SLOT_LEN-LOAD_LEAD the timer reads the entry of the next slot
 ((slot+1) mod SCHED_LEN). If its direction or beam differs from the current
 slot's, the timer sends ``tdd_load`` with the new direction and beam, and
 sends ``tdd_switch`` at slot sample SLOT_LEN-4. If the direction differs,
-samples 0 to GUARD_LEN-1 of the new slot are a guard period. An entry with a
+samples 0 to GUARD_LEN-1 of the new slot are a guard period. A GUARD_LEN
+above SLOT_LEN guards the whole slot and no more. An entry with a
 beam of 48 or more also sets STATUS.BEAM_ERR. The timer sends it as any
 other, and the partitions ignore its load, so the switch finds no loaded
 standby bank and the active set stays.
