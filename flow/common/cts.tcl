@@ -1,0 +1,169 @@
+# ==============================================================================
+# cts.tcl
+# Clock tree with early SRAM clock pins, then repair
+# ==============================================================================
+
+source flow/common/kit.tcl
+source flow/$level.cfg.tcl
+open_stage 4_place {slow fast}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins leave the tree builder's sinks
+# ------------------------------------------------------------------------------
+
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin $sram_clock_pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend sram_pins $iterm
+        $iterm disconnect
+      }
+    }
+  }
+}
+
+# Options that only the router's own tree builder takes come from the tool
+# setup, as PNR_CTS_ARGS.
+set tool_options [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : {}}]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buf_distance -buf_list $cts_buffers {*}$tool_options
+
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the branch nearest them that runs the lead ahead
+# ------------------------------------------------------------------------------
+
+# The SRAMs are registers too, but their pins have no clock for now.
+proc register_latency {} {
+  set sum 0.0
+  set sinks 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string equal -nocase $arrival -inf] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set sum [expr {$sum + $arrival}]
+      incr sinks
+    }
+  }
+  return [expr {$sum / $sinks}]
+}
+
+set target [expr {[register_latency] - $sram_clock_lead}]
+puts [format "cts: registers at %.3f ns, SRAM target %.3f ns" [register_latency] $target]
+
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] \
+                 arrival_max_rise]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points $x $y
+  }
+  lappend branches [list $net $arrival $points]
+}
+
+# A branch is judged by its arrival plus the wire to the pin, taken as
+# proportional to its length. Among the branches within the window around the
+# target the nearest wins, else the one closest to the target.
+proc hang_sram_pins {pins branches target wire_delay} {
+  set lengths {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_cost 1e30
+    foreach branch $branches {
+      lassign $branch net arrival points
+      set distance 1e30
+      foreach {x y} $points {
+        set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      set length [ord::dbu_to_microns $distance]
+      set miss [expr {abs($arrival + $wire_delay * $length - $target)}]
+      set cost [expr {$miss <= $::sram_clock_window ? $length : 1e6 * $miss}]
+      if {$cost < $best_cost} {
+        set best [list [lindex $branch 0] $arrival $length]
+        set best_cost $cost
+      }
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect [lindex $best 0]
+    lappend lengths [lrange $best 1 2]
+  }
+  return $lengths
+}
+
+proc sram_pin_arrivals {pins} {
+  set arrivals {}
+  foreach iterm $pins {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# A first pass without wire delay measures it, and a second pass allows for it.
+set chosen [hang_sram_pins $sram_pins $branches $target 0.0]
+estimate_parasitics -placement
+set delay_sum 0.0
+set length_sum 0.0
+foreach pick $chosen arrival [sram_pin_arrivals $sram_pins] {
+  lassign $pick branch_arrival length
+  set delay_sum  [expr {$delay_sum + $arrival - $branch_arrival}]
+  set length_sum [expr {$length_sum + $length}]
+}
+set wire_delay [expr {$length_sum > 0 ? $delay_sum / $length_sum : 0.0}]
+hang_sram_pins $sram_pins $branches $target $wire_delay
+estimate_parasitics -placement
+
+foreach iterm $sram_pins arrival [sram_pin_arrivals $sram_pins] {
+  puts [format "cts: %s/%s on %s, %.3f ns" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [[$iterm getNet] getName] $arrival]
+}
+
+# ------------------------------------------------------------------------------
+# Repair behind the tree
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set report $build_dir/reports/5_cts
+report_clock_skew                                             > $report.clock.rpt
+report_clock_latency -include_internal_latency               >> $report.clock.rpt
+report_worst_slack -max                                       > $report.timing.rpt
+report_worst_slack -min                                      >> $report.timing.rpt
+report_tns                                                   >> $report.timing.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 >> $report.timing.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $report.timing.rpt
+foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
+  report_checks -from [get_cells [$inst getName]] -digits 3 >> $report.sram.rpt
+  report_checks -to [get_cells [$inst getName]] -path_delay min -digits 3 >> $report.sram.rpt
+}
+
+puts [format "cts: registers at %.3f ns, SRAM clock pins at %s ns after repair" [register_latency] \
+  [lmap arrival [sram_pin_arrivals $sram_pins] {format %.3f $arrival}]]
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+save_stage 5_cts

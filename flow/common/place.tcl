@@ -1,0 +1,39 @@
+# ==============================================================================
+# place.tcl
+# Global placement, scan stitch, repair and legal placement
+# ==============================================================================
+
+source flow/common/kit.tcl
+source flow/$level.cfg.tcl
+open_stage 3_pdn slow
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+global_placement -timing_driven -density $place_density
+
+source flow/common/scan_stitch.tcl
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Placed timing at the slow corner
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $build_dir/reports/4_place
+report_design_area                                            > $report.area.rpt
+report_worst_slack -max                                       > $report.timing.rpt
+report_tns                                                   >> $report.timing.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 100 \
+  -format end                                                >> $report.timing.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 20 \
+  -fields {slew cap fanout} -digits 3                        >> $report.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+
+report_design_area
+report_worst_slack -max
+report_tns
+save_stage 4_place

@@ -1,0 +1,116 @@
+# ==============================================================================
+# flow.mk
+# Layout stages and hand-off views of both levels
+# ==============================================================================
+
+FLOW_LEVELS := fbc_part fbc_top
+
+# Threads of each level's layout runs, beside the synthesis threads
+FLOW_THREADS_fbc_part := 6
+FLOW_THREADS_fbc_top  := 4
+
+# Stage of the partition that its views are written from
+PART_VIEW_STAGE ?= 7_final
+PART_VIEW_CORNERS := slow typ fast
+PART_VIEWS := build/fbc_part/views/fbc_part.lef \
+              $(foreach corner,$(PART_VIEW_CORNERS),build/fbc_part/views/fbc_part_$(corner).lib)
+
+# Pictures come from the open layout viewer that the tool setup names.
+PICTURE_RUN ?=
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# $(call flow_run,LEVEL,SCRIPT,LOG): one stage script, its log kept
+define flow_run
+	@mkdir -p build/$(1)/logs
+	FLOW_LEVEL=$(1) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -40 build/$(1)/logs/$(3).log; exit 1; }
+	@grep -E "^(floorplan|scan|cts):|Design area|worst slack|tns " build/$(1)/logs/$(3).log || true
+endef
+
+# $(call level_rules,LEVEL): the stages of one level, each from the last one's database
+define level_rules
+build/$(1)/%.odb: private THREADS = $(FLOW_THREADS_$(1))
+
+build/$(1)/2_floorplan.odb: flow/$(1)/floorplan.tcl flow/$(1).cfg.tcl flow/common/kit.tcl \
+                            flow/common/scan_swap.tcl build/$(1)/synth/$(1).v
+	$$(call flow_run,$(1),$$<,2_floorplan)
+
+build/$(1)/3_pdn.odb: flow/$(1)/pdn.tcl build/$(1)/2_floorplan.odb
+	$$(call flow_run,$(1),$$<,3_pdn)
+
+build/$(1)/4_place.odb: flow/common/place.tcl flow/common/scan_stitch.tcl build/$(1)/3_pdn.odb
+	$$(call flow_run,$(1),$$<,4_place)
+
+build/$(1)/5_cts.odb: flow/common/cts.tcl build/$(1)/4_place.odb
+	$$(call flow_run,$(1),$$<,5_cts)
+
+build/$(1)/6_route.odb: flow/common/route.tcl build/$(1)/5_cts.odb
+	$$(call flow_run,$(1),$$<,6_route)
+
+build/$(1)/7_final.odb: flow/common/finish.tcl build/$(1)/6_route.odb
+	$$(call flow_run,$(1),$$<,7_final)
+
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-pdn:       build/$(1)/3_pdn.odb
+$(1)-place:     build/$(1)/4_place.odb
+$(1)-cts:       build/$(1)/5_cts.odb
+$(1)-route:     build/$(1)/6_route.odb
+$(1)-final:     build/$(1)/7_final.odb
+
+$(1)-pictures:
+	@test -n "$$(PICTURE_RUN)" || { echo "$(1)-pictures: PICTURE_RUN is not set"; exit 1; }
+	for stage in 2_floorplan 3_pdn 4_place 5_cts 6_route 7_final; do \
+	  test -f build/$(1)/$$$$stage.def || continue; \
+	  FLOW_LEVEL=$(1) FLOW_STAGE=$$$$stage $$(PICTURE_RUN) flow/common/pictures.tcl \
+	    > build/$(1)/logs/pictures_$$$$stage.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/pictures_$$$$stage.log; exit 1; }; \
+	done
+
+$(1)-clean:
+	rm -f build/$(1)/[2-7]_*.{odb,def,v,spef} build/$(1)/scan_chains.txt
+	rm -rf build/$(1)/reports build/$(1)/logs build/$(1)/pictures build/$(1)/views
+
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-pictures $(1)-clean
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top places the partition by its abstract and times it by its models.
+build/fbc_top/2_floorplan.odb: $(PART_VIEWS)
+
+# ------------------------------------------------------------------------------
+# Partition views, one corner a session
+# ------------------------------------------------------------------------------
+
+build/fbc_part/views/%: private THREADS = $(FLOW_THREADS_fbc_part)
+
+build/fbc_part/views/fbc_part_%.lib: flow/fbc_part/views.tcl build/fbc_part/$(PART_VIEW_STAGE).odb
+	mkdir -p build/fbc_part/logs
+	FLOW_LEVEL=fbc_part VIEW_CORNER=$* VIEW_STAGE=$(PART_VIEW_STAGE) \
+	  $(PNR_RUN) $< > build/fbc_part/logs/views_$*.log 2>&1 \
+	  || { tail -40 build/fbc_part/logs/views_$*.log; exit 1; }
+
+build/fbc_part/views/fbc_part.lef: build/fbc_part/views/fbc_part_slow.lib
+
+fbc_part-views: $(PART_VIEWS)
+
+.PHONY: fbc_part-views
+
+# ------------------------------------------------------------------------------
+# Targets for CI and sign-off
+# ------------------------------------------------------------------------------
+
+CI_FLOW      := fbc_part-route fbc_top-route
+SIGNOFF_FLOW := fbc_part-final fbc_part-views fbc_top-final
+
+# The placed design of each level against its floorplan and scan settings
+floorplan-check: $(foreach level,$(FLOW_LEVELS),build/$(level)/4_place.odb)
+	test -f checks/floorplan_check.tcl || { echo "floorplan-check: checks/floorplan_check.tcl is missing"; exit 1; }
+	for level in $(FLOW_LEVELS); do \
+	  FLOW_LEVEL=$$level $(PNR_RUN) checks/floorplan_check.tcl || exit 1; \
+	done
+
+.PHONY: floorplan-check
