@@ -491,9 +491,9 @@ SRAM stands at the west end of the north edge, orientation R0, near the
 reference input. The multiplier sets fill the middle, with the coefficient
 banks between them and the coefficient SRAMs.
 
-Utilization is the standard-cell area, scan flops included, over the core
-area less the macros and their halos. It starts at 62% at the floorplan for
-the partition and for the spine. The plan's first areas use 19 um2 a cell,
+Utilization is the standard-cell area, scan flops included, plus the area
+of the macros, over the core area of the region. It starts at 62% at the
+floorplan for the partition and for the spine. The plan's first areas use 19 um2 a cell,
 which the first synthesis replaces (section 12). The channels between the
 partition columns hold port buffers and repeaters only and do not count.
 

@@ -36,6 +36,7 @@ set hold_uncertainty   0.05
 
 # Cells with their scan twins and the SRAMs, over the core
 set core_utilization   62.0
+set utilization_tolerance 4.0
 set aspect_ratio       [expr {1110.0 / 1120.0}]
 
 # Margins of 7 sites in x and one row in y keep the tracks on the cells' grid.
@@ -89,6 +90,9 @@ set scan_chains        {
 set scan_enable        {port scan_en}
 set scan_strip_width   40.0
 set scan_chain_file    build/fbc_part/scan_chains.txt
+
+# Stagger group and its clock: the partition is one group on its own clock port
+set scan_groups        {0 clk}
 
 # ------------------------------------------------------------------------------
 # Power grid

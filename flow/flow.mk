@@ -15,8 +15,8 @@ PART_VIEW_CORNERS := slow typ fast
 PART_VIEWS := build/fbc_part/views/fbc_part.lef \
               $(foreach corner,$(PART_VIEW_CORNERS),build/fbc_part/views/fbc_part_$(corner).lib)
 
-# Pictures come from the open layout viewer that the tool setup names.
-PICTURE_RUN ?=
+# Pictures come from the open layout viewer, drawn without a display.
+PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -38,7 +38,7 @@ build/$(1)/2_floorplan.odb: flow/$(1)/floorplan.tcl flow/$(1).cfg.tcl flow/commo
                             flow/common/scan_swap.tcl build/$(1)/synth/$(1).v
 	$$(call flow_run,$(1),$$<,2_floorplan)
 
-build/$(1)/3_pdn.odb: flow/$(1)/pdn.tcl build/$(1)/2_floorplan.odb
+build/$(1)/3_pdn.odb: flow/$(1)/pdn.tcl flow/$(1).cfg.tcl build/$(1)/2_floorplan.odb
 	$$(call flow_run,$(1),$$<,3_pdn)
 
 build/$(1)/4_place.odb: flow/common/place.tcl flow/common/scan_stitch.tcl build/$(1)/3_pdn.odb
@@ -114,3 +114,16 @@ floorplan-check: $(foreach level,$(FLOW_LEVELS),build/$(level)/4_place.odb)
 	done
 
 .PHONY: floorplan-check
+
+# The check must fail on a placed top with one partition flipped.
+floorplan-check-test: build/fbc_top/4_place.odb
+	PNR_RUN="$(PNR_RUN)" sh tests/floorplan_check/flipped_partition.sh
+
+# Trial drop analysis of the top's grid with estimated partition power
+fbc_top-ir-trial: build/fbc_top/4_place.odb checks/ir_trial.tcl
+	mkdir -p build/fbc_top/logs
+	FLOW_LEVEL=fbc_top $(PNR_RUN) checks/ir_trial.tcl > build/fbc_top/logs/ir_trial.log 2>&1 \
+	  || { tail -20 build/fbc_top/logs/ir_trial.log; exit 1; }
+	cat build/fbc_top/ir_trial/summary.txt
+
+.PHONY: floorplan-check-test fbc_top-ir-trial

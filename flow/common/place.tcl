@@ -10,6 +10,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_placement -timing_driven -density $place_density
 
+# The spine fence has done its work once the cells are spread. Repair and tie
+# cells placed later must not be pushed into the channels, so drop it here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 source flow/common/scan_stitch.tcl
 
 estimate_parasitics -placement

@@ -1,0 +1,192 @@
+# ==============================================================================
+# floorplan.tcl
+# Die, partitions, spine, schedule SRAM, pins and scan swap
+# ==============================================================================
+
+source flow/common/kit.tcl
+source flow/fbc_top.cfg.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_corners slow
+read_verilog $synth_netlist
+link_design $design
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+array set twin $scan_twins
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "floorplan: no view of $name"
+  }
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# ------------------------------------------------------------------------------
+# Sizes
+# ------------------------------------------------------------------------------
+
+set site       [[$db findLib sg13g2_stdcell] findSite $place_site]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+lassign [master_size $part_master] part_width part_height
+lassign [master_size $sram_master] sram_width sram_height
+
+# Every flop counts at its twin's area, as the swap follows below.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[info exists twin([$master getName])]} {
+    set master [$db findMaster $twin([$master getName])]
+  }
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set channel      [snap_down $channel_width $site_width]
+set spine_width  [expr {2 * $part_width + $channel}]
+set sram_keepout [expr {($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+set spine_area   [expr {$cell_area * 100.0 / $core_utilization + $sram_keepout}]
+set spine_height [snap_up [expr {max($spine_area / $spine_width, $spine_height_min)}] $row_height]
+
+set margin_x   [snap_up $ring_margin $site_width]
+set margin_y   [snap_up $ring_margin $row_height]
+set die_width  [expr {2 * $margin_x + $spine_width}]
+set die_height [expr {2 * $margin_y + 2 * $part_height + $spine_height}]
+
+puts [format "floorplan: cells %.0f um2 with scan, spine %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
+  $cell_area $spine_width $spine_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+
+initialize_floorplan -site $place_site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+make_tracks
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+
+set core    [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+
+# ------------------------------------------------------------------------------
+# Partitions in the corners of the core
+# ------------------------------------------------------------------------------
+
+foreach {name corner orient} $partitions {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $part_master} {
+    error "floorplan: no partition $name"
+  }
+  set x [expr {[string index $corner 1] eq "W" ? $core_lx : $core_ux - $part_width}]
+  set y [expr {[string index $corner 0] eq "S" ? $core_ly : $core_uy - $part_height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+set spine_ly [expr {$core_ly + $part_height}]
+set spine_uy [expr {$core_uy - $part_height}]
+set channel_lx [expr {$core_lx + $part_width}]
+set channel_ux [expr {$core_ux - $part_width}]
+
+# ------------------------------------------------------------------------------
+# Schedule SRAM in the spine
+# ------------------------------------------------------------------------------
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+if {[llength $srams] != 1} {
+  error "floorplan: [llength $srams] instances of $sram_master"
+}
+set sram [lindex $srams 0]
+set sram_x [expr {$core_lx + [snap_down [expr {$spine_width * $sram_x_fraction - $sram_width / 2}] $site_width]}]
+set sram_y [expr {$spine_ly + [snap_down [expr {($spine_height - $sram_height) / 2}] $row_height]}]
+place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] \
+  -orientation [dict get $macro_orients $sram_master] -exact
+
+# ------------------------------------------------------------------------------
+# Rows and blockages
+# ------------------------------------------------------------------------------
+
+# Rows stop at the partitions' edges, so that the channels keep theirs.
+cut_rows
+
+# SRAM keep-out
+create_blockage -region [list \
+  [expr {$sram_x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
+  [expr {$sram_x + $sram_width + $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set channel_centre [expr {($channel_lx + $channel_ux) / 2}]
+set south_lx [expr {$channel_centre - $south_pin_span / 2}]
+set south_ux [expr {$channel_centre + $south_pin_span / 2}]
+
+foreach {pattern side} $pin_sides {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  if {$names eq {}} {
+    error "floorplan: no port matches $pattern"
+  }
+  switch $side {
+    west      { set_io_pin_constraint -pin_names $names -region left:$spine_ly-$spine_uy }
+    east      { set_io_pin_constraint -pin_names $names -region right:$spine_ly-$spine_uy }
+    south     { set_io_pin_constraint -pin_names $names -region bottom:$south_lx-$south_ux }
+    southwest {
+      foreach name $names {
+        place_pin -pin_name $name -layer [lindex $pin_layer_ver 0] \
+          -location [list [expr {$margin_x / 2}] 0] -force_to_die_boundary
+      }
+    }
+  }
+}
+
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+source flow/common/scan_swap.tcl
+
+# ------------------------------------------------------------------------------
+# Spine fence
+# ------------------------------------------------------------------------------
+
+# Every cell of the netlist is fenced into the spine for global placement,
+# because the placer pulls the logic of the south ports down the channel
+# towards their pins. Placement drops the fence before it adds buffers.
+set fence [odb::dbRegion_create $block spine]
+$fence setRegionType INCLUSIVE
+odb::dbBox_create $fence [ord::microns_to_dbu $core_lx] [ord::microns_to_dbu $spine_ly] \
+  [ord::microns_to_dbu $core_ux] [ord::microns_to_dbu $spine_uy]
+set spine_group [odb::dbGroup_create $fence spine]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    $spine_group addInst $inst
+  }
+}
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,141 @@
+# ==============================================================================
+# pdn.tcl
+# Ring, straps, macro grids and supply taps of fbc_top
+# ==============================================================================
+
+source flow/common/kit.tcl
+source flow/fbc_top.cfg.tcl
+set_thread_count $threads
+
+read_db $build_dir/2_floorplan.odb
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+set core    [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set part_width [ord::dbu_to_microns [[$db findMaster $part_master] getWidth]]
+set channel_lx [expr {$core_lx + $part_width}]
+set channel_ux [expr {$core_ux - $part_width}]
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TopMetal1 over a partition is the partition's own grid. An obstruction
+# there keeps the top's straps to the spine and the channels, whether or not
+# the partition's abstract blocks the layer.
+set topmetal1 [[$db getTech] findLayer TopMetal1]
+foreach {name corner orient} $partitions {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# ------------------------------------------------------------------------------
+# Ring, rails and straps
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal2}
+
+add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths $ring_width \
+  -spacings $ring_spacing -core_offsets $ring_offset -starts_with POWER
+
+add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
+
+# The TopMetal1 pitch is counted from the channel, so that one pair stands in
+# its middle and runs from ring to ring. Elsewhere the pairs fall in the spine.
+set pair_width   [expr {2 * $channel_strap_width + $channel_strap_spacing}]
+set pair_centre  [expr {($channel_lx + $channel_ux - $pair_width + $channel_strap_width) / 2 - $core_lx}]
+set spine_offset [expr {round(fmod($pair_centre, $spine_strap_pitch) * 100) / 100.0}]
+add_pdn_stripe -grid top -layer TopMetal1 -width $channel_strap_width \
+  -spacing $channel_strap_spacing -pitch $spine_strap_pitch -offset $spine_offset \
+  -starts_with POWER -extend_to_core_ring
+
+# TopMetal2 pairs lie symmetric about the die's centre line, as the
+# partitions are mirrored about it.
+set die_centre [ord::dbu_to_microns [expr {[[$block getDieArea] dy] / 2}]]
+set die_offset [expr {$die_centre - $core_ly - ($die_strap_width + $die_strap_spacing) / 2}]
+set die_offset [expr {round(fmod($die_offset, $die_strap_pitch) * 100) / 100.0}]
+add_pdn_stripe -grid top -layer TopMetal2 -width $die_strap_width \
+  -spacing $die_strap_spacing -pitch $die_strap_pitch -offset $die_offset \
+  -starts_with POWER -extend_to_core_ring
+
+# Narrow via stacks from the rails leave Metal2 and Metal4 of the south
+# channel to the register, test and reset nets that run up it.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name partition -macro -cells $part_master
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------------------------------
+# Schedule SRAM
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name sram -macro -cells $sram_master
+add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width \
+  -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}] -starts_with POWER
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Supply taps
+# ------------------------------------------------------------------------------
+
+# A rail's ring sides are its shapes of the ring's width. Its taps stand on
+# the north and south sides, over the west side, the channel strap and the
+# east side.
+set taps [open $build_dir/power_taps.txt w]
+foreach net {VDD VSS} {
+  set side_x {}
+  set side_y {}
+  set channel_x {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer  [[$box getTechLayer] getName]
+      set x      [ord::dbu_to_microns [$box xCenter]]
+      set y      [ord::dbu_to_microns [$box yCenter]]
+      set width  [ord::dbu_to_microns [$box getDX]]
+      set height [ord::dbu_to_microns [$box getDY]]
+      if {$layer eq "TopMetal1" && $width == $ring_width} {
+        lappend side_x $x
+      } elseif {$layer eq "TopMetal2" && $height == $ring_width} {
+        lappend side_y $y
+      } elseif {$layer eq "TopMetal1" && $x > $channel_lx && $x < $channel_ux} {
+        lappend channel_x $x
+      }
+    }
+  }
+  if {$side_x eq {} || $side_y eq {} || $channel_x eq {}} {
+    error "pdn: ring sides or channel strap of $net not found"
+  }
+  foreach y [list [tcl::mathfunc::max {*}$side_y] [tcl::mathfunc::min {*}$side_y]] {
+    foreach x [list [tcl::mathfunc::min {*}$side_x] [lindex $channel_x 0] [tcl::mathfunc::max {*}$side_x]] {
+      puts $taps [format "%s TopMetal2 %.2f %.2f" $net $x $y]
+    }
+  }
+}
+close $taps
+puts "pdn: supply taps in $build_dir/power_taps.txt"
+
+save_stage 3_pdn
