@@ -7,7 +7,6 @@
     "rtl/fbc_clock_gate.sv",
     "rtl/fbc_clock_mux.sv",
     "rtl/fbc_sram_512x32.sv",
-    "rtl/fbc_sram_256x32.sv",
     "rtl/fbc_cmul.sv",
     "rtl/fbc_delay_line.sv",
     "rtl/fbc_fir_bank.sv",
@@ -36,6 +35,7 @@
   "bench": {
     "top": "fbc_tb",
     "files": [
+      "rtl/fbc_sram_256x32.sv",
       "rtl/fbc_rx_port.sv",
       "rtl/fbc_gain.sv",
       "rtl/fbc_timer.sv",
@@ -61,7 +61,10 @@
       "+test=beam",
       "+test=regs",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=first_swap",
+      "+test=guard_fill",
+      "+test=delay_change"
     ]
   },
   "spec": "doc/specification.rst",

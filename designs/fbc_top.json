@@ -72,14 +72,18 @@
       "+test=beam",
       "+test=regs",
       "+test=resets",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=first_swap",
+      "+test=guard_fill",
+      "+test=delay_change"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fbc_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "fbc_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -476,6 +476,7 @@ module fbc_part
   // ==========================================================================
   fbc_sram_512x32 u_delay_ram (
     .clk       (clk),
+    .rst_n     (rst_n_sync),
     .men       (ram_men[0]),
     .wen       (ram_wen[0]),
     .ren       (ram_ren[0]),
@@ -492,6 +493,7 @@ module fbc_part
 
   fbc_sram_512x32 u_dl_ram (
     .clk       (clk),
+    .rst_n     (rst_n_sync),
     .men       (ram_men[1]),
     .wen       (ram_wen[1]),
     .ren       (ram_ren[1]),
@@ -508,6 +510,7 @@ module fbc_part
 
   fbc_sram_512x32 u_ul_ram (
     .clk       (clk),
+    .rst_n     (rst_n_sync),
     .men       (ram_men[2]),
     .wen       (ram_wen[2]),
     .ren       (ram_ren[2]),

@@ -117,7 +117,6 @@ module fbc_reg_port (
       busy         <= 1'b0;
       dropped      <= 1'b0;
       ack_level    <= 1'b0;
-      core_rdata   <= '0;
     end else begin
       access_start <= take_access;
       if (take_access) begin
@@ -131,12 +130,20 @@ module fbc_reg_port (
           busy <= 1'b0;
           if (request_seen && !dropped) begin
             ack_level  <= 1'b1;
-            core_rdata <= access_rdata;
           end
         end
       end else if (ack_level && !request_seen) begin
         ack_level <= 1'b0;
       end
+    end
+  end
+
+  // Read data hold register
+  // It has no reset: an acknowledge already on its way through the
+  // synchronizer when the core is reset must still carry the data it answers.
+  always_ff @(posedge core_clk) begin
+    if (busy && access_done && request_seen && !dropped) begin
+      core_rdata <= access_rdata;
     end
   end
 

@@ -137,6 +137,7 @@ module fbc_sched_ram (
 
   fbc_sram_256x32 u_sched_ram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .men       (men),
     .wen       (wen),
     .ren       (ren),

@@ -4,6 +4,7 @@
 // ============================================================================
 module fbc_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
 
   // Functional port
   input  logic        men,
@@ -51,6 +52,8 @@ module fbc_sram_512x32 (
   end
 
   // Datasheet rule: no access one cycle either side of an A_BIST_EN change
+  // The reset only arms the check, so that a random start state of its
+  // history registers cannot fire it.
   logic bist_en_q;
   logic bist_en_qq;
   logic men_any;
@@ -58,18 +61,24 @@ module fbc_sram_512x32 (
 
   assign men_any = men | bist_men;
 
-  always_ff @(posedge clk) begin
-    bist_en_q  <= bist_en;
-    bist_en_qq <= bist_en_q;
-    men_any_q  <= men_any;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q  <= 1'b0;
+      bist_en_qq <= 1'b0;
+      men_any_q  <= 1'b0;
+    end else begin
+      bist_en_q  <= bist_en;
+      bist_en_qq <= bist_en_q;
+      men_any_q  <= men_any;
+    end
   end
 
   bist_en_quiet_before : assert property (
-    @(posedge clk) (bist_en != bist_en_q) |-> (!men_any && !men_any_q)
+    @(posedge clk) disable iff (!rst_n) (bist_en != bist_en_q) |-> (!men_any && !men_any_q)
   );
 
   bist_en_quiet_after : assert property (
-    @(posedge clk) (bist_en_q != bist_en_qq) |-> !men_any
+    @(posedge clk) disable iff (!rst_n) (bist_en_q != bist_en_qq) |-> !men_any
   );
 
 endmodule

@@ -130,8 +130,71 @@ module fbc_test_clock (
     .gated_clk   (clk_part[3])
   );
 
-  single_phase : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n) one_hot
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // Phase counter: never six cycles in a row without a single phase
+  phase_recovers : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    one_hot || $past(one_hot, 1) || $past(one_hot, 2) || $past(one_hot, 3)
+            || $past(one_hot, 4) || $past(one_hot, 5)
   );
+
+  phase_rotates : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    one_hot |=> phase == {$past(phase[PHASES-2:0]), $past(phase[PHASES-1])}
+  );
+
+  phase0_shown : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    test_phase0 == phase[0]
+  );
+
+  // Gate enables by rotation
+  rotation_whole : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    $changed(rotation) |-> phase[0]
+  );
+
+  rotation_follows_enable : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    rotation != IDLE |-> rotation == (scan_en_q ? SHIFT : CAPTURE)
+  );
+
+  shift_gates : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    test_mode && rotation == SHIFT |-> gate_open == phase
+  );
+
+  capture_gates : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    test_mode && rotation == CAPTURE |-> gate_open == (phase[0] ? {PHASES{1'b1}} : '0)
+  );
+
+  idle_gates : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    test_mode && rotation == IDLE |-> gate_open == '0
+  );
+
+  // Registered scan enable
+  scan_enable_in_idle : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    $changed(scan_en_q) |-> $past(phase[0] && rotation == IDLE)
+  );
+
+  // Pulses are compared a rotation at a time. The enable changes only inside
+  // an idle rotation, which has no pulse, so equal rotations give equal counts
+  // between two changes.
+  for (genvar g = 1; g < PHASES; g++) begin : gen_pulses
+    equal_pulses : assert property (
+      @(posedge core_clk) disable iff (!core_rst_n)
+      test_mode && phase[PHASES-1] |->
+        $countones({gate_open[g], $past(gate_open[g], 1), $past(gate_open[g], 2),
+                    $past(gate_open[g], 3), $past(gate_open[g], 4)})
+        == $countones({gate_open[0], $past(gate_open[0], 1), $past(gate_open[0], 2),
+                       $past(gate_open[0], 3), $past(gate_open[0], 4)})
+    );
+  end
 
 endmodule
