@@ -408,7 +408,8 @@ once a rotation, at the start of phase 0:
 - idle rotation: no gate opens.
 
 A group's pulse is the clock edge at the end of its phase cycle.
-``scan_en`` is registered on ``core_clk``. At the start of each phase 0 the
+``scan_en`` is registered on ``core_clk``, and the level taken at the edge
+that ends phase 3 decides the kind of the next rotation. At the start of each phase 0 the
 controller compares it with the pattern of the last rotation. If it differs,
 the rotation is idle, and the scan enable that drives every scan flop takes
 the new value at the end of that idle phase 0. The flops therefore see it

@@ -46,6 +46,20 @@ if {$enable_kind eq "port"} {
 # strips, so that every chain starts and ends at the north edge with its ports
 # ------------------------------------------------------------------------------
 
+# A flop has a reset when its RESET_B is driven by anything but a tie cell.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set chain_count [llength $scan_chains]
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
@@ -67,6 +81,18 @@ for {set c 0} {$c < $chain_count} {incr c} {
       lappend order [lindex $flop 2]
     }
   }
+
+  # End the chain on a flop that the reset clears, so that scan_out is known
+  # after reset in functional mode. The nearest one to the end is moved there.
+  for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+    if {[has_reset [lindex $order $i]]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    error "scan stitch: chain $c has no flop with a reset"
+  }
+  set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
   lappend chains $order
 }
 
