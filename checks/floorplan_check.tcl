@@ -155,6 +155,8 @@ if {[llength $part_insts] > 0} {
   set region_name spine
 }
 
+set halo [setting macro_halo]
+
 # Macros count as used area, as in the plan and in the sign-off's utilization
 set free [overlap $region $region]
 set used 0.0

@@ -1,0 +1,133 @@
+# ==============================================================================
+# Makefile
+# Synthesis, layout, checks and sign-off of both levels
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+LEVELS := fbc_part fbc_top
+
+include tools/tools.mk
+include flow/flow.mk
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+PART_FILES := $(call design_files,fbc_part)
+TOP_FILES  := $(call design_files,fbc_top)
+
+SIGNOFF_RUN = signoff run -j $(THREADS)
+
+.PHONY: all synth lint bench early eqcheck layout-check cases ci signoff
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: build/fbc_part/synth/fbc_part.v build/fbc_top/synth/fbc_top.v
+
+lint:
+	$(SYNTH_LINT) fbc_part $(PART_FILES)
+	$(SYNTH_LINT) fbc_top $(TOP_FILES)
+
+build/fbc_part/synth/fbc_part.v: $(PART_FILES) designs/fbc_part.json constraints/fbc_part.func.sdc tools/synth.tcl
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	$(call SYNTH_LEVEL,fbc_part,$(@D),$(PART_FILES))
+	cat $(@D)/units.rpt
+
+build/fbc_top/synth/fbc_top.v: $(TOP_FILES) designs/fbc_top.json constraints/fbc_top.func.sdc tools/synth.tcl
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	$(call SYNTH_LEVEL,fbc_top,$(@D),$(TOP_FILES))
+	cat $(@D)/units.rpt
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Layout stages in the order the flow writes them, the last first
+FLOW_STAGES := 7_final 6_route 5_cts 4_place 3_pdn 2_floorplan
+
+# The placed DEF where it is newer than the netlist, else the netlist
+early_input = $(shell d=build/$(1)/4_place.def; v=build/$(1)/synth/$(1).v; \
+  if [ -f $$d ] && [ $$d -nt $$v ]; then echo $$d; else echo $$v; fi)
+
+# The last netlist that the flow wrote from the current synthesis, else that one
+equiv_input = $(shell v=build/$(1)/synth/$(1).v; \
+  for stage in $(FLOW_STAGES); do n=build/$(1)/$$stage.v; \
+    if [ -f $$n ] && [ $$n -nt $$v ]; then v=$$n; break; fi; done; echo $$v)
+
+# $(call check_rules,LEVEL): bench, early and equivalence runs of one level
+define check_rules
+bench-$(1):
+	$$(SIGNOFF_RUN) signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).bench
+
+early-$(1): build/$(1)/synth/$(1).v
+	$$(SIGNOFF_RUN) signoff/$(1).toml --early $$(call early_input,$(1)) --out build/signoff/$(1).early
+
+eqcheck-$(1): build/$(1)/synth/$(1).v
+	$$(EQUIV_RUN) $(1) $$(call equiv_input,$(1))
+
+.PHONY: bench-$(1) early-$(1) eqcheck-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+bench:   $(addprefix bench-,$(LEVELS))
+early:   $(addprefix early-,$(LEVELS))
+eqcheck: $(addprefix eqcheck-,$(LEVELS))
+
+# Router violations and negative slack of each level's routed layout fail,
+# unless signoff/pending lists them as LEVEL-route-drc or LEVEL-route-slack.
+layout-check:
+	failed=0; \
+	for level in $(LEVELS); do \
+	  drc=build/$$level/reports/6_route_drc.rpt; \
+	  timing=""; \
+	  for report in 7_final 6_groute; do \
+	    [ -f build/$$level/reports/$$report.timing.rpt ] && { timing=build/$$level/reports/$$report.timing.rpt; break; }; \
+	  done; \
+	  if [ ! -f $$drc ] || [ -z "$$timing" ]; then echo "layout-check: $$level has no routed layout"; failed=1; continue; fi; \
+	  violations=$$(grep -c "^violation type:" $$drc || true); \
+	  slack=$$(awk '/^worst slack (max|min)/ { v = $$4 + 0; if (!seen || v < worst) { worst = v; seen = 1 } } END { if (seen) print worst }' $$timing); \
+	  echo "layout-check: $$level $$violations router violations, worst slack $$slack ns ($$timing)"; \
+	  if [ -z "$$slack" ]; then echo "layout-check: $$timing holds no slack"; failed=1; fi; \
+	  if [ "$$violations" -gt 0 ] && ! grep -q "^$$level-route-drc " signoff/pending; then failed=1; fi; \
+	  if awk -v s="$$slack" 'BEGIN { exit !(s < 0) }' && ! grep -q "^$$level-route-slack " signoff/pending; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+cases:
+	python3 model/gen_cases.py
+
+# ------------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ------------------------------------------------------------------------------
+
+# CI_FLOW and SIGNOFF_FLOW name the layout targets of both levels, and
+# floorplan-check the placed design's check; flow/flow.mk gives all three.
+CI_FLOW      ?=
+SIGNOFF_FLOW ?=
+
+# Every step runs, so that one failure still shows the others' results.
+ci: tools-check
+	failed=""; \
+	if [ -z "$(CI_FLOW)" ]; then echo "ci: no layout targets in CI_FLOW"; failed=" flow"; fi; \
+	for step in bench synth "$(CI_FLOW)" layout-check early floorplan-check eqcheck; do \
+	  [ -n "$$step" ] || continue; \
+	  echo "ci: $$step"; \
+	  $(MAKE) -k $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+signoff:
+	test -n "$(SIGNOFF_FLOW)" || { echo "signoff: no layout targets in SIGNOFF_FLOW"; exit 1; }
+	rm -rf build/fbc_part build/fbc_top
+	$(MAKE) synth
+	$(MAKE) $(SIGNOFF_FLOW)
+	$(SIGNOFF_RUN) signoff/fbc_part.toml
+	$(SIGNOFF_RUN) signoff/fbc_top.toml

@@ -1,0 +1,76 @@
+# ==============================================================================
+# fbc_part.shift.sdc
+# Partition constraints, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+# One stagger group's shift clock, 25 MHz
+set period 40.0
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late  -cell_delay -net_delay 1.05
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift: test mode holds the synchronized reset released, and the scan
+# muxes select the chain.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+# The partition's views are written without drivers, since the timing model
+# would otherwise count the driver into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The same shares of the period as in functional mode (30% outside).
+set budget [expr {0.30 * $period}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set stream_in [get_ports {rx_* ref_* tdd_* cfg_req cfg_we cfg_addr* cfg_wdata* mbist_en mbist_req mbist_we mbist_addr* mbist_data mbist_clr}]
+set_input_delay  {*}$outside -max $budget $stream_in
+set_input_delay  {*}$outside -min 0.0     $stream_in
+
+set stream_out [get_ports {err_* cfg_ack cfg_rdata* mbist_fail*}]
+set_output_delay {*}$outside -max $budget $stream_out
+set_output_delay {*}$outside -min 0.0     $stream_out
+
+# ------------------------------------------------------------------------------
+# Test ports
+# ------------------------------------------------------------------------------
+
+set_input_delay  {*}$outside -max $budget [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0.0     [get_ports scan_in*]
+
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0     [get_ports scan_out*]
+
+# ------------------------------------------------------------------------------
+# Reset
+# ------------------------------------------------------------------------------
+
+# rst_n is asynchronous and reaches only the two-stage synchronizer, so its
+# path is bounded at 4 ns, half the core period, without regard to the clock,
+# and it has no hold check.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

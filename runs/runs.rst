@@ -1,0 +1,190 @@
+==================
+Georgette-FBC runs
+==================
+
+1 Runs
+======
+
+The following table lists every run of the flow, with the last stage that it
+reached. Synthesis slack is the synthesis tool's estimate of the layout at the
+slow corner (8 ns), before scan, clock tree and repair. Area is the standard
+cell area without the SRAMs.
+
+=== ========== ==== ========== ======== ===== ====== ======== ===== ==========
+No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
+=== ========== ==== ========== ======== ===== ====== ======== ===== ==========
+1   fbc_part   8    synthesis  +0.07    0.0   n/a    n/a      n/a   430,623
+2   fbc_top    8    synthesis  +0.04    0.0   n/a    n/a      n/a   188,481
+3   fbc_part   4-10 synthesis  see 2    0.0   n/a    n/a      n/a   see 2
+4   fbc_part   6    synthesis  +0.06    0.0   n/a    n/a      n/a   356,693
+5   fbc_top    6    synthesis  +0.004   0.0   n/a    n/a      n/a   188,378
+6   fbc_top    6    placement  +0.17    0.0   n/a    n/a      n/a   230,662
+7   fbc_top    6    placement  +1.57    0.0   n/a    n/a      n/a   230,662
+8   fbc_part   6    synthesis  +0.06    0.0   n/a    n/a      n/a   356,693
+9   fbc_top    6    synthesis  +0.03    0.0   n/a    n/a      n/a   188,238
+10  fbc_part   6    final      +0.93    0.0   +0.09  18       0     424,388
+11  fbc_top    6    routing    +1.69    0.0   +0.10  4,621    129   238,631
+=== ========== ==== ========== ======== ===== ====== ======== ===== ==========
+
+Runs 8 and 9 synthesized the RTL after its last changes to the register port,
+the schedule SRAM wrapper and the partition's ports, and are the netlists in
+force. The partition's netlist did not change in size, and the top gained 10
+cells. Every synthesis self-check proved each step from the design as read
+to the netlist.
+
+Runs 10 and 11 are the layout of the CI run on a clean copy of the project,
+which took 4 minutes 36 seconds on four cores. Their slack is the flow's own
+report at the slow corner (after global routing at the top), overflow is the
+global router's count of tracks, and DRC is the detailed router's count. Area
+is the standard cell area after the clock tree, without the SRAMs and
+partitions. The top's 129 violations (85 shorts and 40 spacing faults on
+TopMetal1 at the west core edge) are listed as pending, and its die was
+2,204.64 x 2,358.72 um (5.20 mm2).
+
+2 Choice of TAPS
+================
+
+Run 3 synthesized the partition once for each accepted value of TAPS, from
+the same RTL as run 4, with only the package constant changed. The following
+table gives the counts. Counted cells leave out buffers and ties, as the
+sign-off size limit does.
+
+==== ====== ======= ====== ======== ========== ==============
+TAPS Cells  Counted Flops  Buffers  Area (um2) Slack (ns)
+==== ====== ======= ====== ======== ========== ==============
+4    20,395 19,498  2,170  897      279,688    +0.007
+5    25,710 24,849  2,506  861      343,100    +0.08
+6    26,714 25,722  2,595  992      356,693    +0.06
+7    31,814 30,718  2,910  1,096    417,756    +0.09
+8    32,826 31,554  2,999  1,272    430,623    +0.07
+9    37,666 36,305  3,333  1,361    488,931    +0.02
+10   38,388 36,761  3,422  1,627    503,282    +0.13
+==== ====== ======= ====== ======== ========== ==============
+
+TAPS = 6 was chosen because its 26,714 cells lie nearest the planned 28,000
+cells a partition. The count rises in steps at odd values, where a further
+multiplier set is added, and the coefficient banks and LMS grow with every
+tap.
+
+3 Cell counts by unit
+=====================
+
+The following table gives the partition's cells by unit in runs 4 and 8,
+which are equal, with the TAPS = 8 count of run 1 beside it.
+
+============== ====== ====== ======== ========== ============
+Unit           Cells  Flops  Buffers  Area (um2) Run 1 cells
+============== ====== ====== ======== ========== ============
+u_fir_bank     11,508    762      239    140,501       15,402
+u_coef_banks    5,184    384      278     65,475        6,876
+u_lms           4,467    431      114     59,152        4,426
+u_est_store     1,308    265       93     22,417        1,344
+u_swap_ctrl     1,265    188       96     19,356        1,338
+u_delay_line      871    250       54     17,579        1,044
+u_canceller       372     25        1      4,761          373
+u_regs            307     59       15      5,156          295
+SRAM wrappers     281     96       57      6,302          281
+u_bist_collar     156     11        8      1,981          151
+u_rst_sync          2      2        0         98            2
+partition own     993    122       37     13,914        1,294
+Total          26,714  2,595      992    356,693       32,826
+============== ====== ====== ======== ========== ============
+
+The following table gives the top's own cells by unit in run 9. The four
+partitions are black boxes there.
+
+================ ====== ====== ======== ==========
+Unit             Cells  Flops  Buffers  Area (um2)
+================ ====== ====== ======== ==========
+u_gain            8,101    690      286    104,093
+u_cfg_master      1,427    423       83     29,388
+u_timer           1,041    254       17     19,722
+u_reg_port          570    172       49     11,790
+u_sched             247    101       28      6,254
+u_mbist             243     59        6      4,526
+u_rx_port           208    205        0     10,070
+u_tcc                56     17        0      1,274
+u_core_rst_sync       3      3        0        147
+u_reg_rst_sync        2      2        0         98
+u_reg_clk_mux         1      0        0         20
+top own             125      0       17        856
+Total            12,024  1,926      486    188,238
+================ ====== ====== ======== ==========
+
+The top's own logic is 12,024 cells against the planned 16,000, and the
+partition's 26,714 against 28,000. Both lie within the sign-off size limits
+(56,000 and 32,000 cells, buffers and ties aside).
+
+4 Early checks
+==============
+
+The early sign-off run judges the constraints of every mode and corner on a
+netlist or a placed DEF, with ideal clocks. The following table gives its
+results after the fixes of the record on early checks and crossings. The
+placed DEFs are those of the CI run.
+
+========= ======================= ===== =========== ========== ===== =========
+Level     Input                   Lock  Constrained Exceptions SDC   Endpoints
+========= ======================= ===== =========== ========== ===== =========
+fbc_part  synthesized netlist     2/2   33/33       3/3        38/38 13,706
+fbc_part  placed DEF              2/2   33/33       3/3        38/38 26,684
+fbc_top   synthesized netlist     2/2   33/33       3/3        39/39 12,583
+fbc_top   placed DEF              2/2   33/33       3/3        39/39 22,102
+========= ======================= ===== =========== ========== ===== =========
+
+Every verdict was SIGNOFF PARTIAL, the best that an early run gives. The top
+was judged with the views of the routed partition, so the paths into and out
+of the partitions were timed. Taps were not judged, because the kit needs
+none.
+
+5 Crossings
+===========
+
+The crossing check needs a DEF, so it was run on the routed layouts of the
+CI run. The partition passed 7 of 7 items and the top 18 of 18, in every
+mode: both resets, the request and acknowledge synchronizers, the command and
+read data registers as qualified data, mbist_mode and mbist_start. The
+entries for the test modes, for the partitions' reset pins and for the test
+clock controller's direct reset are taken on their reason and are not
+verified.
+
+6 Equivalence
+=============
+
+The following table gives the proofs of the netlists against the RTL.
+
+========= ===================== ========== ======== ===============
+Level     Netlist               Verdict    Time (s) Held inputs
+========= ===================== ========== ======== ===============
+fbc_part  synthesized (run 8)   equivalent 5        none
+fbc_top   synthesized (run 9)   equivalent 3        none
+fbc_part  final layout (run 10) equivalent 12       scan enable 0
+fbc_top   routed (run 11)       equivalent 5        scan enable 0
+========= ===================== ========== ======== ===============
+
+The SRAMs and, at the top, the four partitions were compared at their pins,
+and fill cells were dropped as cells without function. A copy of the
+partition's netlist with one NAND gate in the canceller turned into a NOR
+gate was reported not equivalent (exit 1), so the proof does fail on a faulty
+netlist. Pulses on clocks and resets and the scan logic were not compared, as
+the record on equivalence explains.
+
+7 CI run
+========
+
+The following table gives the steps of the CI run on a clean copy of the
+project.
+
+================= ======================================================
+Step              Result
+================= ======================================================
+bench             both levels passed (13 and 14 items), 62.5 Msps, latency
+                  8 cycles, swap 12 cycles
+synthesis         runs 8 and 9
+layout            runs 10 and 11, both levels routed
+layout check      passed, with the top's router violations pending
+early             both placed DEFs, nothing failed
+floorplan check   failed, with an error in its own script after the
+                  partition's orientation and utilization items
+equivalence       both last netlists equivalent
+================= ======================================================
