@@ -584,8 +584,26 @@ edges. The scan shift workload (50% toggle) is held to the same shares.
 12 Sizes and results
 ====================
 
-This section records the figures of the implementation runs. It is filled in
-from the first synthesis on.
+The first synthesis counted the partition's cells at each value of TAPS, as
+the following table gives (runs 1 to 3 of the run records). TAPS = 6 is the
+value nearest the planned 28,000 cells, so it is the package's value.
+
+===== ======== ========
+TAPS  Cells    Note
+===== ======== ========
+4     20,395
+5     25,710
+6     26,714   chosen
+7     31,814
+8     32,826   planned
+9     37,666
+10    38,388
+===== ======== ========
+
+The top's own logic has 12,024 cells against the estimate of 16,000. Its gain
+stage (8,070 cells at TAPS = 8) is most of it. No function was added or cut to
+reach either size. The outlines follow from these areas at 62%: the partition
+is 1,022.40 x 1,016.82 um and the die 2,204.64 x 2,358.72 um (5.20 mm2).
 
 13 Verification plan
 ====================

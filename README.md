@@ -9,7 +9,11 @@ beam and direction from two more SRAMs. The top holds the slot and guard timer
 with its schedule SRAM, the forward gain stage, the register port, memory BIST
 and the staggered scan clocks.
 
-Layout: not yet drawn (the first placed layout is recorded in runs/).
+![Placed top: four partitions around the spine](doc/pictures/fbc_top_placed.png)
+
+The picture shows the placed top (run 7 of runs/runs.rst): the four partitions
+around the spine with the schedule SRAM, the 40 um channel and the power grid.
+doc/pictures/fbc_part_routed.png shows the routed partition.
 
 ## Targets and results
 
@@ -18,14 +22,24 @@ measured figure, with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, setup | 8.0 ns | not measured yet | |
-| RX to TX latency | at most 9 cycles | not measured yet | |
-| Coefficient swap | at most 32 cycles | not measured yet | |
-| Stream rate | at least 61.44 Msps | not measured yet | |
-| Die area | at most 7 mm2 | not measured yet | |
-| Static IR drop | 0.3% partition, 1.3% top | not measured yet | |
+| Partition setup, slow corner | 8.0 ns, WNS >= 0 | +0.85 ns extracted, +0.59 ns placed | runs 5, 6 (commit 833df1c) |
+| Top setup, slow corner, placed | 8.0 ns | +1.57 ns | run 7 (commit 86630b5) |
+| Partition hold, slow corner | >= 0 | +0.09 ns | run 6 |
+| RX to TX latency | at most 9 cycles | 8 cycles | bench run workload, commit 52515d9 |
+| Coefficient swap | at most 32 cycles | 12 cycles | bench run tdd |
+| Stream rate | at least 61.44 Msps | 62.5 Msps | bench run workload |
+| Die area | at most 7 mm2 | 5.20 mm2 (2,204.64 x 2,358.72 um) | run 7 |
+| Utilization at floorplan | 62% | partition 61.8%, spine 61.3% | runs 5, 7 |
+| Static IR drop, partition | 0.3% | 0.09% (1.09 mV at 36.5 mW) | partition sign-off items on run 6 |
+| Static IR drop, top (trial) | 1.3% (15.6 mV) | 10.4 mV VDD, 11.0 mV VSS at 30 mW a partition (estimate) | runs/fbc_top_ir_trial.rst |
+| Router violations, top | 0 | 129 (pending) | run 11 |
 
-The design is not signed off.
+Cell counts at synthesis (TAPS = 6): 26,714 a partition and 12,024 of the
+top's own logic (planned 28,000 and 16,000), runs 8 and 9.
+
+The design is not signed off: no whole sign-off run has been made, the top
+has not routed clean, and the mutant check caught 21 of 30 (bar 26) in the
+last run. signoff/pending lists the open items.
 
 ## Building
 
