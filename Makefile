@@ -60,10 +60,15 @@ equiv_input = $(shell v=build/$(1)/synth/$(1).v; \
   for stage in $(FLOW_STAGES); do n=build/$(1)/$$stage.v; \
     if [ -f $$n ] && [ $$n -nt $$v ]; then v=$$n; break; fi; done; echo $$v)
 
+# The top's bench tests every module, the partitions' included, so coverage
+# and mutants run there.
+BENCH_CHECKS_fbc_part := lock,design,bench
+BENCH_CHECKS_fbc_top  := lock,design,bench,coverage,mutants
+
 # $(call check_rules,LEVEL): bench, early and equivalence runs of one level
 define check_rules
 bench-$(1):
-	$$(SIGNOFF_RUN) signoff/$(1).toml --only lock,design,bench --out build/signoff/$(1).bench
+	$$(SIGNOFF_RUN) signoff/$(1).toml --only $$(BENCH_CHECKS_$(1)) --out build/signoff/$(1).bench
 
 early-$(1): build/$(1)/synth/$(1).v
 	$$(SIGNOFF_RUN) signoff/$(1).toml --early $$(call early_input,$(1)) --out build/signoff/$(1).early
