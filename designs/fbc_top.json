@@ -75,7 +75,9 @@
       "+test=mbist",
       "+test=first_swap",
       "+test=guard_fill",
-      "+test=delay_change"
+      "+test=delay_change",
+      "+test=mirror",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -397,6 +397,7 @@ module fbc_tb;
   longint phase_from   = 0;
   bit     mbist_ran    = 1'b0;
   bit     in_test      = 1'b0;
+  bit     mirror       = 1'b0;
 
   function automatic void tx_compare(tx_expect_t entry);
     tx_word_t seen;
@@ -449,6 +450,16 @@ module fbc_tb;
     end
   endfunction
 
+  // Every stream carries the same samples, so every partition must answer alike
+  function automatic void mirror_check();
+    for (int k = 1; k < 4; k++)
+      if (tx_valid[k] !== tx_valid[0] ||
+          {tx_q[12*k +: 12], tx_i[12*k +: 12]} !== {tx_q[11:0], tx_i[11:0]})
+        fail($sformatf("stream %0d TX %b (q,i) %h differs from stream 0 %b %h on equal streams",
+                       k, tx_valid[k], {tx_q[12*k +: 12], tx_i[12*k +: 12]}, tx_valid[0],
+                       {tx_q[11:0], tx_i[11:0]}));
+  endfunction
+
   function automatic void tx_check();
     if (!checking) return;
 
@@ -464,6 +475,7 @@ module fbc_tb;
         fail($sformatf("TX strobe %b with no accepted RX sample behind it", tx_valid));
       else
         tx_compare(expect_queue.pop_front());
+      if (mirror) mirror_check();
     end else if (expect_queue.size() > 0 &&
                  cycle + 1 - expect_queue[0].take > RX_TX_LATENCY + 2) begin
       fail($sformatf("no TX sample for the RX sample taken at cycle %0d", expect_queue[0].take));
@@ -524,9 +536,13 @@ module fbc_tb;
   endfunction
 
   function automatic void drive_strobe(logic [3:0] mask, bit frame);
+    logic [11:0] same_i;
+    logic [11:0] same_q;
+    same_i   = random_sample();
+    same_q   = random_sample();
     rx_valid = mask;
-    rx_i     = random_lanes();
-    rx_q     = random_lanes();
+    rx_i     = mirror ? {4{same_i}} : random_lanes();
+    rx_q     = mirror ? {4{same_q}} : random_lanes();
     rx_frame = frame;
     scan_in  = 10'(random32());
   endfunction
@@ -627,6 +643,17 @@ module fbc_tb;
       end
     end
     ack_last = reg_ack;
+  end
+
+  // Register outputs move only at a reg_clk edge, or when reg_rst_n falls
+  realtime reg_rise_at = -1.0;
+
+  always @(posedge reg_clk) reg_rise_at = $realtime;
+
+  always @(reg_ack or reg_rdata) begin
+    if (reg_check && !in_test && test_mode === 1'b0 && reg_rst_n === 1'b1 && $realtime != reg_rise_at)
+      fail($sformatf("reg_ack %b or reg_rdata %h changed %0.3f ns after the last reg_clk edge",
+                     reg_ack, reg_rdata, $realtime - reg_rise_at));
   end
 
   task automatic reg_edge();
@@ -1869,6 +1896,208 @@ module fbc_tb;
   endtask
 
   // ==========================================================================
+  // Run: mirror
+  // ==========================================================================
+
+  // Partitions are read one after another, so the reads are placed between the
+  // write-back and the next preload, where nothing in BANKS moves.
+  task automatic mirror_registers(string when);
+    logic [31:0] first;
+    logic [31:0] data;
+    logic [11:0] offsets[3] = '{PR_BANKS, PR_SWAP_CYCLES, PR_STATUS};
+    for (int r = 0; r < 3; r++)
+      for (int p = 0; p < 4; p++) begin
+        reg_read(part_reg(p, offsets[r]), data);
+        if (p == 0) first = data;
+        else if (data !== first)
+          fail($sformatf("partition register %h of partition %0d reads %h, partition 0 %h, %s",
+                         offsets[r], p, data, first, when));
+      end
+  endtask
+
+  function automatic logic [31:0] small_coef();
+    logic [31:0] r;
+    r = random32();
+    return {{6{r[25]}}, r[25:16], {6{r[9]}}, r[9:0]};
+  endfunction
+
+  task automatic run_mirror();
+    int          beams[4];
+    logic [31:0] word;
+    logic [15:0] gain;
+    int          shift;
+    int          delay;
+
+    power_up(1'b0);
+    mirror       = 1'b1;
+    stream_exact = 4'h0;
+
+    // Equal sets, schedule and settings in every partition
+    for (int n = 0; n < 4; n++) begin
+      bit fresh;
+      do begin
+        beams[n] = random_range(0, BEAMS - 1);
+        fresh = 1'b1;
+        for (int m = 0; m < n; m++) if (beams[m] == beams[n]) fresh = 1'b0;
+      end while (!fresh);
+    end
+    for (int n = 0; n < 4; n++)
+      for (int u = 0; u < 2; u++)
+        for (int k = 0; k < TAPS; k++) begin
+          word = small_coef();
+          for (int p = 0; p < 4; p++) coef_write(p, u[0], beams[n] * TAPS + k, word);
+        end
+    shift = random_range(6, 10);
+    delay = random_range(DELAY_LEAST, 120);
+    for (int p = 0; p < 4; p++) begin
+      reg_write(part_reg(p, PR_CTRL), {19'h0, 5'(shift), 7'h0, 1'b1});
+      reg_write(part_reg(p, PR_DELAY), 32'(delay));
+    end
+    gain = 16'(random_range(16'h0800, 16'h1800));
+    for (int k = 0; k < 4; k++) set_gain(k, gain);
+    for (int e = 0; e < 4; e++) sched_write(e, sched_entry(e % 2 == 1, beams[e]));
+    set_timer_lengths(512, 24, 16, 4);
+
+    // Adaptation across swaps
+    traffic_start(1, 2);
+    timer_start();
+    for (int s = 1; s <= 4; s++) begin
+      wait_slot_sample(s, 150);
+      mirror_registers($sformatf("in slot %0d", s));
+    end
+
+    // Memory BIST over a switch strobe, entered after the preload point
+    wait_slot_sample(5, slot_len_used(512) - load_lead_used(16) + 4);
+    core_wait(random_range(0, 7));
+    mbist_mode = 1'b1;
+    wait_slot_sample(6, 100);
+    mbist_mode = 1'b0;
+    core_wait(16);
+    mirror_registers("after memory BIST over a switch");
+    for (int s = 7; s <= 9; s++) begin
+      wait_slot_sample(s, 150);
+      mirror_registers($sformatf("in slot %0d after memory BIST", s));
+    end
+    traffic_stop();
+    mirror = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Run: capture
+  // ==========================================================================
+
+  // In capture rotations every group takes one edge at the end of phase 0, so
+  // the chip runs as in functional mode with one edge every 5 cycles.
+  localparam int ROTATION = 5;
+
+  bit          capture_on = 1'b0;
+  longint      capture_take[$];
+  logic [47:0] capture_i[$];
+  logic [47:0] capture_q[$];
+
+  function automatic void capture_check();
+    logic [3:0] want;
+    longint     from;
+    while (capture_take.size() > 0 && cycle >= capture_take[0] + ROTATION * RX_TX_LATENCY) begin
+      void'(capture_take.pop_front());
+      void'(capture_i.pop_front());
+      void'(capture_q.pop_front());
+    end
+    from = (capture_take.size() > 0) ? capture_take[0] + ROTATION * (RX_TX_LATENCY - 1) : -1;
+    want = (from >= 0 && cycle >= from) ? 4'hF : 4'h0;
+    if (tx_valid !== want) begin
+      fail($sformatf("capture rotations: tx_valid %b, expected %b", tx_valid, want));
+    end else if (want != 4'h0) begin
+      if (tx_guard !== 1'b0 || tx_dir !== 1'b0)
+        fail($sformatf("capture rotations: tx_guard %b tx_dir %b with the timer off", tx_guard, tx_dir));
+      for (int k = 0; k < 4; k++)
+        if ({tx_q[12*k +: 12], tx_i[12*k +: 12]} !==
+            {gain_sample(capture_q[0][12*k +: 12], 16'h1000), gain_sample(capture_i[0][12*k +: 12], 16'h1000)})
+          fail($sformatf("capture rotations: stream %0d TX (q,i) %h, RX was %h", k,
+                         {tx_q[12*k +: 12], tx_i[12*k +: 12]},
+                         {capture_q[0][12*k +: 12], capture_i[0][12*k +: 12]}));
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    #(core_sample);
+    if (capture_on) capture_check();
+  end
+
+  // One strobe in a phase 0 cycle, taken by the top's edge that ends it
+  task automatic capture_samples(int count);
+    case_owns_streams = 1'b1;
+    capture_on        = 1'b1;
+    for (int n = 0; n < count; n++) begin
+      do begin
+        @(posedge core_clk);
+        #(core_drive);
+        drive_idle();
+      end while (test_phase0 !== 1'b1);
+      drive_strobe(4'hF, 1'b0);
+      capture_take.push_back(cycle + 1);
+      capture_i.push_back(rx_i);
+      capture_q.push_back(rx_q);
+      repeat (random_range(ROTATION + 1, 3 * ROTATION)) begin
+        @(posedge core_clk);
+        #(core_drive);
+        drive_idle();
+      end
+    end
+    while (capture_take.size() > 0) begin
+      @(posedge core_clk);
+      #(core_drive);
+      drive_idle();
+    end
+    capture_on        = 1'b0;
+    case_owns_streams = 1'b0;
+  endtask
+
+  task automatic run_capture();
+    logic [31:0] delay;
+
+    power_up(1'b0);
+    traffic_stop();
+
+    // Enter with scan_en low, so every rotation is a capture rotation
+    @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b0;
+    reset_count++;
+    core_wait(CORE_RESET_MIN);
+    in_test   = 1'b1;
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    core_wait(1);
+    core_rst_n = 1'b1;
+    core_wait(2 * ROTATION);
+
+    // Register port on the top's group clock
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(part_reg(p, PR_INFO), INFO_VALUE, 32'hFFFF_FFFF, "in capture rotations");
+      delay = 32'(random_range(DELAY_LEAST, 511));
+      reg_write(part_reg(p, PR_DELAY), delay);
+      reg_expect(part_reg(p, PR_DELAY), delay, 32'hFFFF_FFFF, "in capture rotations");
+    end
+    reg_expect(R_GAIN0, GAIN_UNITY, 32'hFFFF_FFFF, "in capture rotations");
+
+    capture_samples(24);
+
+    // Leave with core_rst_n low
+    core_rst_n = 1'b0;
+    core_wait(1);
+    test_mode = 1'b0;
+    core_wait(CORE_RESET_MIN);
+    core_rst_n = 1'b1;
+    in_test    = 1'b0;
+    core_wait(RELEASE_DROP + 2);
+    expect_reset_values("after capture rotations");
+    traffic_start(1, 2);
+    check_passthrough(200);
+    traffic_stop();
+  endtask
+
+  // ==========================================================================
   // Runs on model cases
   // ==========================================================================
 
@@ -1901,6 +2130,8 @@ module fbc_tb;
       "regs":   run_regs();
       "resets": run_resets();
       "mbist":  run_mbist();
+      "mirror": run_mirror();
+      "capture": run_capture();
       default:  run_case(case_name);
     endcase
 
