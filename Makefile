@@ -18,7 +18,7 @@ TOP_FILES  := $(call design_files,fbc_top)
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
-.PHONY: all synth lint bench early eqcheck layout-check cases ci signoff
+.PHONY: all synth lint bench early equiv layout-check cases ci signoff
 
 all: synth
 
@@ -73,17 +73,17 @@ bench-$(1):
 early-$(1): build/$(1)/synth/$(1).v
 	$$(SIGNOFF_RUN) signoff/$(1).toml --early $$(call early_input,$(1)) --out build/signoff/$(1).early
 
-eqcheck-$(1): build/$(1)/synth/$(1).v
+equiv-$(1): build/$(1)/synth/$(1).v
 	$$(EQUIV_RUN) $(1) $$(call equiv_input,$(1))
 
-.PHONY: bench-$(1) early-$(1) eqcheck-$(1)
+.PHONY: bench-$(1) early-$(1) equiv-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 
 bench:   $(addprefix bench-,$(LEVELS))
 early:   $(addprefix early-,$(LEVELS))
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equiv: $(addprefix equiv-,$(LEVELS))
 
 # Router violations and negative slack of each level's routed layout fail,
 # unless signoff/pending lists them as LEVEL-route-drc or LEVEL-route-slack.
@@ -121,7 +121,7 @@ SIGNOFF_FLOW ?=
 ci: tools-check
 	failed=""; \
 	if [ -z "$(CI_FLOW)" ]; then echo "ci: no layout targets in CI_FLOW"; failed=" flow"; fi; \
-	for step in bench synth "$(CI_FLOW)" layout-check early floorplan-check eqcheck; do \
+	for step in bench synth "$(CI_FLOW)" layout-check early floorplan-check equiv; do \
 	  [ -n "$$step" ] || continue; \
 	  echo "ci: $$step"; \
 	  $(MAKE) -k $$step || failed="$$failed $$step"; \
