@@ -1,0 +1,141 @@
+# ==============================================================================
+# checks.mk
+# Own checks of the targets that sign-off does not measure
+# ==============================================================================
+
+# Inputs are the final layouts and their views. Every name may be pointed at
+# a copy, so that the checks can run beside a rebuild.
+OWN_DIR     ?= build/own_checks
+OWN_TOP     ?= build/fbc_top/7_final
+OWN_PART    ?= build/fbc_part/7_final
+OWN_VIEWS   ?= build/fbc_part/views
+OWN_TAPS    ?= build/fbc_top/power_taps.txt
+OWN_PLACED_fbc_part ?= build/fbc_part/4_place.def
+OWN_PLACED_fbc_top  ?= build/fbc_top/4_place.def
+OWN_THREADS ?= 3
+
+# Functional power of each level: signoff takes the sign-off run's instance
+# table, activity the flow's input activity.
+OWN_FUNC_POWER_fbc_part ?= signoff
+OWN_FUNC_POWER_fbc_top  ?= signoff
+OWN_POWER_TABLE_fbc_part ?= build/signoff/fbc_part/power/instances.tsv
+OWN_POWER_TABLE_fbc_top  ?= build/signoff/fbc_top/power/instances.tsv
+
+OWN_CHECKS := flat-timing clock-check stagger-check hold-check ir-check region-check
+
+$(OWN_DIR)/%: private THREADS = $(OWN_THREADS)
+$(OWN_CHECKS): private THREADS = $(OWN_THREADS)
+
+# ------------------------------------------------------------------------------
+# Timing sessions, one a view, mode and corner
+# ------------------------------------------------------------------------------
+
+OWN_MODES := func shift capture mbist
+OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,slow fast,flat-$(mode)-$(corner) views-$(mode)-$(corner))) \
+                flat-func-typ flat-shift-typ
+
+# The layouts are prerequisites only where they exist, and each summary
+# first fails on a missing one, so that no earlier session stands in for it.
+OWN_TIMING_FILES  := $(OWN_TOP).v $(OWN_TOP).spef $(OWN_PART).v $(OWN_PART).spef $(OWN_VIEWS)/fbc_part.lef
+OWN_TIMING_INPUTS := checks/flat_timing.tcl $(wildcard $(OWN_TIMING_FILES) $(OWN_VIEWS)/fbc_part_*.lib \
+                     constraints/fbc_top.*.sdc)
+own_inputs = for file in $(OWN_TIMING_FILES); do test -f $$file || { echo "own checks: $$file is missing"; exit 1; }; done
+
+own_session = $(addprefix $(OWN_DIR)/timing/,$(addsuffix /slack.tsv,$(1)))
+
+$(OWN_DIR)/timing/%/slack.tsv: $(OWN_TIMING_INPUTS)
+	mkdir -p $(@D)
+	FLOW_LEVEL=fbc_top OWN_VIEW=$(word 1,$(subst -, ,$*)) OWN_MODE=$(word 2,$(subst -, ,$*)) \
+	  OWN_CORNER=$(word 3,$(subst -, ,$*)) OWN_TOP=$(OWN_TOP) OWN_PART=$(OWN_PART) OWN_VIEWS=$(OWN_VIEWS) \
+	  OWN_OUT=$(@D) $(PNR_RUN) checks/flat_timing.tcl > $(@D)/session.log 2>&1 \
+	  || { rm -f $@ $(@D)/arrivals.tsv; tail -20 $(@D)/session.log; exit 1; }
+	grep "^flat timing:" $(@D)/session.log
+
+flat-timing: $(call own_session,$(OWN_SESSIONS)) checks/flat_timing.py
+	$(own_inputs)
+	python3 checks/flat_timing.py $(OWN_DIR)/timing
+
+clock-check: $(call own_session,flat-func-slow flat-func-typ flat-func-fast) checks/clock_tree.py
+	$(own_inputs)
+	python3 checks/clock_tree.py $(OWN_DIR)/timing
+
+stagger-check: $(call own_session,flat-shift-slow flat-shift-typ flat-shift-fast) checks/stagger.py
+	$(own_inputs)
+	python3 checks/stagger.py $(OWN_DIR)/timing
+
+# ------------------------------------------------------------------------------
+# Hold buffers and static drop, the partition before the top
+# ------------------------------------------------------------------------------
+
+hold-check: checks/hold_buffers.tcl
+	mkdir -p $(OWN_DIR)/hold
+	rm -f $(OWN_DIR)/hold/*.tsv
+	status=0; \
+	for level in fbc_part fbc_top; do \
+	  design=$(OWN_PART); [ $$level = fbc_top ] && design=$(OWN_TOP); \
+	  FLOW_LEVEL=$$level OWN_DEF=$$design.def OWN_VIEWS=$(OWN_VIEWS) OWN_OUT=$(OWN_DIR)/hold \
+	    $(PNR_RUN) checks/hold_buffers.tcl > $(OWN_DIR)/hold/$$level.log 2>&1 || status=1; \
+	  grep -v -E "^\[(INFO|WARNING)|^read |^generated-by" $(OWN_DIR)/hold/$$level.log; \
+	done; \
+	exit $$status
+
+ir-check: checks/ir_drop.tcl
+	mkdir -p $(OWN_DIR)/ir
+	rm -f $(OWN_DIR)/ir/*.tsv
+	status=0; \
+	for workload in func shift; do \
+	  for level in fbc_part fbc_top; do \
+	    design=$(OWN_PART); source=$(OWN_FUNC_POWER_fbc_part); table=$(OWN_POWER_TABLE_fbc_part); \
+	    if [ $$level = fbc_top ]; then \
+	      design=$(OWN_TOP); source=$(OWN_FUNC_POWER_fbc_top); table=$(OWN_POWER_TABLE_fbc_top); \
+	    fi; \
+	    log=$(OWN_DIR)/ir/$$level.$$workload.log; \
+	    FLOW_LEVEL=$$level OWN_WORKLOAD=$$workload OWN_DESIGN=$$design OWN_FUNC_POWER=$$source \
+	      OWN_POWER_TABLE=$$table OWN_VIEWS=$(OWN_VIEWS) OWN_TAPS=$(OWN_TAPS) OWN_OUT=$(OWN_DIR)/ir \
+	      $(PNR_RUN) checks/ir_drop.tcl > $$log 2>&1 || status=1; \
+	    grep -v -E "^\[(INFO|WARNING)|^read |^wrote |^generated-by|^#|^(Net|Corner|Total power|Supply|Worstcase|Average|Percentage) " $$log; \
+	  done; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Regions of the placed design
+# ------------------------------------------------------------------------------
+
+region-check: checks/floorplan_check.tcl checks/regions.py
+	mkdir -p $(OWN_DIR)/regions
+	for level in fbc_part fbc_top; do \
+	  design=$(OWN_PLACED_fbc_part); [ $$level = fbc_top ] && design=$(OWN_PLACED_fbc_top); \
+	  FLOW_LEVEL=$$level FLOORPLAN_DESIGN=$$design \
+	    $(PNR_RUN) checks/floorplan_check.tcl > $(OWN_DIR)/regions/$$level.log 2>&1 || true; \
+	done
+	python3 checks/regions.py $(OWN_DIR)/regions
+
+# ------------------------------------------------------------------------------
+# All of them
+# ------------------------------------------------------------------------------
+
+# Every check runs, so that one failure still shows the others' results.
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; fi; \
+	echo "own checks: passed"
+
+# Each check must fail on its own bad input, made from the same layouts.
+own-checks-test: private THREADS = $(OWN_THREADS)
+own-checks-test: $(call own_session,$(OWN_SESSIONS))
+	failed=""; \
+	for test in flat_timing/resistive_wires clock_tree/late_partition stagger/early_group \
+	            hold_buffers/renamed_buffers ir_drop/heavy_partitions regions/wide_channel; do \
+	  PNR_RUN="$(PNR_RUN)" OWN_DIR=$(OWN_DIR) OWN_TOP=$(OWN_TOP) OWN_PART=$(OWN_PART) OWN_VIEWS=$(OWN_VIEWS) \
+	    OWN_TAPS=$(OWN_TAPS) OWN_PLACED_fbc_part=$(OWN_PLACED_fbc_part) OWN_PLACED_fbc_top=$(OWN_PLACED_fbc_top) \
+	    sh tests/$$test.sh || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-test: not caught:$$failed"; exit 1; fi; \
+	echo "own-checks-test: PASS"
+
+.PHONY: $(OWN_CHECKS) own-checks own-checks-test

@@ -1,0 +1,343 @@
+# ==============================================================================
+# ir_drop.tcl
+# Static drop of one level for one workload
+# ==============================================================================
+
+source flow/common/kit.tcl
+source flow/$level.cfg.tcl
+
+set workload $::env(OWN_WORKLOAD)
+set design   $::env(OWN_DESIGN)
+set out      $::env(OWN_OUT)
+file mkdir $out
+
+# ------------------------------------------------------------------------------
+# Workloads and limits
+# ------------------------------------------------------------------------------
+
+# Functional power is the bench's workload as the sign-off run computed it for
+# each instance, or else the flow's input activity of the trial drop analysis.
+# Scan shift toggles every net at half the shift clock's rate.
+array set activity {
+  func  {-input -activity 0.2}
+  shift {-global -activity 0.5}
+}
+array set shift_clock {fbc_part clk fbc_top tclk_top}
+if {![info exists activity($workload)]} {
+  puts "ir drop: unknown workload $workload"
+  exit 1
+}
+set power_source activity
+if {$workload eq "func"} {
+  set power_source $::env(OWN_FUNC_POWER)
+}
+if {$power_source ni {activity signoff}} {
+  puts "ir drop: unknown power source $power_source"
+  exit 1
+}
+
+# The requirement is 2% of the supply at 1.25 times the power. Static drop is
+# linear in the load currents, so each level is solved at its own power and
+# the sum is scaled.
+set supply_volts  1.2
+set power_scale   1.25
+set total_pct     2.0
+
+proc limit_share {level} {
+  set handle [open signoff/$level.limits.toml]
+  set found [regexp {\[limits\][^\[]*\mir_drop_pct\s*=\s*([0-9.]+)} [read $handle] -> share]
+  close $handle
+  if {!$found} {
+    puts "ir drop: no ir_drop_pct in signoff/$level.limits.toml"
+    exit 1
+  }
+  return $share
+}
+
+set inputs [list $design.def $design.spef]
+if {$power_source eq "signoff"} {
+  set power_table $::env(OWN_POWER_TABLE)
+  lappend inputs $power_table
+}
+if {$level eq "fbc_top"} {
+  set part_lef    $::env(OWN_VIEWS)/fbc_part.lef
+  set taps_file   $::env(OWN_TAPS)
+  set part_result $out/fbc_part_$workload.tsv
+  lappend inputs $part_lef $taps_file $part_result
+}
+foreach file $inputs {
+  if {![file exists $file]} {
+    puts "ir drop: $file is missing"
+    exit 1
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Partition load view
+# ------------------------------------------------------------------------------
+
+# At the top the partitions must be loads, not conductors, or their TopMetal1
+# straps would carry the top's current from north to south. Each strap is cut
+# into pieces short enough that every TopMetal2 strap of the top still lands
+# on one, as in the trial drop analysis.
+if {$level eq "fbc_top"} {
+  set piece 30.0
+  set gap   2.0
+  set handle [open $part_lef]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  set view [open $out/fbc_part_loads.lef w]
+  set pin {}
+  set layer {}
+  foreach line $lines {
+    regexp {^\s*PIN\s+(\S+)} $line -> pin
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $pin} {
+      set pin {}
+    }
+    if {$pin in {VDD VSS} && $layer eq "TopMetal1" &&
+        [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      for {set y $y1} {$y < $y2} {set y [expr {$y + $piece + $gap}]} {
+        puts $view [format "%sRECT %s %.3f %s %.3f ;" $indent $x1 $y $x2 [expr {min($y + $piece, $y2)}]]
+      }
+      continue
+    }
+    puts $view $line
+  }
+  close $view
+  set macro_lefs [list $sram_dir/lef/$sram_master.lef $out/fbc_part_loads.lef]
+}
+
+# ------------------------------------------------------------------------------
+# Design and power
+# ------------------------------------------------------------------------------
+
+# The partitions' timing views carry no power, so only the top's own cells
+# and its SRAM are read with Liberty, and each partition gets its own power.
+# With the sign-off's power no Liberty is read, so that every instance draws
+# exactly the power of its row.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+if {$power_source eq "activity"} {
+  read_liberty $cell_lib(typ)
+  read_liberty $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib
+}
+read_def $design.def
+set block [ord::get_db_block]
+
+if {$power_source eq "activity"} {
+  read_spef $design.spef
+  set mode [expr {$workload eq "func" ? "func" : "shift"}]
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.$mode.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $design.spef
+  if {$workload eq "shift"} {
+    set_power_activity {*}$activity($workload) -clock $shift_clock($level)
+  } else {
+    set_power_activity {*}$activity($workload)
+  }
+
+  report_power -format json > $out/${level}_${workload}_power.json
+  set handle [open $out/${level}_${workload}_power.json]
+  set found [regexp {"Total"[^\}]*"total"\s*:\s*([0-9.eE+-]+)} [read $handle] -> own_power]
+  close $handle
+  if {!$found} {
+    puts "ir drop: no total in $out/${level}_${workload}_power.json"
+    exit 1
+  }
+} else {
+  # The table names instances without escapes. The partitions' rows are left
+  # out, because each partition draws the power of its own run.
+  array set by_name {}
+  foreach inst [$block getInsts] {
+    set by_name([string map {\\ {}} [$inst getName]]) [$inst getName]
+  }
+  set handle [open $power_table]
+  if {[gets $handle] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    puts "ir drop: $power_table has no instance table header"
+    exit 1
+  }
+  set own_power 0.0
+  set rows 0
+  set strangers {}
+  array set listed {}
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] name cell - - - power
+    if {![string is double -strict $power]} {
+      puts "ir drop: cannot parse '$line' in $power_table"
+      exit 1
+    }
+    incr rows
+    set listed($name) 1
+    if {$power <= 0 || [string match u_part* $name]} {
+      continue
+    }
+    if {![info exists by_name($name)]} {
+      lappend strangers $name
+      continue
+    }
+    set_pdnsim_inst_power -inst $by_name($name) -power $power
+    set own_power [expr {$own_power + $power}]
+  }
+  close $handle
+  set unlisted {}
+  foreach {plain name} [array get by_name] {
+    set master [[$block findInst $name] getMaster]
+    if {![info exists listed($plain)] && ![string match u_part* $plain] &&
+        ([$master isBlock] || [$master getType] eq "CORE")} {
+      lappend unlisted $plain
+    }
+  }
+  if {[llength $strangers] > 0 || [llength $unlisted] > 0} {
+    puts "ir drop: $power_table is of another layout: [llength $strangers] of its instances are not in\
+      $design.def ([lrange $strangers 0 2]) and [llength $unlisted] cells are not in it ([lrange $unlisted 0 2])"
+    exit 1
+  }
+  puts "ir drop: $rows rows of $power_table, [format %.2f [expr {$own_power * 1e3}]] mW"
+}
+
+set part_power 0.0
+if {$level eq "fbc_top"} {
+  set handle [open $part_result]
+  set fields [split [string trim [read $handle]] \t]
+  close $handle
+  if {[llength $fields] != 4 || [lsearch -not [lmap field $fields {string is double -strict $field}] 1] >= 0} {
+    puts "ir drop: cannot parse $part_result"
+    exit 1
+  }
+  lassign $fields part_power part_vdd part_vss part_share
+  foreach {name corner orient} $partitions {
+    set_pdnsim_inst_power -inst $name -power $part_power
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Drop of each rail
+# ------------------------------------------------------------------------------
+
+# The partition is fed at all its TopMetal1 pins, the top at its six taps a
+# rail.
+if {$level eq "fbc_top"} {
+  set handle [open $taps_file]
+  set taps [split [string trim [read $handle]] \n]
+  close $handle
+}
+
+set drops {}
+foreach net {VDD VSS} {
+  set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  set source_options {}
+  if {$level eq "fbc_top"} {
+    set vsrc $out/${net}_$workload.vsrc
+    set handle [open $vsrc w]
+    set count 0
+    foreach tap $taps {
+      lassign $tap tap_net layer x y
+      if {$tap_net eq $net} {
+        puts $handle "$x, $y, $tap_size, $volts"
+        incr count
+      }
+    }
+    close $handle
+    if {$count != 6} {
+      puts "ir drop: $net has $count taps in $taps_file, six planned"
+      exit 1
+    }
+    set source_options [list -vsrc $vsrc]
+  }
+  set voltages $out/${level}_${net}_$workload.csv
+  analyze_power_grid -net $net {*}$source_options -voltage_file $voltages
+
+  # Worst over every pin of the rail, and over the partitions' pins alone
+  set worst -1.0
+  set worst_part 0.0
+  set handle [open $voltages]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    set fields [split $line ,]
+    set voltage [lindex $fields end]
+    if {![string is double -strict $voltage]} {
+      puts "ir drop: cannot parse '$line' in $voltages"
+      exit 1
+    }
+    set drop [expr {abs($voltage - $volts)}]
+    set worst [expr {max($worst, $drop)}]
+    if {[string match u_part* [lindex $fields 0]]} {
+      set worst_part [expr {max($worst_part, $drop)}]
+    }
+  }
+  close $handle
+  if {$worst < 0} {
+    puts "ir drop: $voltages holds no pin"
+    exit 1
+  }
+  dict set drops $net [list $worst $worst_part]
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+proc mv {volts} {
+  return [format %.2f [expr {$volts * 1e3}]]
+}
+
+set own_share [limit_share $level]
+set own_budget [expr {$own_share / 100.0 * $supply_volts}]
+set failed 0
+
+if {$level eq "fbc_part"} {
+  lassign [dict get $drops VDD] vdd
+  lassign [dict get $drops VSS] vss
+  set handle [open $out/fbc_part_$workload.tsv w]
+  puts $handle [join [list $own_power $vdd $vss $own_share] \t]
+  close $handle
+
+  puts [format "ir drop: fbc_part %s, %.1f mW, budget %s mV (%.1f%%)" \
+    $workload [expr {$own_power * 1e3}] [mv $own_budget] $own_share]
+  puts "Rail  Drop (mV)  Share (%)  Verdict"
+  puts "----  ---------  ---------  -------"
+  foreach net {VDD VSS} {
+    set drop [lindex [dict get $drops $net] 0]
+    set ok [expr {$drop <= $own_budget}]
+    set failed [expr {$failed || !$ok}]
+    puts [format "%-4s  %9s  %9.3f  %s" $net [mv $drop] [expr {100.0 * $drop / $supply_volts}] \
+      [expr {$ok ? "pass" : "FAIL"}]]
+  }
+  puts "ir drop: fbc_part $workload [expr {$failed ? "FAIL" : "PASS"}]"
+  exit $failed
+}
+
+# The partition's own drop adds to the top's drop at the partition's pins.
+set part_budget [expr {$part_share / 100.0 * $supply_volts}]
+set total_budget [expr {$total_pct / 100.0 * $supply_volts}]
+puts [format "ir drop: %s, partitions %.1f mW each, top's own cells %.1f mW, total %.1f mW" \
+  $workload [expr {$part_power * 1e3}] [expr {$own_power * 1e3}] [expr {(4 * $part_power + $own_power) * 1e3}]]
+puts [format "ir drop: budgets at 1x %s mV (partition) and %s mV (top), %s mV in all at %.2fx" \
+  [mv $part_budget] [mv $own_budget] [mv $total_budget] $power_scale]
+puts "Rail  Partition (mV)  Top (mV)  At partition pins (mV)  Sum (mV)  Sum x1.25 (mV)  Sum x1.25 (%)  Verdict"
+puts "----  --------------  --------  ----------------------  --------  --------------  -------------  -------"
+set worst_total 0.0
+foreach net {VDD VSS} {
+  set part_drop [expr {$net eq "VDD" ? $part_vdd : $part_vss}]
+  lassign [dict get $drops $net] top_drop top_at_part
+  set sum [expr {max($top_drop, $top_at_part + $part_drop)}]
+  set scaled [expr {$sum * $power_scale}]
+  set ok [expr {$part_drop <= $part_budget && $top_drop <= $own_budget && $scaled <= $total_budget}]
+  set failed [expr {$failed || !$ok}]
+  set worst_total [expr {max($worst_total, $scaled)}]
+  puts [format "%-4s  %14s  %8s  %22s  %8s  %14s  %13.3f  %s" $net [mv $part_drop] [mv $top_drop] \
+    [mv $top_at_part] [mv $sum] [mv $scaled] [expr {100.0 * $scaled / $supply_volts}] \
+    [expr {$ok ? "pass" : "FAIL"}]]
+}
+puts [format "ir drop: %s %s, worst %s mV (%.3f%%) at %.2fx power, limit %.1f%%" $workload \
+  [expr {$failed ? "FAIL" : "PASS"}] [mv $worst_total] [expr {100.0 * $worst_total / $supply_volts}] \
+  $power_scale $total_pct]
+exit $failed
