@@ -47,15 +47,29 @@ if {$enable_kind eq "port"} {
 # ------------------------------------------------------------------------------
 
 # A flop has a reset when its RESET_B is driven by anything but a tie cell.
+# Synthesis buffers the tie net of the flops without reset, so the driver is
+# followed back through buffers and inverters.
 proc has_reset {inst} {
   set iterm [$inst findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return 0
-  }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       return 0
     }
+    set driver "NULL"
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match *tie* $master]} {
+      return 0
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return 1
+    }
+    set iterm [[$driver getInst] findITerm A]
   }
   return 1
 }
