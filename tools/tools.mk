@@ -56,6 +56,10 @@ SYNTH_LINT = $(SYNTH) lint --threads $(THREADS) $(addprefix --ours ,$(KIT_MODELS
 # $(PNR_RUN) SCRIPT, with the stage's variables in the environment
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -no_init -exit
 
+# Options of the router's own tree builder for a level, passed to the clock
+# tree stage as PNR_CTS_ARGS: the top's tree is held to 0.15 ns of skew.
+PNR_CTS_ARGS_fbc_top = -max_skew 0.15
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
@@ -65,6 +69,13 @@ SIM_RUN      = $(SIM) sim --threads $(THREADS)
 
 # $(SIM_VERILATE) with Verilator's options
 SIM_VERILATE = $(SIM) verilate
+
+# Command templates of the project's own checks, filled in by checks/sim_run.tcl.
+# The kit's models run in their functional form and netlists without timing.
+SIM_CHECK        = $(SIM_RUN) --top %TOP% -f %FILES% -nospecify +define+FUNCTIONAL
+SIM_RANDOM_START = --two-state=random:%SEED% --two-state-module %MODULE%
+
+export SIM_CHECK SIM_RANDOM_START
 
 # ------------------------------------------------------------------------------
 # Equivalence
