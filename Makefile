@@ -10,6 +10,7 @@ LEVELS := fbc_part fbc_top
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
@@ -107,6 +108,42 @@ layout-check:
 
 cases:
 	python3 model/gen_cases.py
+
+# ------------------------------------------------------------------------------
+# Simulations on the final netlists
+# ------------------------------------------------------------------------------
+
+# The top runs with its four partitions as the partition's netlist.
+GATE_TOP  ?= build/fbc_top/7_final.v
+GATE_PART ?= build/fbc_part/7_final.v
+GATE_SEED ?= 1
+
+GATE_SIMS = GATE_TOP=$(GATE_TOP) GATE_PART=$(GATE_PART) GATE_SEED=$(GATE_SEED) sh checks/gate_sims.sh
+
+check-scan-final:
+	$(GATE_SIMS) scan
+
+check-mbist-final:
+	$(GATE_SIMS) mbist
+
+check-xcheck-final:
+	$(GATE_SIMS) xcheck
+
+gate-sims:
+	$(GATE_SIMS) scan mbist xcheck
+
+# Each check must fail on its own bad input, made from the same netlists.
+gate-sims-test:
+	failed=""; \
+	for test in "scan_bypass $(GATE_PART)" "mbist_stuck_bit $(GATE_TOP) $(GATE_PART)" \
+	            "xcheck_reset_cut $(GATE_TOP) $(GATE_PART)"; do \
+	  set -- $$test; name=$$1; shift; \
+	  sh tests/gate_sims/$$name.sh "$$@" || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gate-sims-test: not caught:$$failed"; exit 1; fi; \
+	echo "gate-sims-test: PASS"
+
+.PHONY: check-scan-final check-mbist-final check-xcheck-final gate-sims gate-sims-test
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -15,6 +15,7 @@ package fbc_scan_pkg;
     int    measured;
     int    compared;
     int    unknown_start;
+    int    ones_start;
     bit    pattern [];
     logic  unloaded [$];
 
@@ -49,8 +50,10 @@ package fbc_scan_pkg;
       end
       compared = (measured > 0) ? unloaded.size() - measured : 0;
       unknown_start = 0;
+      ones_start    = 0;
       for (int t = 0; t < measured; t++) begin
         if ($isunknown(unloaded[t])) unknown_start++;
+        if (unloaded[t] === 1'b1)    ones_start++;
       end
     endfunction
 
@@ -58,8 +61,8 @@ package fbc_scan_pkg;
       if (measured == 0) begin
         return $sformatf("%s: listed %0d, unloaded stream fits no length", name, listed);
       end
-      return $sformatf("%s: listed %0d, measured %0d, %0d bits compared, %0d unknown in the start state",
-                       name, listed, measured, compared, unknown_start);
+      return $sformatf("%s: listed %0d, measured %0d, %0d bits compared, start state %0d ones and %0d unknown",
+                       name, listed, measured, compared, ones_start, unknown_start);
     endfunction
 
   endclass

@@ -106,9 +106,19 @@ module fbc_xcheck_tb;
     $error("xcheck: %s", text);
   endtask
 
+  // Control outputs in the order of the summary, the last one on reg_clk
+  localparam int    OUTPUTS = 8;
+  localparam string OUTPUT_NAMES [OUTPUTS] = '{"tx_valid", "tx_dir", "tx_guard", "mbist_done",
+                                               "mbist_fail", "test_phase0", "scan_out", "reg_ack"};
+
+  int unknown_count [string];
+
+  // The first unknown of every output is reported, however many came before.
   task automatic unknown(string name, string value);
     unknowns++;
-    if (unknowns <= REPORT_LIMIT) begin
+    if (!unknown_count.exists(name)) unknown_count[name] = 0;
+    unknown_count[name]++;
+    if (unknowns <= REPORT_LIMIT || unknown_count[name] == 1) begin
       fail($sformatf("%s is %s", name, value));
     end
   endtask
@@ -217,6 +227,12 @@ module fbc_xcheck_tb;
     repeat (IDLE_CYCLES / 2) @(posedge core_clk);
 
     if (core_samples == 0 || reg_samples == 0) fail("no output was sampled");
+    $display("xcheck: Output       Samples  Unknown");
+    foreach (OUTPUT_NAMES[n]) begin
+      $display("xcheck: %s %8d %8d", {OUTPUT_NAMES[n], {(12 - OUTPUT_NAMES[n].len()){" "}}},
+               (n == OUTPUTS - 1) ? reg_samples : core_samples,
+               unknown_count.exists(OUTPUT_NAMES[n]) ? unknown_count[OUTPUT_NAMES[n]] : 0);
+    end
     $display("xcheck: ID 0x%08h, %0d core and %0d register edges sampled, %0d unknown outputs",
              id, core_samples, reg_samples, unknowns);
     if (errors == 0) $display("XCHECK PASS");
