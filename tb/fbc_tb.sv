@@ -1479,6 +1479,56 @@ module fbc_tb;
         for (int u = 0; u < 2; u++) set_expect(p, u[0], beam_pick[n]);
   endtask
 
+  // Window accesses that reach a partition while a preload reads its macro
+  // must wait and complete unchanged. A transfer was measured at 13 to 19 core
+  // cycles from its start to the partition, and the load strobe arrives 3
+  // cycles after the take of its sample, so the starts lie 8 to 12 cycles
+  // ahead of that take.
+  localparam int PRELOAD_AIMS  = 16;
+  localparam int PRELOAD_AHEAD = 12;
+
+  task automatic regs_preload_sweep();
+    int     first;
+    int     slot;
+    int     p;
+    int     entry;
+    int     word;
+    bit     uplink;
+    longint aim;
+    int     written_part[$];
+    bit     written_dir[$];
+    int     written_word[$];
+
+    timer_start();
+    wait_slot_sample(tm_slots + 1, 120);
+    first = tm_slots;
+    for (int n = 0; n < PRELOAD_AIMS; n++) begin
+      slot   = first + n;
+      p      = n % 4;
+      entry  = (tm_slot + 1) % tm_sched_len;
+      uplink = sched_shadow[entry][0];
+      do word = random_range(0, 63); while (word_in_sets(word));
+      aim = take_of(slot, tm_slot_len - tm_lead) - PRELOAD_AHEAD + 2 * ((n / 4) % 3);
+      while (cycle + 64 < aim) hammer_one();
+      while (cycle < aim) @(posedge core_clk);
+      if (n % 2 == 0) begin
+        coef_expect(p, uplink, word);
+      end else begin
+        coef_write(p, uplink, word, random32());
+        written_part.push_back(p);
+        written_dir.push_back(uplink);
+        written_word.push_back(word);
+      end
+      wait_slot_sample(slot + 1, 120);
+    end
+    timer_stop();
+
+    foreach (written_part[n]) coef_expect(written_part[n], written_dir[n], written_word[n]);
+    for (int q = 0; q < 4; q++)
+      for (int u = 0; u < 2; u++)
+        for (int n = 0; n < 5; n++) set_expect(q, u[0], beam_pick[n]);
+  endtask
+
   task automatic run_regs();
     power_up(1'b0);
     expect_reset_values("after power-up");
@@ -1490,6 +1540,7 @@ module fbc_tb;
     core_wait(200);
     regs_overrun();
     regs_timer();
+    regs_preload_sweep();
     traffic_stop();
   endtask
 
@@ -1822,6 +1873,23 @@ module fbc_tb;
     reg_expect(R_MBIST, MBIST_DONE, 32'hFFFF_FFFF, "after the March test");
   endtask
 
+  // Only stream 0 runs across the switch strobe, so partitions 1 to 3 take it
+  // in a cycle with no tick of their own. Memory BIST must still ignore it.
+  task automatic mbist_idle_streams();
+    int first;
+    first = tm_slots + 1;
+    wait_slot_sample(first, tm_slot_len - tm_lead + 4);
+    traffic_mask = 4'b0001;
+    mbist_mode   = 1'b1;
+    wait_slot_sample(first + 1, 8);
+    mbist_mode   = 1'b0;
+    core_wait(16);
+    traffic_mask = 4'hF;
+    expect_banks_loaded(1'b0);
+    for (int p = 0; p < 4; p++)
+      reg_expect(part_reg(p, PR_STATUS), 32'h0, 32'h0000_000C, "after load and switch strobes in memory BIST");
+  endtask
+
   task automatic run_mbist();
     int          word;
     logic [31:0] value;
@@ -1840,7 +1908,8 @@ module fbc_tb;
     set_timer_lengths(512, 24, 16, 2);
     traffic_start(1, 1);
     timer_start();
-    wait_slot_sample(2, 100);
+    mbist_idle_streams();
+    wait_slot_sample(4, 100);
     timer_stop();
     expect_banks_loaded(1'b1);
 
