@@ -16,6 +16,7 @@ set flow_sdc           constraints/fbc_part.func.sdc
 set sram_master        RM_IHPSG13_1P_512x32_c2_bm_bist
 set sram_dir           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macro_lefs         [list $sram_dir/lef/$sram_master.lef]
+set macro_gds          [list $sram_dir/gds/$sram_master.gds]
 
 array set macro_libs [list \
   slow [list $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib] \
@@ -115,6 +116,11 @@ set sram_strap_offset  2.0
 
 set place_density      0.68
 
+# The coefficient banks' multiplexers reached 0.41 pins a square micron above
+# the uplink SRAM, against 0.12 to 0.33 elsewhere, and overflowed global
+# routing there. Two sites each side spread them.
+set place_padding      {u_coef_banks.* 2}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -133,13 +139,28 @@ set sram_clock_lead    0.7
 set sram_clock_window  0.1
 set hold_margin        0.1
 
+# Each SRAM's clock pins hang on a tap buffer of their own. The first guess
+# of its delay sorts the branches, and the best of the first few branches and
+# tap sizes tried wins.
+set sram_tap_cells     {sg13g2_buf_8 sg13g2_buf_16}
+set sram_tap_delay     0.12
+set sram_tap_trials    8
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 set signal_layers      Metal1-Metal5
 set clock_layers       Metal2-Metal5
-set route_adjustment   {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global routing counts 40% of Metal2. With the coefficient banks spread, the
+# last overflowing edges lay beside the via stacks under the TopMetal1 straps,
+# where upright capacity falls from 17 to 11 tracks, and 35% left one over.
+set route_adjustment   {Metal1 0.8 Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Diodes keep this share below the antenna ratios of the technology LEF,
+# because the kit's own antenna deck counts the same ratios on the drawn GDS.
+set antenna_cell       sg13g2_antennanp
+set antenna_margin     10
 
 # ------------------------------------------------------------------------------
 # Finish

@@ -16,8 +16,9 @@ set flow_sdc      constraints/fbc_top.func.sdc
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set part_master fbc_part
-set part_views  build/fbc_part/views
+set part_views  [expr {[info exists ::env(PART_VIEW_DIR)] ? $::env(PART_VIEW_DIR) : "build/fbc_part/views"}]
 set macro_lefs  [list $sram_dir/lef/$sram_master.lef $part_views/fbc_part.lef]
+set macro_gds   [list $sram_dir/gds/$sram_master.gds build/fbc_part/7_final.gds]
 
 array set macro_libs [list \
   slow [list $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib $part_views/fbc_part_slow.lib] \
@@ -59,14 +60,26 @@ set partitions {
   u_part3 NE R180
 }
 
-# The schedule SRAM stands at mid-height of the spine, a quarter of the way
-# from its west end, pins south to the logic below it.
+# The schedule SRAM stands in the northwest corner of the spine, west of the
+# pins of u_part0 and u_part2, with its pins south to the logic below it. A
+# quarter of the way from the west end it stood over those pins with 22 um of
+# rows on either side, and global routing overflowed there.
 set macro_orients     [list $sram_master R0]
-set sram_x_fraction   0.25
+set sram_corner       NW
 set macro_halo        20.0
 
 # Only buffers, inverters and physical cells may stand in the channels.
 set channel_cells     {sg13g2_buf_* sg13g2_inv_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# Group clock gates at the die's centre, each by its offset from the centre
+# in um, towards the partition pin that it drives.
+set group_gates {
+  u_tcc.u_gate_top.u_icg    0.0    0.0
+  u_tcc.u_gate_p0.u_icg   -12.0   -7.56
+  u_tcc.u_gate_p1.u_icg    12.0   -7.56
+  u_tcc.u_gate_p2.u_icg   -12.0    7.56
+  u_tcc.u_gate_p3.u_icg    12.0    7.56
+}
 
 # Pins: port pattern and edge. The south ports stand over the mouth of the
 # south channel, which carries them up to the spine.
@@ -177,11 +190,24 @@ set place_density    0.70
 set cts_cluster_size 8
 set cts_buf_distance 400
 set cts_buffers      {sg13g2_buf_8 sg13g2_buf_16}
-set cts_max_skew     0.15
 
+# Every switching port meets a buffer; the clock ports have their trees.
+set port_buffer_cell    sg13g2_buf_2
+set port_buffer_pattern sg13g2_buf_*
+set port_buffer_skip    {core_clk reg_clk}
+
+# The trunk from the clock pin up the south channel ends this far south of
+# the die's centre, clear of the group gates.
+set clock_port       core_clk
+set trunk_cell       sg13g2_buf_16
+set trunk_end_gap    15.0
+
+# SRAM clock pins lead the registers of core_clk
+set sram_clock       core_clk
 set sram_clock_pins  {A_CLK A_BIST_CLK}
 set sram_clock_lead  0.7
 set sram_clock_window 0.1
+
 set hold_margin      0.1
 
 # ------------------------------------------------------------------------------
@@ -190,7 +216,15 @@ set hold_margin      0.1
 
 set signal_layers    Metal2-TopMetal2
 set clock_layers     Metal2-Metal5
-set route_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The south channel carries 113 port nets up Metal2 and Metal4, and the
+# stock adjustment of 0.65 on Metal2 left it 4,600 tracks short. The spine's
+# cells stand at 63%, and its rows' via stacks under the TopMetal1 pairs take
+# horizontal tracks, so Metal3 and Metal5 give less away too.
+set route_adjustment {Metal1 0.8 Metal2 0.1 Metal3 0.2 Metal4 0.05 Metal5 0.1}
+
+# Diodes keep this share below the antenna ratios of the technology LEF.
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   10
 
 # ------------------------------------------------------------------------------
 # Finish

@@ -15,8 +15,19 @@ PART_VIEW_CORNERS := slow typ fast
 PART_VIEWS := build/fbc_part/views/fbc_part.lef \
               $(foreach corner,$(PART_VIEW_CORNERS),build/fbc_part/views/fbc_part_$(corner).lib)
 
+# Views that the top reads; a snapshot folder keeps the top steady while the
+# partition is rebuilt.
+PART_VIEW_DIR ?= build/fbc_part/views
+export PART_VIEW_DIR
+TOP_PART_VIEWS := $(PART_VIEW_DIR)/fbc_part.lef \
+                  $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEW_DIR)/fbc_part_$(corner).lib)
+
 # Pictures come from the open layout viewer, drawn without a display.
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# The GDS is streamed by KLayout's Python module.
+PYTHON_EXE ?= python3
+STREAM_RUN ?= $(PYTHON_EXE)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -25,7 +36,7 @@ PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # $(call flow_run,LEVEL,SCRIPT,LOG): one stage script, its log kept
 define flow_run
 	@mkdir -p build/$(1)/logs
-	FLOW_LEVEL=$(1) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 \
+	FLOW_LEVEL=$(1) PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/$(3).log; exit 1; }
 	@grep -E "^(floorplan|scan|cts):|Design area|worst slack|tns " build/$(1)/logs/$(3).log || true
 endef
@@ -50,15 +61,21 @@ build/$(1)/5_cts.odb: flow/common/cts.tcl build/$(1)/4_place.odb
 build/$(1)/6_route.odb: flow/common/route.tcl build/$(1)/5_cts.odb
 	$$(call flow_run,$(1),$$<,6_route)
 
-build/$(1)/7_final.odb: flow/common/finish.tcl build/$(1)/6_route.odb
+build/$(1)/7_final.odb: flow/common/finish.tcl flow/common/corner_rc.tcl build/$(1)/6_route.odb
 	$$(call flow_run,$(1),$$<,7_final)
+
+# The final stage writes the stream's inputs beside its DEF.
+build/$(1)/7_final.gds: flow/common/stream_gds.py build/$(1)/7_final.odb
+	$$(STREAM_RUN) $$< build/$(1)/7_final.stream.json > build/$(1)/logs/7_final_gds.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/7_final_gds.log; exit 1; }
+	@cat build/$(1)/logs/7_final_gds.log
 
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-pdn:       build/$(1)/3_pdn.odb
 $(1)-place:     build/$(1)/4_place.odb
 $(1)-cts:       build/$(1)/5_cts.odb
 $(1)-route:     build/$(1)/6_route.odb
-$(1)-final:     build/$(1)/7_final.odb
+$(1)-final:     build/$(1)/7_final.odb build/$(1)/7_final.gds
 
 $(1)-pictures:
 	@test -n "$$(PICTURE_RUN)" || { echo "$(1)-pictures: PICTURE_RUN is not set"; exit 1; }
@@ -70,7 +87,7 @@ $(1)-pictures:
 	done
 
 $(1)-clean:
-	rm -f build/$(1)/[2-7]_*.{odb,def,v,spef} build/$(1)/scan_chains.txt
+	rm -f build/$(1)/[2-7]_*.{odb,def,v,spef,gds} build/$(1)/7_final.stream.json build/$(1)/scan_chains.txt
 	rm -rf build/$(1)/reports build/$(1)/logs build/$(1)/pictures build/$(1)/views
 
 .PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-pictures $(1)-clean
@@ -78,8 +95,15 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
+# The partition's tree stage hangs its SRAM clocks on tap buffers.
+build/fbc_part/5_cts.odb: flow/fbc_part/sram_clock.tcl
+
 # The top places the partition by its abstract and times it by its models.
-build/fbc_top/2_floorplan.odb: $(PART_VIEWS)
+build/fbc_top/2_floorplan.odb: $(TOP_PART_VIEWS)
+
+# The top's tree stage adds its trunk, port buffers and diodes.
+build/fbc_top/5_cts.odb: flow/fbc_top/clock_trunk.tcl flow/fbc_top/port_buffers.tcl \
+                         flow/fbc_top/partition_antennas.tcl
 
 # ------------------------------------------------------------------------------
 # Partition views, one corner a session
@@ -87,7 +111,8 @@ build/fbc_top/2_floorplan.odb: $(PART_VIEWS)
 
 build/fbc_part/views/%: private THREADS = $(FLOW_THREADS_fbc_part)
 
-build/fbc_part/views/fbc_part_%.lib: flow/fbc_part/views.tcl build/fbc_part/$(PART_VIEW_STAGE).odb
+build/fbc_part/views/fbc_part_%.lib: flow/fbc_part/views.tcl flow/common/corner_rc.tcl \
+                                     build/fbc_part/$(PART_VIEW_STAGE).odb
 	mkdir -p build/fbc_part/logs
 	FLOW_LEVEL=fbc_part VIEW_CORNER=$* VIEW_STAGE=$(PART_VIEW_STAGE) \
 	  $(PNR_RUN) $< > build/fbc_part/logs/views_$*.log 2>&1 \
@@ -97,7 +122,26 @@ build/fbc_part/views/fbc_part.lef: build/fbc_part/views/fbc_part_slow.lib
 
 fbc_part-views: $(PART_VIEWS)
 
-.PHONY: fbc_part-views
+# ------------------------------------------------------------------------------
+# Hand-off set of the partition in one folder
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR := build/fbc_part/handoff
+
+fbc_part-handoff: build/fbc_part/7_final.gds $(PART_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp build/fbc_part/7_final.gds $(HANDOFF_DIR)/fbc_part.gds
+	cp build/fbc_part/7_final.v $(HANDOFF_DIR)/fbc_part.v
+	cp build/fbc_part/views/fbc_part.lef $(HANDOFF_DIR)/fbc_part.lef
+	for corner in $(PART_VIEW_CORNERS); do \
+	  cp build/fbc_part/views/fbc_part_$$corner.lib build/fbc_part/views/fbc_part_$$corner.spef $(HANDOFF_DIR)/; \
+	done
+	cp constraints/fbc_part.*.sdc $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	ls -l $(HANDOFF_DIR)
+
+.PHONY: fbc_part-views fbc_part-handoff
 
 # ------------------------------------------------------------------------------
 # Targets for CI and sign-off

@@ -24,6 +24,10 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 9   fbc_top    6    synthesis  +0.03    0.0   n/a    n/a      n/a   188,238
 10  fbc_part   6    final      +0.93    0.0   +0.09  18       0     424,388
 11  fbc_top    6    routing    +1.69    0.0   +0.10  4,621    129   238,631
+12  fbc_top    6    final      +1.773   0.0   +0.085 1        0     242,943
+13  fbc_top    6    final      +1.815   0.0   +0.108 1        0     243,926
+14  fbc_part   6    sign-off   +0.90    0.0   +0.07  13       0     424,800
+15  fbc_part   6    sign-off   +0.85    0.0   +0.09  0        0     424,314
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -40,6 +44,16 @@ is the standard cell area after the clock tree, without the SRAMs and
 partitions. The top's 129 violations (85 shorts and 40 spacing faults on
 TopMetal1 at the west core edge) are listed as pending, and its die was
 2,204.64 x 2,358.72 um (5.20 mm2).
+
+Runs 12 and 13 are the top's layout after the fixes of the record on its
+clean routing, on the views of the partition's first and rebuilt layouts.
+Their slack is the sign-off command's over every mode and corner, with the
+partitions timed by their views, and their area counts the antenna diodes.
+
+Runs 14 and 15 took the partition to its GDS and views and through the whole
+sign-off run, whose setup slack at the slow corner and hold slack at the fast
+corner the table gives. Run 15 is the partition's layout in force, and the
+record of the partition's final layout gives its figures.
 
 2 Choice of TAPS
 ================

@@ -183,13 +183,15 @@ reason = "scan flops and their chains are added after synthesis; the RTL ties th
 # ------------------------------------------------------------------------------
 
 # Six taps a rail on TopMetal2, three on each of the north and south edges,
-# over the west ring side, the channel between the partition columns and the
-# east ring side.
+# over the west ring side, the channel strap of the rail and the east ring
+# side, at the centres of the ring's TopMetal2 sides. The power grid stage
+# writes them to build/fbc_top/power_taps.txt, and they follow the die of
+# 2,204.64 x 2,358.72 um.
 [power]
 mode = "func"
 
 [power.sources]
-VDD = [["TopMetal2",   20.0,   20.0], ["TopMetal2", 1190.0,   20.0], ["TopMetal2", 2360.0,   20.0],
-       ["TopMetal2",   20.0, 2586.0], ["TopMetal2", 1190.0, 2586.0], ["TopMetal2", 2360.0, 2586.0]]
-VSS = [["TopMetal2",   40.0,   20.0], ["TopMetal2", 1210.0,   20.0], ["TopMetal2", 2380.0,   20.0],
-       ["TopMetal2",   40.0, 2586.0], ["TopMetal2", 1210.0, 2586.0], ["TopMetal2", 2380.0, 2586.0]]
+VDD = [["TopMetal2",   45.00,   45.48], ["TopMetal2", 1092.82,   45.48], ["TopMetal2", 2159.64,   45.48],
+       ["TopMetal2",   45.00, 2313.24], ["TopMetal2", 1092.82, 2313.24], ["TopMetal2", 2159.64, 2313.24]]
+VSS = [["TopMetal2",   14.00,   14.48], ["TopMetal2", 1111.82,   14.48], ["TopMetal2", 2190.64,   14.48],
+       ["TopMetal2",   14.00, 2344.24], ["TopMetal2", 1111.82, 2344.24], ["TopMetal2", 2190.64, 2344.24]]

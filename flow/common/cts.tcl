@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The top's trunk runs from its clock pin to the group gates at the centre.
+if {$level eq "fbc_top"} {
+  source flow/fbc_top/clock_trunk.tcl
+}
+
 # Options that only the router's own tree builder takes come from the tool
 # setup, as PNR_CTS_ARGS.
 set tool_options [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : {}}]
@@ -43,11 +48,16 @@ estimate_parasitics -placement
 # SRAM clock pins on the branch nearest them that runs the lead ahead
 # ------------------------------------------------------------------------------
 
-# The SRAMs are registers too, but their pins have no clock for now.
+# The SRAMs are registers too, but their pins have no clock for now. Where the
+# level names the SRAMs' clock, registers of other clocks are left out.
 proc register_latency {} {
   set sum 0.0
   set sinks 0
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  set registers [all_registers -edge_triggered]
+  if {[info exists ::sram_clock]} {
+    set registers [all_registers -edge_triggered -clock [get_clocks $::sram_clock]]
+  }
+  foreach pin [get_pins -of_objects $registers -filter "is_clock"] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string equal -nocase $arrival -inf] && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       set sum [expr {$sum + $arrival}]
@@ -136,6 +146,11 @@ foreach iterm $sram_pins arrival [sram_pin_arrivals $sram_pins] {
     [[$iterm getMTerm] getName] [[$iterm getNet] getName] $arrival]
 }
 
+# The partition moves its SRAM clock pins onto tap buffers of their own.
+if {$level eq "fbc_part"} {
+  source flow/fbc_part/sram_clock.tcl
+}
+
 # ------------------------------------------------------------------------------
 # Repair behind the tree
 # ------------------------------------------------------------------------------
@@ -144,6 +159,14 @@ estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# The top puts back the port buffers that repair removed, and protects the
+# partitions' pins with diodes before global routing.
+if {$level eq "fbc_top"} {
+  source flow/fbc_top/port_buffers.tcl
+  source flow/fbc_top/partition_antennas.tcl
+}
+
 detailed_placement
 check_placement
 
@@ -163,6 +186,11 @@ foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
 
 puts [format "cts: registers at %.3f ns, SRAM clock pins at %s ns after repair" [register_latency] \
   [lmap arrival [sram_pin_arrivals $sram_pins] {format %.3f $arrival}]]
+if {$level eq "fbc_top"} {
+  foreach {name corner orient} $partitions {
+    puts [format "cts: %s/clk at %.3f ns" $name [get_property [get_pins $name/clk] arrival_max_rise]]
+  }
+}
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

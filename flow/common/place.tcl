@@ -8,6 +8,13 @@ source flow/$level.cfg.tcl
 open_stage 3_pdn slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Dense logic in the modules named gets room for its pins.
+if {[info exists place_padding]} {
+  foreach {pattern sites} $place_padding {
+    set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 # The spine fence has done its work once the cells are spread. Repair and tie

@@ -1,6 +1,6 @@
 # ==============================================================================
 # route.tcl
-# Global and detailed routing
+# Global routing, antenna repair and detailed routing
 # ==============================================================================
 
 source flow/common/kit.tcl
@@ -11,6 +11,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
 
 global_route -congestion_report_file $build_dir/reports/6_congestion.rpt -verbose
 
@@ -23,5 +27,22 @@ report_checks -path_delay max -group_path_count 10 -digits 3 >> $report.timing.r
 report_worst_slack -max
 report_worst_slack -min
 
-detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -verbose 0
+# ------------------------------------------------------------------------------
+# Antennas on the global routes
+# ------------------------------------------------------------------------------
+
+check_antennas -report_file $build_dir/reports/6_antenna_groute.rpt
+if {[info exists antenna_cell]} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  check_placement
+} else {
+  puts "route: $level names no antenna_cell, so antennas are left to the detailed router"
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/6_antenna.rpt
 save_stage 6_route

@@ -5,6 +5,7 @@
 
 source flow/common/kit.tcl
 source flow/fbc_part.cfg.tcl
+source flow/common/corner_rc.tcl
 set_thread_count $threads
 
 set corner    $::env(VIEW_CORNER)
@@ -30,10 +31,13 @@ source $rc_script
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
+# Extraction at nominal RC, scaled to the corner's RC
 if {$stage in {6_route 7_final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $view_dir/${design}_$corner.spef
+  write_spef $view_dir/${design}_nominal_$corner.spef
+  scale_spef $view_dir/${design}_nominal_$corner.spef $view_dir/${design}_$corner.spef $corner
+  file delete $view_dir/${design}_nominal_$corner.spef
   read_spef  $view_dir/${design}_$corner.spef
 } else {
   estimate_parasitics -placement

@@ -86,6 +86,43 @@ set core_ux [ord::dbu_to_microns [$core xMax]]
 set core_uy [ord::dbu_to_microns [$core yMax]]
 
 # ------------------------------------------------------------------------------
+# Schedule SRAM in the spine
+# ------------------------------------------------------------------------------
+
+set spine_ly [expr {$core_ly + $part_height}]
+set spine_uy [expr {$core_uy - $part_height}]
+set channel_lx [expr {$core_lx + $part_width}]
+set channel_ux [expr {$core_ux - $part_width}]
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+if {[llength $srams] != 1} {
+  error "floorplan: [llength $srams] instances of $sram_master"
+}
+set sram [lindex $srams 0]
+set sram_x $core_lx
+if {[string index $sram_corner 1] eq "E"} {
+  set sram_x [expr {$core_lx + [snap_down [expr {$spine_width - $sram_width}] $site_width]}]
+}
+set sram_y $spine_ly
+if {[string index $sram_corner 0] eq "N"} {
+  set sram_y [expr {$spine_ly + [snap_down [expr {$spine_height - $sram_height}] $row_height]}]
+}
+place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] \
+  -orientation [dict get $macro_orients $sram_master] -exact
+
+# Rows clear the SRAM by its halo, so that the power grid can keep their rails
+# out of it. The partitions are placed after this cut, so their rows stop at
+# their edges and the channels keep theirs.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+create_blockage -region [list \
+  [expr {$sram_x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
+  [expr {$sram_x + $sram_width + $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
+
+# ------------------------------------------------------------------------------
 # Partitions in the corners of the core
 # ------------------------------------------------------------------------------
 
@@ -99,39 +136,28 @@ foreach {name corner orient} $partitions {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
 
-set spine_ly [expr {$core_ly + $part_height}]
-set spine_uy [expr {$core_uy - $part_height}]
-set channel_lx [expr {$core_lx + $part_width}]
-set channel_ux [expr {$core_ux - $part_width}]
-
-# ------------------------------------------------------------------------------
-# Schedule SRAM in the spine
-# ------------------------------------------------------------------------------
-
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
-}
-if {[llength $srams] != 1} {
-  error "floorplan: [llength $srams] instances of $sram_master"
-}
-set sram [lindex $srams 0]
-set sram_x [expr {$core_lx + [snap_down [expr {$spine_width * $sram_x_fraction - $sram_width / 2}] $site_width]}]
-set sram_y [expr {$spine_ly + [snap_down [expr {($spine_height - $sram_height) / 2}] $row_height]}]
-place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] \
-  -orientation [dict get $macro_orients $sram_master] -exact
-
-# ------------------------------------------------------------------------------
-# Rows and blockages
-# ------------------------------------------------------------------------------
-
-# Rows stop at the partitions' edges, so that the channels keep theirs.
 cut_rows
 
-# SRAM keep-out
-create_blockage -region [list \
-  [expr {$sram_x - $macro_halo}] [expr {$sram_y - $macro_halo}] \
-  [expr {$sram_x + $sram_width + $macro_halo}] [expr {$sram_y + $sram_height + $macro_halo}]]
+# ------------------------------------------------------------------------------
+# Group clock gates
+# ------------------------------------------------------------------------------
+
+# The gates stand fixed at the die's centre, where the clock trunk ends and the
+# four partition clock pins meet. Each row's orientation follows from its
+# index above the core's edge.
+set centre_x [expr {($core_lx + $core_ux) / 2}]
+set centre_y [expr {($spine_ly + $spine_uy) / 2}]
+foreach {name offset_x offset_y} $group_gates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "floorplan: no clock gate $name"
+  }
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set x [expr {$core_lx + [snap_down [expr {$centre_x + $offset_x - $width / 2 - $core_lx}] $site_width]}]
+  set row [expr {int(floor(($centre_y + $offset_y - $core_ly) / $row_height + 1e-6))}]
+  set y [expr {$core_ly + $row * $row_height}]
+  place_inst -name $name -location [list $x $y] -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
+}
 
 # ------------------------------------------------------------------------------
 # Pins

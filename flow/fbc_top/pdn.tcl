@@ -87,13 +87,45 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # Schedule SRAM
 # ------------------------------------------------------------------------------
 
-define_pdn_grid -name sram -macro -cells $sram_master
+# The grid spans the SRAM with its halo, which keeps the rows' rails and their
+# via stacks out of the halo. Without it the SRAM's Metal5 straps, which reach
+# out to the next TopMetal1 strap, met the rails' stacks there, and their
+# TopVia1 cuts overlapped.
+define_pdn_grid -name sram -macro -cells $sram_master -halo $macro_halo
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width \
   -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}] -starts_with POWER
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# TopMetal1 kept to the spine for signals
+# ------------------------------------------------------------------------------
+
+# Outside the spine, TopMetal1 is all ring and channel straps, and the slots
+# between them and the partitions (2 um at the core's edge, 1.9 um in the
+# channels) are narrower than a wire and its spacing. The global router counted
+# them as tracks, and signals that detoured over the partitions on TopMetal2
+# dropped through them into the ring. An obstruction over the margins and the
+# channels leaves TopMetal1 to signals only in the spine.
+set die         [$block getDieArea]
+set die_ux      [ord::dbu_to_microns [$die xMax]]
+set die_uy      [ord::dbu_to_microns [$die yMax]]
+set core_uy     [ord::dbu_to_microns [$core yMax]]
+set part_height [ord::dbu_to_microns [[$db findMaster $part_master] getHeight]]
+set spine_ly    [expr {$core_ly + $part_height}]
+set spine_uy    [expr {$core_uy - $part_height}]
+foreach box [list \
+    [list 0 0 $core_lx $die_uy] \
+    [list $core_ux 0 $die_ux $die_uy] \
+    [list $core_lx 0 $core_ux $core_ly] \
+    [list $core_lx $core_uy $core_ux $die_uy] \
+    [list $channel_lx $core_ly $channel_ux $spine_ly] \
+    [list $channel_lx $spine_uy $channel_ux $core_uy]] {
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+  odb::dbObstruction_create $block $topmetal1 $x1 $y1 $x2 $y2
+}
 
 # ------------------------------------------------------------------------------
 # Supply taps
