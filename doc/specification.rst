@@ -466,7 +466,9 @@ mbist   0           0         1            core_clk 8 ns, reg_clk 50 ns
 To enter scan test, hold ``core_rst_n`` low for at least 4 cycles with
 ``core_clk`` running, raise ``test_mode`` and ``scan_en``, release
 ``core_rst_n`` and wait one idle rotation (10 cycles) before loading. Leave by
-lowering ``test_mode`` with ``core_rst_n`` low. To run memory BIST, raise
+lowering ``test_mode`` with ``core_rst_n`` and ``reg_rst_n`` both low, and
+hold each for its minimum length afterwards, because the chains leave
+unknown state in both clock domains. To run memory BIST, raise
 ``mbist_mode``, wait 8 cycles, pulse ``mbist_start`` for at least 3 cycles and
 wait for ``mbist_done``.
 

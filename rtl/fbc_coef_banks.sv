@@ -87,7 +87,7 @@ module fbc_coef_banks
       end
 
       one_update_a_tap : assert property (
-        @(posedge clk) $onehot0(hit)
+        @(posedge clk) disable iff (!rst_n) $onehot0(hit)
       );
     end
   end

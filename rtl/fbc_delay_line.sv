@@ -187,7 +187,7 @@ module fbc_delay_line
 
   // Writes never meet a read once they have waited
   wait_never_meets_read : assert property (
-    @(posedge clk) write_wait |-> !tick
+    @(posedge clk) disable iff (!rst_n) write_wait |-> !tick
   );
 
 endmodule

@@ -97,7 +97,7 @@ module fbc_est_store
 
   // An estimate is stored before the tick that uses it
   stored_before_use : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
       tick |-> !(est_write && est_slot == read_slot) && !(meta_write && meta_slot == read_slot)
   );
 

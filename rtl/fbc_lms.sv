@@ -213,7 +213,7 @@ module fbc_lms
 
   // A slot is free again before its next update arrives
   slot_free_on_write : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
       stage_valid[2] |-> !update_valid[stage_slot[2]] || due[stage_slot[2]]
   );
 

@@ -188,7 +188,7 @@ module fbc_part_regs
 
   // One access at a time on the configuration bus
   one_access : assert property (
-    @(posedge clk) cfg_req |-> !window_wait && access_pipe == '0
+    @(posedge clk) disable iff (!rst_n) cfg_req |-> !window_wait && access_pipe == '0
   );
 
 endmodule

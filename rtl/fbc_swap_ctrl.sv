@@ -331,7 +331,7 @@ module fbc_swap_ctrl
 
   // The window never meets a swap access
   window_alone : assert property (
-    @(posedge clk) window_grant |-> !preload_issue && !wb_issue
+    @(posedge clk) disable iff (!rst_n) window_grant |-> !preload_issue && !wb_issue
   );
 
 endmodule

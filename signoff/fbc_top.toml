@@ -173,10 +173,10 @@ reason = "memory BIST start from the tester, taken by a two-stage synchronizer o
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "sg13g2_sdfrbpq_1/SCE" = 0, "sg13g2_sdfrbpq_2/SCE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and their chains are added after synthesis; the RTL ties the top's scan_out bits low"
+reason = "scan flops and their chains are added after synthesis; the RTL ties the top's scan_out bits low. The flops take their scan enable from the test clock controller's register, not from the port, so it is held at every scan flop"
 
 # ------------------------------------------------------------------------------
 # Power

@@ -630,9 +630,11 @@ module fbc_tb;
   bit     reg_check      = 1'b0;
   logic   ack_last       = 1'b0;
 
+  // In test mode the port's output flops are in the scan chains, so the
+  // handshake is not checked there.
   always @(posedge reg_clk) begin
     #(REG_LOOK);
-    if (reg_check) begin
+    if (reg_check && !in_test) begin
       if (reg_rst_n !== 1'b1) begin
         if (reg_ack !== 1'b0) fail("reg_ack not low while reg_rst_n is low");
       end else if ($isunknown(reg_ack)) begin
@@ -848,6 +850,13 @@ module fbc_tb;
 
   // Both resets are low from time zero.
   task automatic power_up(bit shortest);
+    // A power-up reset falls after time zero, so that the asynchronous
+    // resets act on the random start state before the first clock edge.
+    if ($time == 0) begin
+      core_rst_n = 1'b1;
+      reg_rst_n  = 1'b1;
+      #(0.5);
+    end
     core_rst_n = 1'b0;
     reg_rst_n  = 1'b0;
     checking   = 1'b1;
@@ -1803,12 +1812,22 @@ module fbc_tb;
     scan_en = 1'b1;
     core_wait(5 * random_range(2, 6) + random_range(0, 4));
     core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
     core_wait(1);
     test_mode = 1'b0;
     scan_en   = 1'b0;
-    core_wait(CORE_RESET_MIN);
-    core_rst_n = 1'b1;
-    in_test    = 1'b0;
+    fork
+      begin
+        core_wait(CORE_RESET_MIN);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (REG_RESET_MIN) @(posedge reg_clk);
+        #(REG_DRIVE);
+        reg_rst_n = 1'b1;
+      end
+    join
+    in_test = 1'b0;
     core_wait(RELEASE_DROP + 2);
     expect_reset_values("after scan test");
     traffic_start(1, 2);
