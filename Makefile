@@ -19,6 +19,10 @@ TOP_FILES  := $(call design_files,fbc_top)
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
+# Whole sign-off runs, one at a time, with the threads of the machine's share
+SIGNOFF_THREADS ?= 8
+SIGNOFF_WHOLE = signoff run -j $(SIGNOFF_THREADS)
+
 .PHONY: all synth lint bench early equiv layout-check cases ci signoff
 
 all: synth
@@ -170,6 +174,14 @@ signoff:
 	test -n "$(SIGNOFF_FLOW)" || { echo "signoff: no layout targets in SIGNOFF_FLOW"; exit 1; }
 	rm -rf build/fbc_part build/fbc_top
 	$(MAKE) synth
-	$(MAKE) $(SIGNOFF_FLOW)
-	$(SIGNOFF_RUN) signoff/fbc_part.toml
-	$(SIGNOFF_RUN) signoff/fbc_top.toml
+	$(MAKE) $(SIGNOFF_FLOW) fbc_part-handoff
+	mkdir -p build/signoff
+	failed=""; \
+	$(SIGNOFF_WHOLE) signoff/fbc_part.toml > build/signoff/fbc_part.log 2>&1 || failed="$$failed fbc_part"; \
+	tail -1 build/signoff/fbc_part.log; \
+	$(SIGNOFF_WHOLE) signoff/fbc_top.toml > build/signoff/fbc_top.log 2>&1 || failed="$$failed fbc_top"; \
+	tail -1 build/signoff/fbc_top.log; \
+	for step in own-checks gate-sims; do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
