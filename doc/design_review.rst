@@ -45,8 +45,8 @@ The following table lists the findings of the first review.
 +------+--------+-------------------------------+-------------------------------+----------------------------+
 | DR-4 | high   | A free-running phase counter  | scan_en is registered, and    | Scan shift simulation on   |
 |      |        | lets the tester drop scan_en  | the gate pattern and the scan | the final netlist moving   |
-|      |        | after some groups' edges, so  | enable of the flops change    | scan_en at each phase (not |
-|      |        | groups shift unequally; the   | only at phase 0 after an idle | run yet); capture mode     |
+|      |        | after some groups' edges, so  | enable of the flops change    | scan_en at each phase      |
+|      |        | groups shift unequally; the   | only at phase 0 after an idle | (passes); capture mode     |
 |      |        | scan enable was never timed.  | rotation; the enable is       | timed with scan_en free.   |
 |      |        |                               | timed in capture mode         |                            |
 |      |        |                               | (section 6.7).                |                            |
@@ -92,7 +92,7 @@ The following table lists the findings of the first review.
 +------+--------+-------------------------------+-------------------------------+----------------------------+
 | DR-11| medium | The SRAM inputs need about    | SRAM clock pins tapped about  | Hold-buffer share script;  |
 |      |        | 0.85 ns of hold at the slow   | 0.7 ns early (section 10).    | sign-off hold at both      |
-|      |        | corner, and one delay cell on |                               | corners (not run yet).     |
+|      |        | corner, and one delay cell on |                               | corners (both pass).       |
 |      |        | each input costs most of the  |                               |                            |
 |      |        | 2% hold-buffer budget.        |                               |                            |
 +------+--------+-------------------------------+-------------------------------+----------------------------+
@@ -129,15 +129,15 @@ them.
 +-------+--------+-------------------------------+-------------------------------+----------------------------+
 | DR-15 | high   | The tester cannot see the     | test_phase0 shows phase 0,    | Scan shift simulation on   |
 |       |        | stagger phase, and a scan     | and the scan enable of the    | the final netlist moving   |
-|       |        | enable that changes in        | flops changes only at phase 0 | scan_en at each phase (not |
-|       |        | mid-rotation lets some groups | after an idle rotation        | built yet).                |
+|       |        | enable that changes in        | flops changes only at phase 0 | scan_en at each phase      |
+|       |        | mid-rotation lets some groups | after an idle rotation        | (make gate-sims, passes).  |
 |       |        | capture over their pattern.   | (section 6.7).                |                            |
 +-------+--------+-------------------------------+-------------------------------+----------------------------+
 | DR-16 | medium | Insertion delay taken from    | Port budgets count from the   | Sign-off port budgets and  |
 |       |        | the TX output budget leaves   | mean clock arrival at the     | port-register skew at      |
 |       |        | almost nothing, and RX inputs | registers (section 10), so    | both corners, after the    |
-|       |        | with a 0 ns minimum delay     | the tree's insertion is not   | clock tree (not run yet).  |
-|       |        | need hold delay.              | in the budget; an early TX    |                            |
-|       |        |                               | branch would break the        |                            |
+|       |        | with a 0 ns minimum delay     | the tree's insertion is not   | tree (top layout run 13:   |
+|       |        | need hold delay.              | in the budget; an early TX    | slack and clocks pass,     |
+|       |        |                               | branch would break the        | port skew 0.092 ns).       |
 |       |        |                               | port-register skew bound.     |                            |
 +-------+--------+-------------------------------+-------------------------------+----------------------------+

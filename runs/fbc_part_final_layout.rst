@@ -5,10 +5,10 @@ Partition final layout, GDS and sign-off (runs 14, 15, 16)
 1 Runs
 ======
 
-Runs 14 and 15 took the partition netlist of run 8 from the floorplan to the
-final database, its GDS and its views, each stage on six threads in under a
-minute, and then ran the whole sign-off command on the result (17 and 15
-minutes with six jobs). Run 14 was the first layout with SRAM clock taps,
+Runs 14, 15 and 16 took the partition netlist of run 8 from the floorplan
+to the final database, its GDS and its views, each stage on six threads in
+under a minute, and then ran the whole sign-off command on the result (15 to
+19 minutes with six jobs). Run 14 was the first layout with SRAM clock taps,
 antenna repair, fill and a GDS. Run 15 added the placement padding and the
 routing adjustment of section 3. Run 16 rebuilt it after the scan stitch
 learnt to end each chain on a flop with reset, and is the layout in force.
@@ -34,14 +34,14 @@ Each SRAM now gets a tap buffer of its own that drives both of its clock
 pins, placed beside the nearest sink of the branch that feeds it, so that
 the tree sees one more short load. The branch and the tap size
 (sg13g2_buf_8 or sg13g2_buf_16) are chosen by trial, each judged on a global
-route. The clock port's own net is a candidate too, because the root branch
-alone left the coefficient SRAMs 0.64 ns ahead. The stage scripts are the
-partition's own and are called from the shared clock tree script for the
-partition alone::
+route. The clock port's own net is a candidate too, because in run 15 the
+root branch alone left the coefficient SRAMs 0.64 ns ahead. The script is
+the partition's own and is called from the shared clock tree script for the
+partition alone. Run 16 chose::
 
-  sram_clock: u_delay_ram.u_macro tap sg13g2_buf_16 on clknet_0_clk, pins at 0.415 ns, 138 registers at 1.070 ns, lead 0.655 ns
-  sram_clock: u_dl_ram.u_macro tap sg13g2_buf_8 on clk, pins at 0.374 ns, 93 registers at 1.085 ns, lead 0.711 ns
-  sram_clock: u_ul_ram.u_macro tap sg13g2_buf_8 on clk, pins at 0.362 ns, 93 registers at 1.111 ns, lead 0.748 ns
+  sram_clock: u_delay_ram.u_macro tap sg13g2_buf_8 on clknet_0_clk, pins at 0.370 ns, 138 registers at 1.118 ns, lead 0.748 ns
+  sram_clock: u_dl_ram.u_macro tap sg13g2_buf_8 on clknet_0_clk, pins at 0.439 ns, 93 registers at 1.126 ns, lead 0.687 ns
+  sram_clock: u_ul_ram.u_macro tap sg13g2_buf_8 on clknet_0_clk, pins at 0.415 ns, 93 registers at 1.146 ns, lead 0.731 ns
 
 The registers counted are those that drive the macro's inputs or capture
 its outputs. The final stage reports the lead from the extracted layout in
@@ -97,62 +97,68 @@ SDC files in build/fbc_part/handoff.
 6 Sign-off
 ==========
 
-The following table gives the worst slack of sign-off run 15 in every mode
-and corner, in ns. The shift and capture modes run the 40 ns test clock.
+The following table gives the worst slack of the whole sign-off run on run
+16 in every mode and corner, in ns. The shift and capture modes run the 40 ns
+test clock.
 
 ======== ============== ============== ============== ============== ============== ==============
 Mode     Setup slow     Hold slow      Setup typical  Hold typical   Setup fast     Hold fast
 ======== ============== ============== ============== ============== ============== ==============
-func     +0.852         +0.315         +3.483         +0.176         +4.830         +0.093
-shift    +26.269        +0.315         +26.879        +0.176         +27.230        +0.093
-capture  +24.371        +0.315         +25.666        +0.176         +26.406        +0.093
-mbist    +0.852         +0.315         +3.483         +0.176         +4.830         +0.093
+func     +0.796         +0.288         +3.525         +0.170         +4.802         +0.085
+shift    +26.190        +0.288         +26.834        +0.170         +27.202        +0.085
+capture  +24.889        +0.288         +26.008        +0.170         +26.653        +0.085
+mbist    +0.796         +0.288         +3.525         +0.170         +4.802         +0.085
 ======== ============== ============== ============== ============== ============== ==============
 
-The worst hold path runs from the input ``rx_i[11]`` to its port register.
-Hold into the SRAM inputs at the fast corner has 0.099, 0.300 and 0.135 ns
+The worst hold path runs from the input ``tdd_guard`` to its port register.
+Hold into the SRAM inputs at the fast corner has 0.118, 0.214 and 0.095 ns
 to spare (delay line, downlink and uplink), from the flow's own session on
 the scaled extraction.
 
-Every check passed but gatesim. Its 24 items fail at 4 ns from the random
-start state of seed 2 and from all ones, on assertions of the top's RTL that
-fire before the reset synchronizers have seen a clock edge. That item stands
-in signoff/pending, and the layout is not involved. The run recorded its
-figures in runs/signoff.csv.
+The verdict was SIGNOFF OPEN, with 27 checks passed, DRC clean on 862 rules
+and LVS clean over 122,498 instances, 30,326 nets and 191 ports. The one
+failing check is gatesim. Its 24 items fail at 4 ns from the random start
+state of seed 2 and from all ones, on assertions of the top's RTL that fire
+before the reset synchronizers have seen a clock edge. That item stands in
+signoff/pending, and the layout is not involved. The run recorded its
+figures in runs/signoff.csv. The scan shift and reset X simulations of the
+final netlists passed on run 16.
 
 7 Before and after
 ==================
 
-The following table compares the first routed layout (run 10, its sign-off
-run of the record on the first layout) with run 15.
+The following table compares the first routed layout (run 10, with its
+sign-off run of the record on the first layout) with runs 15 and 16.
 
-============================== ================ ================
-Figure                         Run 10           Run 15
-============================== ================ ================
-Setup WNS, sign-off (ns)       +0.785           +0.852
-Hold WNS, sign-off (ns)        +0.093           +0.093
-Global routing overflow        18               0
-Router violations              0                0
-Antenna violations             0                0
-SRAM lead, slow (ns)           0.76 to 0.91     0.64 to 0.74
-Hold buffers                   106              173
-Hold buffer share of area      not measured     0.54%
-Utilization                    65%              64.7%
-Cell area (um2)                424,388          424,314
-Power, workload (mW)           36.5             33.3
-Static drop, VDD               0.09%            0.13% (1.54 mV)
-DRC markers                    not run          0
-LVS                            not run          clean
-============================== ================ ================
+============================== ============ ============ ============
+Figure                         Run 10       Run 15       Run 16
+============================== ============ ============ ============
+Setup WNS, sign-off (ns)       +0.785       +0.852       +0.796
+Hold WNS, sign-off (ns)        +0.093       +0.093       +0.085
+Global routing overflow        18           0            0
+Router violations              0            0            0
+Antenna violations             0            0            0
+SRAM lead, slow (ns)           0.76 to 0.91 0.64 to 0.74 0.68 to 0.73
+Hold buffers                   106          173          126
+Hold buffer share of area      not measured 0.54%        0.37%
+Utilization                    65%          64.7%        64.9%
+Cell area (um2)                424,388      424,314      426,088
+Power, workload (mW)           36.5         33.3         33.3
+Static drop, VDD               0.09%        0.13%        0.09% (1.04 mV)
+Clock latency, skew (ns)       1.10, 0.059  n/a          1.11, 0.062
+DRC markers                    not run      0            0
+LVS                            not run      clean        clean
+============================== ============ ============ ============
 
-The die is 1,022.40 x 1,016.82 um in both. Hold buffers rose because the
-smaller SRAM lead leaves more of the macros' input hold to buffers.
+The die is 1,022.40 x 1,016.82 um in all three. Hold buffers follow the SRAM
+lead, because a smaller lead leaves more of the macros' input hold to
+buffers.
 
 8 Not checked
 =============
 
-The SRAM lead of run 10 was measured on nominal extraction, that of run 15
-on slow extraction. The tap choice is judged on global routes before hold
-repair and legal placement, which moved the delay line SRAM's lead from
-0.655 to 0.637 ns. The views' antenna figures come from the router's
+The SRAM lead of run 10 was measured on nominal extraction, those of runs
+15 and 16 on slow extraction (reports/7_final.sram.rpt). The tap choice is
+judged on global routes before hold repair and legal placement, which moved
+the leads by up to 20 ps. The views' antenna figures come from the router's
 abstract and were not checked against the kit's antenna deck at the top.

@@ -28,6 +28,7 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 13  fbc_top    6    final      +1.815   0.0   +0.108 1        0     243,926
 14  fbc_part   6    sign-off   +0.90    0.0   +0.07  13       0     424,800
 15  fbc_part   6    sign-off   +0.85    0.0   +0.09  0        0     424,314
+16  fbc_part   6    sign-off   +0.80    0.0   +0.08  0        0     426,088
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -50,9 +51,9 @@ clean routing, on the views of the partition's first and rebuilt layouts.
 Their slack is the sign-off command's over every mode and corner, with the
 partitions timed by their views, and their area counts the antenna diodes.
 
-Runs 14 and 15 took the partition to its GDS and views and through the whole
+Runs 14 to 16 took the partition to its GDS and views and through the whole
 sign-off run, whose setup slack at the slow corner and hold slack at the fast
-corner the table gives. Run 15 is the partition's layout in force, and the
+corner the table gives. Run 16 is the partition's layout in force, and the
 record of the partition's final layout gives its figures.
 
 2 Choice of TAPS
