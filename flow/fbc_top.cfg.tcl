@@ -72,9 +72,11 @@ set macro_halo        20.0
 set channel_cells     {sg13g2_buf_* sg13g2_inv_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # Group clock gates at the die's centre, each by its offset from the centre
-# in um, towards the partition pin that it drives.
+# in um, towards the partition pin that it drives. The register clock mux,
+# which takes tclk_top in test mode, stands with them.
 set group_gates {
   u_tcc.u_gate_top.u_icg    0.0    0.0
+  u_reg_clk_mux.u_mux       0.0   -7.56
   u_tcc.u_gate_p0.u_icg   -12.0   -7.56
   u_tcc.u_gate_p1.u_icg    12.0   -7.56
   u_tcc.u_gate_p2.u_icg   -12.0    7.56

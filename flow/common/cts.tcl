@@ -15,13 +15,17 @@ set block [ord::get_db_block]
 # SRAM clock pins leave the tree builder's sinks
 # ------------------------------------------------------------------------------
 
+# Each pin keeps the net it came from, so that it returns below that net's own
+# clock gate and never above it.
 set sram_pins {}
+set sram_roots {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin $sram_clock_pins {
       set iterm [$inst findITerm $pin]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend sram_pins $iterm
+        lappend sram_roots [$iterm getNet]
         $iterm disconnect
       }
     }
@@ -70,6 +74,24 @@ proc register_latency {} {
 set target [expr {[register_latency] - $sram_clock_lead}]
 puts [format "cts: registers at %.3f ns, SRAM target %.3f ns" [register_latency] $target]
 
+# The root of a clock net is the first net above it that no buffer or
+# inverter drives.
+proc clock_root {net} {
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  return $net
+}
+
 set branches {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
@@ -83,7 +105,7 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend points $x $y
   }
-  lappend branches [list $net $arrival $points]
+  lappend branches [list $net $arrival $points [clock_root $net]]
 }
 
 # A branch is judged by its arrival plus the wire to the pin, taken as
@@ -91,12 +113,15 @@ foreach net [$block getNets] {
 # target the nearest wins, else the one closest to the target.
 proc hang_sram_pins {pins branches target wire_delay} {
   set lengths {}
-  foreach iterm $pins {
+  foreach iterm $pins root $::sram_roots {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_cost 1e30
     foreach branch $branches {
-      lassign $branch net arrival points
+      lassign $branch net arrival points branch_root
+      if {[$branch_root getName] ne [$root getName]} {
+        continue
+      }
       set distance 1e30
       foreach {x y} $points {
         set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
@@ -108,6 +133,9 @@ proc hang_sram_pins {pins branches target wire_delay} {
         set best [list [lindex $branch 0] $arrival $length]
         set best_cost $cost
       }
+    }
+    if {$best eq ""} {
+      error "cts: no branch below [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
