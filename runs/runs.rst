@@ -29,6 +29,7 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 14  fbc_part   6    sign-off   +0.90    0.0   +0.07  13       0     424,800
 15  fbc_part   6    sign-off   +0.85    0.0   +0.09  0        0     424,314
 16  fbc_part   6    sign-off   +0.80    0.0   +0.08  0        0     426,088
+17  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
