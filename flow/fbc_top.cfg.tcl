@@ -210,6 +210,17 @@ set sram_clock_pins  {A_CLK A_BIST_CLK}
 set sram_clock_lead  0.7
 set sram_clock_window 0.1
 
+# Repeaters on the SRAM clock below the top group's gate
+set sram_repeater_cell    sg13g2_buf_16
+set sram_repeater_spacing 300.0
+
+# Clock delay of port registers on the ungated clock: pattern, buffers. The
+# test clock controller's port register must lie within 0.5 ns both of the
+# mean of every core_clk register (2.9 ns, functional modes) and of the
+# controller's own registers (2.2 ns, the only core_clk registers in shift).
+set port_delay_cell       sg13g2_buf_1
+set port_register_delays  {u_tcc.test_phase0* 5}
+
 set hold_margin      0.1
 
 # ------------------------------------------------------------------------------

@@ -174,6 +174,12 @@ foreach iterm $sram_pins arrival [sram_pin_arrivals $sram_pins] {
     [[$iterm getMTerm] getName] [[$iterm getNet] getName] $arrival]
 }
 
+# The top repeats its SRAM clock along the spine and delays its early port
+# registers.
+if {$level eq "fbc_top"} {
+  source flow/fbc_top/clock_fixups.tcl
+}
+
 # The partition moves its SRAM clock pins onto tap buffers of their own.
 if {$level eq "fbc_part"} {
   source flow/fbc_part/sram_clock.tcl
