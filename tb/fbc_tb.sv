@@ -1801,6 +1801,11 @@ module fbc_tb;
     core_rst_n = 1'b0;
     reset_count++;
     core_wait(CORE_RESET_MIN);
+
+    // The design's assertions state functional rules. In scan test the chains
+    // load every flop of a netlist with shift data, so they are off until
+    // both resets have ended.
+    $assertoff;
     in_test   = 1'b1;
     test_mode = 1'b1;
     scan_en   = 1'b1;
@@ -1828,6 +1833,7 @@ module fbc_tb;
       end
     join
     in_test = 1'b0;
+    $asserton;
     core_wait(RELEASE_DROP + 2);
     expect_reset_values("after scan test");
     traffic_start(1, 2);
