@@ -615,3 +615,13 @@ and register read-backs with the reference model. Its runs are listed in the
 testbench's own documentation. The model computes the partition in samples
 with the rules of sections 4 to 6.3, and its expected data is kept in
 tests/cases/.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit f20695d. The first whole sign-off runs and the
+simulations on the final netlists asked for no functional change, only
+disable conditions on six assertions, and line and branch coverage of the
+top's bench is 98.8% and 98.7%. From this commit on, a change to rtl/ needs
+a reason from a report, a review or a failing test, written in its commit
+message and in the run records.

@@ -117,12 +117,14 @@ the scaled extraction.
 
 The verdict was SIGNOFF OPEN, with 27 checks passed, DRC clean on 862 rules
 and LVS clean over 122,498 instances, 30,326 nets and 191 ports. The one
-failing check is gatesim. Its 24 items fail at 4 ns from the random start
-state of seed 2 and from all ones, on assertions of the top's RTL that fire
-before the reset synchronizers have seen a clock edge. That item stands in
-signoff/pending, and the layout is not involved. The run recorded its
-figures in runs/signoff.csv. The scan shift and reset X simulations of the
-final netlists passed on run 16.
+failing check was gatesim. Its 24 items failed at 4 ns from the random start
+state of seed 2 and from all ones, on assertions of the top's RTL that fired
+before the reset synchronizers had seen a clock edge, so the layout was not
+involved. Once the assertions were held off during reset and the bench's
+power-up reset fell after time zero, gatesim passed all 24 items on the same
+netlists, and its pending row was removed. The run recorded its figures in
+runs/signoff.csv. The scan shift and reset X simulations of the final
+netlists passed on run 16.
 
 7 Before and after
 ==================
