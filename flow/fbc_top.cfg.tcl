@@ -227,7 +227,10 @@ set hold_margin      0.1
 # Routing
 # ------------------------------------------------------------------------------
 
-set signal_layers    Metal2-TopMetal2
+# Signals stop at TopMetal1. The kit's rule TM2.bR wants 5 um beside wide
+# TopMetal2 lines over a parallel run of 50 um, which the technology LEF does
+# not give the router, so a signal there broke it next to the grid.
+set signal_layers    Metal2-TopMetal1
 set clock_layers     Metal2-Metal5
 # The south channel carries 113 port nets up Metal2 and Metal4, and the
 # stock adjustment of 0.65 on Metal2 left it 4,600 tracks short. The spine's
