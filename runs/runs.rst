@@ -30,6 +30,9 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 15  fbc_part   6    sign-off   +0.85    0.0   +0.09  0        0     424,314
 16  fbc_part   6    sign-off   +0.80    0.0   +0.08  0        0     426,088
 17  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+18  fbc_top    6    sign-off   +1.598   0.0   +0.053 5        0     245,902
+19  fbc_top    6    sign-off   +1.650   0.0   +0.039 5        1     244,313
+20  fbc_top    6    sign-off   +1.090   0.0   +0.068 4        0     244,695
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -204,3 +207,16 @@ floorplan check   failed, with an error in its own script after the
                   partition's orientation and utilization items
 equivalence       both last netlists equivalent
 ================= ======================================================
+
+8 Sign-off runs
+===============
+
+Runs 17 to 20 are whole sign-off runs of the layouts that ``make signoff``
+built from a clean checkout. Their slack is sign-off's worst setup slack at
+the slow corner and hold slack at the fast corner, DRC is the kit's deck
+count (router violations were 0 in each), and overflow is the global
+router's. The partition passed in run 17 and the top in run 20, as the
+records on the sign-off of each level give. runs/signoff.csv holds the
+figures of runs 17 and 20 as the sign-off command wrote them with
+``--record``.
+
