@@ -31,7 +31,7 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 16  fbc_part   6    sign-off   +0.80    0.0   +0.08  0        0     426,088
 17  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
 18  fbc_top    6    sign-off   +1.598   0.0   +0.053 5        0     245,902
-19  fbc_top    6    sign-off   +1.650   0.0   +0.039 5        1     244,313
+19  fbc_top    6    sign-off   +1.650   0.0   +0.039 not kept 1     244,313
 20  fbc_top    6    sign-off   +1.090   0.0   +0.068 4        0     244,695
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
@@ -215,7 +215,8 @@ Runs 17 to 20 are whole sign-off runs of the layouts that ``make signoff``
 built from a clean checkout. Their slack is sign-off's worst setup slack at
 the slow corner and hold slack at the fast corner, DRC is the kit's deck
 count (router violations were 0 in each), and overflow is the global
-router's. The partition passed in run 17 and the top in run 20, as the
+router's. The global routing log of run 19 was overwritten by run 20, so its
+overflow is not kept. The partition passed in run 17 and the top in run 20, as the
 records on the sign-off of each level give. runs/signoff.csv holds the
 figures of runs 17 and 20 as the sign-off command wrote them with
 ``--record``.
