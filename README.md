@@ -9,37 +9,57 @@ beam and direction from two more SRAMs. The top holds the slot and guard timer
 with its schedule SRAM, the forward gain stage, the register port, memory BIST
 and the staggered scan clocks.
 
-![Placed top: four partitions around the spine](doc/pictures/fbc_top_placed.png)
+![Routed top: four partitions around the spine](doc/pictures/fbc_top_routed.png)
 
-The picture shows the placed top (run 7 of runs/runs.rst): the four partitions
-around the spine with the schedule SRAM, the 40 um channel and the power grid.
-doc/pictures/fbc_part_routed.png shows the routed partition.
+The picture shows the routed top of run 20 (runs/runs.rst): the four
+partitions as abstracts under the top's grid, the spine with the schedule
+SRAM at its west end, and the two 40 um channels. doc/pictures/fbc_part_routed.png
+shows the routed partition.
 
 ## Targets and results
 
-The following table holds each target of the specification against the latest
-measured figure, with the run that gave it.
+The following table holds each target of the specification against the
+measured figure. Every figure comes from the layouts that `make signoff`
+built from a clean checkout: the partition of run 17 (built at commit
+2eeb5f5, and byte-identical in every later CI build) and the top of run 20
+(commit f187b38). runs/fbc_part_signoff.rst and runs/fbc_top_signoff.rst give
+the sign-off reports' lines.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup, slow corner | 8.0 ns, WNS >= 0 | +0.85 ns extracted, +0.59 ns placed | runs 5, 6 (commit 833df1c) |
-| Top setup, slow corner, placed | 8.0 ns | +1.57 ns | run 7 (commit 86630b5) |
-| Partition hold, slow corner | >= 0 | +0.09 ns | run 6 |
-| RX to TX latency | at most 9 cycles | 8 cycles | bench run workload, commit 52515d9 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 17 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 20 |
+| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +1.090 ns, flat +1.002 ns | runs 17, 20, own flat timing |
+| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.068 ns, flat -0.008 ns (pending) | runs 17, 20, own flat timing |
+| Clock insertion from core_clk | at most 5.1 ns | 2.563 ns (slow) | own clock check, run 20 |
+| Clock skew across all flops | at most 0.7 ns | 0.584 ns (slow) | own clock check, run 20 |
+| Shift edges of two stagger groups | at least 6 ns apart | 7.337 ns | own stagger check, run 20 |
+| Hold buffers | under 2% of cell area | 0.367% | own hold check, run 20 |
+| Static IR drop, functional, 1.25x | 2% a rail, top share 1.3% | 1.84% in all, top 17.69 mV against 15.60 mV (pending) | own IR check, run 20 |
+| Static IR drop, scan shift, 1.25x | 2% a rail | 0.68% | own IR check, run 20 |
+| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.72% | runs 17, 20 |
+| RX to TX latency | at most 9 cycles | 8 cycles | bench run workload |
 | Coefficient swap | at most 32 cycles | 12 cycles | bench run tdd |
 | Stream rate | at least 61.44 Msps | 62.5 Msps | bench run workload |
-| Die area | at most 7 mm2 | 5.20 mm2 (2,204.64 x 2,358.72 um) | run 7 |
-| Utilization at floorplan | 62% | partition 61.8%, spine 61.3% | runs 5, 7 |
-| Static IR drop, partition | 0.3% | 0.09% (1.09 mV at 36.5 mW) | partition sign-off items on run 6 |
-| Static IR drop, top (trial) | 1.3% (15.6 mV) | 10.4 mV VDD, 11.0 mV VSS at 30 mW a partition (estimate) | runs/fbc_top_ir_trial.rst |
-| Router violations, top | 0 | 129 (pending) | run 11 |
+| Die area | at most 7 mm2 | 5.20 mm2 (2,204.64 x 2,358.72 um) | run 20 |
+| Utilization at placement | 62% | partition 63.9%, spine 65.3% | own region check, run 20 |
+| Channels | at most 40 um | 39.84 um | own region check, run 20 |
+| DRC and LVS | clean | 0 violations, clean at both levels | runs 17, 20 |
+| Scan, BIST and reset X simulations on the final netlists | pass | pass | make gate-sims, run 20 |
+| Coverage | 90% of lines and branches | 98.8%, 98.7% | run 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | run 20 |
 
-Cell counts at synthesis (TAPS = 6): 26,714 a partition and 12,024 of the
-top's own logic (planned 28,000 and 16,000), runs 8 and 9.
+Cell counts (TAPS = 6): 25,722 a partition and 11,538 of the top's own logic
+at synthesis, buffers and ties aside (26,714 and 12,024 with them), against
+the planned 28,000 and 16,000; 135,370 cells are placed in all. No function
+was added or cut to reach a size.
 
-The design is not signed off: no whole sign-off run has been made, the top
-has not routed clean, and the mutant check caught 21 of 30 (bar 26) in the
-last run. signoff/pending lists the open items.
+The design is not signed off. Both levels give SIGNOFF PASS, but two of the
+project's own checks miss, as signoff/pending lists: flat hold across the
+hierarchy is -0.008 ns on one RX port path, and the top's own share of the
+functional drop is 17.69 mV against 15.60 mV.
+
+The RTL is frozen at commit f20695d (doc/specification.rst, section 14).
 
 ## Building
 
@@ -47,7 +67,10 @@ The flow needs the installed IHP SG13G2 kit, OpenROAD-compatible place and
 route, synthesis, simulation and equivalence tools (tools/README.rst names them,
 their versions and which runs each step) and the sign-off command `signoff`.
 `make ci` is the test command; `make signoff` rebuilds every level from a clean
-checkout and runs the whole sign-off.
+checkout and runs the whole sign-off of both levels, the own checks
+(`make own-checks`) and the simulations on the final netlists
+(`make gate-sims`). `make fbc_part-handoff` collects the partition's hand-off
+views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC).
 
 Documents: doc/specification.rst, doc/interface.rst, doc/design_review.rst and
 doc/integration.rst. Run records are in runs/.
