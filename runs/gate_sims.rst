@@ -126,3 +126,13 @@ edges of the ``A_BIST_EN`` changes, because only register reads reach them
 without the timer, and the window reads across the entry and exit were
 checked against the rule instead. The abort of a running BIST by a fall of
 ``mbist_mode`` was not simulated on the netlists.
+
+6 Runs on the sign-off layouts
+==============================
+
+``make gate-sims`` ran on the final netlists of run 17 (partition) and run 20
+(top) with seed 1. Scan shift passed at both levels with every chain at its
+listed length, memory BIST passed on all 13 macros with ``mbist_done`` after
+5,136 cycles, and the reset X check found no unknown control output in 743
+core and 114 register edges. The stitch fix of section 3 holds: ``scan_out``
+was known at every sampled edge.

@@ -211,3 +211,33 @@ layers' resistance from the flow's RC settings, and it gave the partition
 1.21 mV where the sign-off run gave 0.98 mV. The top's functional power rests
 on the input activity until its own sign-off run exists. Current density and
 dynamic drop were not analysed.
+
+6 Results on the sign-off layouts
+=================================
+
+``make signoff`` ran every check again on the partition of run 17 and the top
+of run 20, with both levels' sign-off power tables (33.30 mW a partition and
+18.9 mW of the top's own cells). The results above are from earlier layouts.
+The following table gives the new ones.
+
+================== ==================================================== =======
+Check              Result                                               Verdict
+================== ==================================================== =======
+Flat timing        setup +1.002 ns (func slow); hold -0.008 ns (func    fail
+                   and mbist fast, rx_i[34] to its port register, one
+                   endpoint); views give +0.075 ns on the same path
+Clock tree         insertion 2.563 ns, skew 0.584 ns (slow)             pass
+Stagger            7.337 ns, tclk_top to tclk_p0 (slow)                 pass
+Hold buffers       0.367% (partition), 126 and 44 cells                 pass
+IR drop, func      1.69% VDD, 1.84% VSS at 1.25x; the top's own part    fail
+                   16.22 and 17.69 mV at 1x against its 15.60 mV
+IR drop, shift     0.68% at 1.25x                                       pass
+Regions            partition 63.9%, spine 65.3%, channels 39.84 um      pass
+================== ==================================================== =======
+
+The flat hold miss is on a port path. The flat session takes the port
+budgets' reference from the mean clock arrival of all 12,306 flops, and
+sign-off at the top from the top's own 1,926, so the two place the RX input
+delay 79 ps apart. The functional drop rose from the 15.60 mV of section 3
+because the top's own cells draw 18.9 mW in the sign-off power table, where
+the earlier run had estimated 8.1 mW. Both misses stand in signoff/pending.
