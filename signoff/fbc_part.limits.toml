@@ -25,3 +25,7 @@ modes = ["shift", "capture"]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"             # outline at 62% starting utilization, 1,022.40 x 1,016.82 um, within 1%
+max = 1050000

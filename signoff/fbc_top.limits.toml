@@ -54,8 +54,8 @@ driver = "sg13g2_buf_4"
 load_ff = 20.0
 
 [[goal]]
-figure = "die_area_um2"
-max = 7000000
+figure = "die_area_um2"             # outline at 62% starting utilization, 2,204.64 x 2,358.72 um, within 1%
+max = 5250000
 
 [[goal]]
 figure = "bench_stream_msps"        # FIGURE stream_msps: slowest stream's sustained TX rate
