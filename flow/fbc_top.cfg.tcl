@@ -68,6 +68,11 @@ set macro_orients     [list $sram_master R0]
 set sram_corner       NW
 set macro_halo        20.0
 
+# Cell density in the spine over the south channel's mouth
+set mouth_margin      20.0
+set mouth_depth       20.0
+set mouth_density     40
+
 # Only buffers, inverters and physical cells may stand in the channels.
 set channel_cells     {sg13g2_buf_* sg13g2_inv_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
@@ -185,6 +190,10 @@ set supply_volts        1.2
 
 set place_density    0.70
 
+# Free sites beside each port buffer, against overflow at the south channel's
+# end, where the south ports' buffers fill the first rows
+set port_buffer_padding 2
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -203,6 +212,7 @@ set port_buffer_skip    {core_clk reg_clk}
 set clock_port       core_clk
 set trunk_cell       sg13g2_buf_16
 set trunk_end_gap    15.0
+set trunk_start_gap  30.0
 
 # SRAM clock pins lead the registers of core_clk
 set sram_clock       core_clk
@@ -212,6 +222,7 @@ set sram_clock_window 0.1
 
 # Repeaters on the SRAM clock below the top group's gate
 set sram_repeater_cell    sg13g2_buf_16
+set sram_repeater_head_cell sg13g2_buf_4
 set sram_repeater_spacing 300.0
 
 # Clock delay of port registers on the ungated clock: pattern, buffers. The
@@ -220,6 +231,12 @@ set sram_repeater_spacing 300.0
 # controller's own registers (2.2 ns, the only core_clk registers in shift).
 set port_delay_cell       sg13g2_buf_1
 set port_register_delays  {u_tcc.test_phase0* 5}
+
+# Partition clock pins: buffers that bring the partitions' flops level with
+# the top's own (flat run: 0.105 ns apart at slow, 0.037 ns at fast)
+set part_clock_pin        clk
+set part_clock_delay_cell sg13g2_buf_4
+set part_clock_buffers    1
 
 set hold_margin      0.1
 

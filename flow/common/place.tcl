@@ -31,6 +31,25 @@ source flow/common/scan_stitch.tcl
 
 estimate_parasitics -placement
 buffer_ports
+
+# Port buffers pile up in the rows next to their pins. Where a level asks for
+# it, they keep free sites beside them, so that their pins spread over more
+# routing tracks.
+if {[info exists port_buffer_padding]} {
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $port_buffers] \
+    -left $port_buffer_padding -right $port_buffer_padding
+}
+
 repair_design
 detailed_placement
 check_placement

@@ -1,16 +1,33 @@
 # ==============================================================================
 # clock_fixups.tcl
-# Repeaters to the SRAM clock, delay on early port registers
+# SRAM clock repeaters, port register and partition clock delays
 # ==============================================================================
 
 # The SRAM's clock pins hang below the top group's gate at the die centre,
 # about a millimetre away, so a chain of repeaters along the spine holds their
-# slew. The chain is built from the pins back towards the branch's driver.
+# slew. Its first repeater, a small one, stands at the branch's driver, so
+# that the branch and every register below it see one input pin and not the
+# chain's first wire. The chain adds its own delay to the SRAM's arrival, so
+# its input is hung on the branch that meets the lead with that delay.
+proc place_chain {chain from_x from_y to_x to_y} {
+  set count [llength $chain]
+  set k 0
+  foreach buffer $chain {
+    set x [expr {round($to_x + ($from_x - $to_x) * $k / ($count - 1.0))}]
+    set y [expr {round($to_y + ($from_y - $to_y) * $k / ($count - 1.0))}]
+    $buffer setLocation $x $y
+    incr k
+  }
+}
+
+set saved_roots $sram_roots
 foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
   set loads {}
-  foreach iterm $sram_pins {
+  set root ""
+  foreach iterm $sram_pins sram_root $saved_roots {
     if {[$iterm getInst] eq $inst} {
       lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      set root $sram_root
     }
   }
   set pin [$inst findITerm [lindex $sram_clock_pins 0]]
@@ -18,16 +35,34 @@ foreach inst [lsort -unique [lmap iterm $sram_pins {$iterm getInst}]] {
   lassign [$pin getAvgXY] found pin_x pin_y
   lassign [$driver getAvgXY] found driver_x driver_y
   set distance [ord::dbu_to_microns [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]]
-  set count [expr {max(1, int(ceil($distance / $sram_repeater_spacing)))}]
+  set count [expr {max(2, int(ceil($distance / $sram_repeater_spacing)) + 1)}]
+  set chain {}
   for {set k 0} {$k < $count} {incr k} {
-    set x [ord::dbu_to_microns [expr {$pin_x + ($driver_x - $pin_x) * $k / $count}]]
-    set y [ord::dbu_to_microns [expr {$pin_y + ($driver_y - $pin_y) * $k / $count}]]
-    set buffer [insert_buffer -buffer_cell $sram_repeater_cell -load_pins [get_pins $loads] \
-                  -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
+    set cell [expr {$k == $count - 1 ? $sram_repeater_head_cell : $sram_repeater_cell}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+                  -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+                  -buffer_name sram_clock -net_name sram_clock]
+    lappend chain $buffer
     set loads [list "[$buffer getName]/A"]
   }
-  puts [format "cts: %s clock over %d repeaters, %.0f um" [$inst getName] $count $distance]
+  set input [[lindex $chain end] findITerm A]
+
+  # Chain delay with the chain laid out from the branch's driver, then the
+  # branch that meets the target with it
+  place_chain $chain $driver_x $driver_y $pin_x $pin_y
+  estimate_parasitics -placement
+  set input_pin [get_pins "[[lindex $chain end] getName]/A"]
+  set chain_delay [expr {[lindex [sram_pin_arrivals [list $pin]] 0] - [get_property $input_pin arrival_max_rise]}]
+  set ::sram_roots [list $root]
+  hang_sram_pins [list $input] $branches [expr {$target - $chain_delay}] $wire_delay
+  set driver [[$input getNet] getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  place_chain $chain $driver_x $driver_y $pin_x $pin_y
+  estimate_parasitics -placement
+  puts [format "cts: %s clock over %d repeaters from %s, %.0f um, %.3f ns in the chain" [$inst getName] \
+    $count [[$input getNet] getName] $distance $chain_delay]
 }
+set sram_roots $saved_roots
 
 # Registers of the test clock controller sit on the ungated clock at the die
 # centre, ahead of the other port registers. Those that drive a port get
@@ -43,3 +78,18 @@ foreach {pattern count} $port_register_delays {
     puts [format "cts: %s clock behind %d buffers" [get_full_name $cell] $count]
   }
 }
+
+# The tree builder balances a partition's clock pin by the latency that its
+# timing view gives, and its flops came out ahead of the top's own. Buffers on
+# the pins bring them level, so that the mean arrival over the top's own
+# registers and over all the block's registers, the two readings of the port
+# budgets' reference, stay together.
+foreach {name corner orient} $partitions {
+  set loads [list $name/$part_clock_pin]
+  for {set k 0} {$k < $part_clock_buffers} {incr k} {
+    set buffer [insert_buffer -buffer_cell $part_clock_delay_cell -load_pins [get_pins $loads] \
+                  -buffer_name part_clock_delay -net_name part_clock_delay]
+    set loads [list "[$buffer getName]/A"]
+  }
+}
+puts [format "cts: partition clock pins behind %d %s" $part_clock_buffers $part_clock_delay_cell]

@@ -9,7 +9,8 @@
 # clock controller's own registers. They are fixed before the tree builder
 # runs, so that it keeps them and balances everything below them. Rows start
 # only at the core's edge, so the wire from the pin to the first buffer stays
-# unbuffered.
+# unbuffered. The first buffer stands clear of the channel's south end, where
+# the south ports' nets come in from their pins and need every track.
 
 set core      [$block getCoreArea]
 set core_lx   [ord::dbu_to_microns [$core xMin]]
@@ -19,11 +20,12 @@ set core_uy   [ord::dbu_to_microns [$core yMax]]
 set trunk_x   [expr {($core_lx + $core_ux) / 2}]
 set centre_y  [expr {($core_ly + $core_uy) / 2}]
 
-set steps [expr {int(ceil(($centre_y - $core_ly) / $cts_buf_distance))}]
+set trunk_ly  [expr {$core_ly + $trunk_start_gap}]
+set steps [expr {int(ceil(($centre_y - $trunk_ly) / $cts_buf_distance))}]
 set net   [[[$block findBTerm $clock_port] getNet] getName]
 set trunk {}
 for {set step 0} {$step <= $steps} {incr step} {
-  set y [expr {$core_ly + $step * ($centre_y - $trunk_end_gap - $core_ly) / $steps}]
+  set y [expr {$trunk_ly + $step * ($centre_y - $trunk_end_gap - $trunk_ly) / $steps}]
   set buffer [insert_buffer -buffer_cell $trunk_cell -net $net -location [list $trunk_x $y] \
                 -buffer_name clk_trunk -net_name clk_trunk]
   foreach iterm [$buffer getITerms] {

@@ -138,6 +138,12 @@ foreach {name corner orient} $partitions {
 
 cut_rows
 
+# The port nets of the south channel fan out into the spine at its mouth,
+# beside the clock trunk's end, and global routing overflowed there with the
+# spine's cells packed up to the edge. A partial blockage thins them out.
+create_blockage -region [list [expr {$channel_lx - $mouth_margin}] $spine_ly \
+  [expr {$channel_ux + $mouth_margin}] [expr {$spine_ly + $mouth_depth}]] -max_density $mouth_density
+
 # ------------------------------------------------------------------------------
 # Group clock gates
 # ------------------------------------------------------------------------------
