@@ -156,7 +156,48 @@ The die is 1,022.40 x 1,016.82 um in all three. Hold buffers follow the SRAM
 lead, because a smaller lead leaves more of the macros' input hold to
 buffers.
 
-8 Not checked
+8 Empty rows
+============
+
+The routed picture (doc/pictures/fbc_part_routed.png) shows rows that hold
+only fill in the strip east of the uplink SRAM and along the west edge. They
+were measured in the final DEF of the partition as rebuilt from commit
+83758f5, whose cell area (426,088 um2) and design area (665,248 um2) equal
+those of runs 16 and 17, with a script that sums each row's cells outside the
+fill cells. The following table gives the figures.
+
+====================== ================== ================== ==== ================ ==============
+Region                 x (um)             y (um)             Rows Row area (um2)   Only fill (um2)
+====================== ================== ================== ==== ================ ==============
+East of the uplink     876.96 to 1,019.04 3.78 to 215.46     56   30,075           18,050
+SRAM
+West edge              3.36 to 187.20     215.46 to 430.92   57   n/a              24,324
+Whole core             3.36 to 1,019.04   3.78 to 1,013.04   267  747,700          321,611
+====================== ================== ================== ==== ================ ==============
+
+Nothing keeps cells out of these places. The rows are there, and the DEF's
+only placement blockage is the 20 um gap between the two coefficient SRAMs
+(x 420 to 440 um). The uplink SRAM's 20 um halo takes the rows between its
+east edge (x 856.64 um) and the strip, and no halo reaches into the strip
+itself. All 189 signal pins stand on the
+north edge between x 430.56 and 972.96 um, and the SRAM pins run along the
+macros' edges that face the logic, so no net pulls a cell into the southeast
+corner or to the west edge.
+
+The empty rows are free area left by the outline. The core is sized for 62%
+at the floorplan, and after the tree and repair the cells fill 57.0% of the
+rows. Global placement spreads them to its target density of 0.68, so they
+need about 626,600 um2 of the 747,700 um2 of rows, and the placer leaves the
+rest where no net draws cells. In the strip east of the uplink SRAM, the 24
+rows from y 3.78 to 94.50 um hold no cell at all.
+
+The strip east of the uplink SRAM is the first candidate for area recovery
+after release, with 30,075 um2 of rows, of which 18,050 um2 hold no cell.
+The west edge adds 24,324 um2. A narrower core would remove the strip, since
+the two coefficient SRAMs and their gap span only 853.28 um of the 1,015.68 um
+core width.
+
+9 Not checked
 =============
 
 The SRAM lead of run 10 was measured on nominal extraction, those of runs
