@@ -54,7 +54,7 @@ build/fbc_top/synth/fbc_top.v: $(TOP_FILES) designs/fbc_top.json constraints/fbc
 # ------------------------------------------------------------------------------
 
 # Layout stages in the order the flow writes them, the last first
-FLOW_STAGES := 7_final 6_route 5_cts 4_place 3_pdn 2_floorplan
+FLOW_STAGES := 7_final 6_eco 6_route 5_cts 4_place 3_pdn 2_floorplan
 
 # The placed DEF where it is newer than the netlist, else the netlist
 early_input = $(shell d=build/$(1)/4_place.def; v=build/$(1)/synth/$(1).v; \
@@ -91,11 +91,13 @@ early:   $(addprefix early-,$(LEVELS))
 equiv: $(addprefix equiv-,$(LEVELS))
 
 # Router violations and negative slack of each level's routed layout fail,
+# from the ECO stage's routing where it routed again,
 # unless signoff/pending lists them as LEVEL-route-drc or LEVEL-route-slack.
 layout-check:
 	failed=0; \
 	for level in $(LEVELS); do \
 	  drc=build/$$level/reports/6_route_drc.rpt; \
+	  [ -s build/$$level/reports/6_eco.drc.rpt ] && drc=build/$$level/reports/6_eco.drc.rpt; \
 	  timing=""; \
 	  for report in 7_final 6_groute; do \
 	    [ -f build/$$level/reports/$$report.timing.rpt ] && { timing=build/$$level/reports/$$report.timing.rpt; break; }; \

@@ -162,6 +162,10 @@ set route_adjustment   {Metal1 0.8 Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15
 set antenna_cell       sg13g2_antennanp
 set antenna_margin     10
 
+# Hold slack that the ECO stage restores on the routed database at the fast
+# corner, beyond the specification's hold uncertainty
+set eco_hold_margin  0.05
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------

@@ -232,12 +232,6 @@ set sram_repeater_spacing 300.0
 set port_delay_cell       sg13g2_buf_1
 set port_register_delays  {u_tcc.test_phase0* 5}
 
-# Partition clock pins: buffers that bring the partitions' flops level with
-# the top's own (flat run: 0.105 ns apart at slow, 0.037 ns at fast)
-set part_clock_pin        clk
-set part_clock_delay_cell sg13g2_buf_4
-set part_clock_buffers    1
-
 set hold_margin      0.1
 
 # ------------------------------------------------------------------------------
@@ -258,6 +252,12 @@ set route_adjustment {Metal1 0.8 Metal2 0.1 Metal3 0.2 Metal4 0.05 Metal5 0.1}
 # Diodes keep this share below the antenna ratios of the technology LEF.
 set antenna_cell     sg13g2_antennanp
 set antenna_margin   10
+
+# Hold slack that the ECO stage restores on the routed database at the fast
+# corner, beyond the specification's hold uncertainty. The top keeps the tree
+# stage's margin, because the flat run reads its port budgets from a
+# reference up to 0.06 ns away from the top's own.
+set eco_hold_margin  0.1
 
 # ------------------------------------------------------------------------------
 # Finish

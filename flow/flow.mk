@@ -61,7 +61,13 @@ build/$(1)/5_cts.odb: flow/common/cts.tcl build/$(1)/4_place.odb
 build/$(1)/6_route.odb: flow/common/route.tcl build/$(1)/5_cts.odb
 	$$(call flow_run,$(1),$$<,6_route)
 
-build/$(1)/7_final.odb: flow/common/finish.tcl flow/common/corner_rc.tcl build/$(1)/6_route.odb
+# The ECO stage repairs what routing left on the routed database itself, and
+# routes again only the nets that it touched.
+build/$(1)/6_eco.odb: flow/common/eco.tcl flow/common/corner_rc.tcl build/$(1)/6_route.odb
+	$$(call flow_run,$(1),$$<,6_eco)
+	@grep "^eco:" build/$(1)/logs/6_eco.log
+
+build/$(1)/7_final.odb: flow/common/finish.tcl flow/common/corner_rc.tcl build/$(1)/6_eco.odb
 	$$(call flow_run,$(1),$$<,7_final)
 
 # The final stage writes the stream's inputs beside its DEF.
@@ -75,11 +81,12 @@ $(1)-pdn:       build/$(1)/3_pdn.odb
 $(1)-place:     build/$(1)/4_place.odb
 $(1)-cts:       build/$(1)/5_cts.odb
 $(1)-route:     build/$(1)/6_route.odb
+$(1)-eco:       build/$(1)/6_eco.odb
 $(1)-final:     build/$(1)/7_final.odb build/$(1)/7_final.gds
 
 $(1)-pictures:
 	@test -n "$$(PICTURE_RUN)" || { echo "$(1)-pictures: PICTURE_RUN is not set"; exit 1; }
-	for stage in 2_floorplan 3_pdn 4_place 5_cts 6_route 7_final; do \
+	for stage in 2_floorplan 3_pdn 4_place 5_cts 6_route 6_eco 7_final; do \
 	  test -f build/$(1)/$$$$stage.def || continue; \
 	  FLOW_LEVEL=$(1) FLOW_STAGE=$$$$stage $$(PICTURE_RUN) flow/common/pictures.tcl \
 	    > build/$(1)/logs/pictures_$$$$stage.log 2>&1 \
@@ -90,7 +97,7 @@ $(1)-clean:
 	rm -f build/$(1)/[2-7]_*.{odb,def,v,spef,gds} build/$(1)/7_final.stream.json build/$(1)/scan_chains.txt
 	rm -rf build/$(1)/reports build/$(1)/logs build/$(1)/pictures build/$(1)/views
 
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-pictures $(1)-clean
+.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-pictures $(1)-clean
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
@@ -147,7 +154,7 @@ fbc_part-handoff: build/fbc_part/7_final.gds $(PART_VIEWS)
 # Targets for CI and sign-off
 # ------------------------------------------------------------------------------
 
-CI_FLOW      := fbc_part-route fbc_top-route
+CI_FLOW      := fbc_part-eco fbc_top-eco
 SIGNOFF_FLOW := fbc_part-final fbc_part-views fbc_top-final
 
 # The placed design of each level against its floorplan and scan settings

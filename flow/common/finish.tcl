@@ -6,7 +6,7 @@
 source flow/common/kit.tcl
 source flow/$level.cfg.tcl
 source flow/common/corner_rc.tcl
-open_stage 6_route {slow fast} 1
+open_stage 6_eco {slow fast} 1
 
 filler_placement $fill_cells
 global_connect

@@ -1,6 +1,6 @@
 # ==============================================================================
 # clock_fixups.tcl
-# SRAM clock repeaters, port register and partition clock delays
+# SRAM clock repeaters and port register delays
 # ==============================================================================
 
 # The SRAM's clock pins hang below the top group's gate at the die centre,
@@ -78,18 +78,3 @@ foreach {pattern count} $port_register_delays {
     puts [format "cts: %s clock behind %d buffers" [get_full_name $cell] $count]
   }
 }
-
-# The tree builder balances a partition's clock pin by the latency that its
-# timing view gives, and its flops came out ahead of the top's own. Buffers on
-# the pins bring them level, so that the mean arrival over the top's own
-# registers and over all the block's registers, the two readings of the port
-# budgets' reference, stay together.
-foreach {name corner orient} $partitions {
-  set loads [list $name/$part_clock_pin]
-  for {set k 0} {$k < $part_clock_buffers} {incr k} {
-    set buffer [insert_buffer -buffer_cell $part_clock_delay_cell -load_pins [get_pins $loads] \
-                  -buffer_name part_clock_delay -net_name part_clock_delay]
-    set loads [list "[$buffer getName]/A"]
-  }
-}
-puts [format "cts: partition clock pins behind %d %s" $part_clock_buffers $part_clock_delay_cell]
