@@ -97,7 +97,9 @@ layout-check:
 	failed=0; \
 	for level in $(LEVELS); do \
 	  drc=build/$$level/reports/6_route_drc.rpt; \
-	  [ -s build/$$level/reports/6_eco.drc.rpt ] && drc=build/$$level/reports/6_eco.drc.rpt; \
+	  for mode in func shift; do \
+	    [ -s build/$$level/reports/6_eco_$$mode.drc.rpt ] && drc=build/$$level/reports/6_eco_$$mode.drc.rpt; \
+	  done; \
 	  timing=""; \
 	  for report in 7_final 6_groute; do \
 	    [ -f build/$$level/reports/$$report.timing.rpt ] && { timing=build/$$level/reports/$$report.timing.rpt; break; }; \

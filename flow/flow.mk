@@ -33,10 +33,10 @@ STREAM_RUN ?= $(PYTHON_EXE)
 # Stages
 # ------------------------------------------------------------------------------
 
-# $(call flow_run,LEVEL,SCRIPT,LOG): one stage script, its log kept
+# $(call flow_run,LEVEL,SCRIPT,LOG[,VARIABLES]): one stage script, its log kept
 define flow_run
 	@mkdir -p build/$(1)/logs
-	FLOW_LEVEL=$(1) PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 \
+	FLOW_LEVEL=$(1) PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" $(4) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -40 build/$(1)/logs/$(3).log; exit 1; }
 	@grep -E "^(floorplan|scan|cts):|Design area|worst slack|tns " build/$(1)/logs/$(3).log || true
 endef
@@ -64,8 +64,10 @@ build/$(1)/6_route.odb: flow/common/route.tcl build/$(1)/5_cts.odb
 # The ECO stage repairs what routing left on the routed database itself, and
 # routes again only the nets that it touched.
 build/$(1)/6_eco.odb: flow/common/eco.tcl flow/common/corner_rc.tcl build/$(1)/6_route.odb
-	$$(call flow_run,$(1),$$<,6_eco)
-	@grep "^eco:" build/$(1)/logs/6_eco.log
+	$$(call flow_run,$(1),$$<,6_eco_func,ECO_MODE=func ECO_FROM=6_route ECO_TO=6_eco_func)
+	@grep "^eco:" build/$(1)/logs/6_eco_func.log
+	$$(call flow_run,$(1),$$<,6_eco_shift,ECO_MODE=shift ECO_FROM=6_eco_func ECO_TO=6_eco)
+	@grep "^eco:" build/$(1)/logs/6_eco_shift.log
 
 build/$(1)/7_final.odb: flow/common/finish.tcl flow/common/corner_rc.tcl build/$(1)/6_eco.odb
 	$$(call flow_run,$(1),$$<,7_final)

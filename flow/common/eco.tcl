@@ -6,7 +6,16 @@
 source flow/common/kit.tcl
 source flow/$level.cfg.tcl
 source flow/common/corner_rc.tcl
-open_stage 6_route {slow fast} 1
+
+# One mode a session: the functional constraints first, then the shift mode's,
+# whose stagger groups and partition scan ports the flow's own repair never
+# sees.
+set eco_mode $::env(ECO_MODE)
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
+set ::env(SIGNOFF_MODE) $eco_mode
+set flow_sdc constraints/$level.$eco_mode.sdc
+open_stage $eco_from {slow fast} 1
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustment {
@@ -14,7 +23,7 @@ foreach {layer adjustment} $route_adjustment {
 }
 
 set block  [ord::get_db_block]
-set report $build_dir/reports/6_eco
+set report $build_dir/reports/6_eco_$eco_mode
 
 # ------------------------------------------------------------------------------
 # Extracted wires at each corner
@@ -22,10 +31,10 @@ set report $build_dir/reports/6_eco
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/reports/6_eco_nominal.spef
+write_spef ${report}_nominal.spef
 foreach corner {slow fast} {
-  scale_spef $build_dir/reports/6_eco_nominal.spef $build_dir/reports/6_eco_$corner.spef $corner
-  read_spef -corner $corner $build_dir/reports/6_eco_$corner.spef
+  scale_spef ${report}_nominal.spef ${report}_$corner.spef $corner
+  read_spef -corner $corner ${report}_$corner.spef
 }
 
 proc hold_ends_below {margin} {
@@ -36,7 +45,7 @@ proc hold_ends_below {margin} {
 set setup_before [sta::worst_slack -max]
 set hold_before  [sta::worst_slack -min]
 set short_before [hold_ends_below $eco_hold_margin]
-puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns, %d ends under %.3f ns of hold" \
+puts [format "eco: %s, before, worst setup %.3f ns, worst hold %.3f ns, %d ends under %.3f ns of hold" $eco_mode \
   $setup_before $hold_before $short_before $eco_hold_margin]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv_before.rpt
 
@@ -78,7 +87,7 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [lsort -unique $touched]
-puts "eco: $added cells added, $changed moved or resized, [llength $touched] nets to route again"
+puts "eco: $eco_mode, $added cells added, $changed moved or resized, [llength $touched] nets to route again"
 
 foreach net $touched {
   set wire [$net getWire]
@@ -101,17 +110,17 @@ check_antennas -report_file $report.antenna.rpt
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/reports/6_eco_nominal.spef
+write_spef ${report}_nominal.spef
 foreach corner {slow fast} {
-  scale_spef $build_dir/reports/6_eco_nominal.spef $build_dir/reports/6_eco_$corner.spef $corner
-  read_spef -corner $corner $build_dir/reports/6_eco_$corner.spef
+  scale_spef ${report}_nominal.spef ${report}_$corner.spef $corner
+  read_spef -corner $corner ${report}_$corner.spef
 }
-file delete $build_dir/reports/6_eco_nominal.spef
+file delete ${report}_nominal.spef
 
 set setup_after [sta::worst_slack -max]
 set hold_after  [sta::worst_slack -min]
 set short_after [hold_ends_below $eco_hold_margin]
-puts [format "eco: after, worst setup %.3f ns, worst hold %.3f ns, %d ends under %.3f ns of hold" \
+puts [format "eco: %s, after, worst setup %.3f ns, worst hold %.3f ns, %d ends under %.3f ns of hold" $eco_mode \
   $setup_after $hold_after $short_after $eco_hold_margin]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv_after.rpt
 
@@ -125,4 +134,4 @@ puts $file [format "%-28s %10s %10d" "Cells moved or resized" - $changed]
 puts $file [format "%-28s %10s %10d" "Nets routed again" - [llength $touched]]
 close $file
 
-save_stage 6_eco
+save_stage $eco_to
