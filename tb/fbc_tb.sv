@@ -502,7 +502,9 @@ module fbc_tb;
       end
     end
 
-    if (cycle >= phase_from) begin
+    // Scan shift loads the BIST flags with chain data, so they are judged
+    // outside scan test only.
+    if (cycle >= phase_from && !in_test) begin
       if (mbist_fail !== 1'b0) fail("mbist_fail is set");
       if (!mbist_ran && mbist_done !== 1'b0) fail("mbist_done is set before any memory BIST");
     end
