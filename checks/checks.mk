@@ -30,15 +30,16 @@ $(OWN_CHECKS): private THREADS = $(OWN_THREADS)
 # Timing sessions, one a view, mode and corner
 # ------------------------------------------------------------------------------
 
-OWN_MODES := func shift capture mbist
-OWN_SESSIONS := $(foreach mode,$(OWN_MODES),$(foreach corner,slow fast,flat-$(mode)-$(corner) views-$(mode)-$(corner))) \
-                flat-func-typ flat-shift-typ
+OWN_MODES   := func shift capture mbist
+OWN_CORNERS := slow typ fast
+OWN_SESSIONS := $(foreach view,flat views part,$(foreach mode,$(OWN_MODES),\
+                  $(foreach corner,$(OWN_CORNERS),$(view)-$(mode)-$(corner))))
 
 # The layouts are prerequisites only where they exist, and each summary
 # first fails on a missing one, so that no earlier session stands in for it.
 OWN_TIMING_FILES  := $(OWN_TOP).v $(OWN_TOP).spef $(OWN_PART).v $(OWN_PART).spef $(OWN_VIEWS)/fbc_part.lef
 OWN_TIMING_INPUTS := checks/flat_timing.tcl $(wildcard $(OWN_TIMING_FILES) $(OWN_VIEWS)/fbc_part_*.lib \
-                     constraints/fbc_top.*.sdc)
+                     constraints/fbc_top.*.sdc constraints/fbc_part.*.sdc)
 own_inputs = for file in $(OWN_TIMING_FILES); do test -f $$file || { echo "own checks: $$file is missing"; exit 1; }; done
 
 own_session = $(addprefix $(OWN_DIR)/timing/,$(addsuffix /slack.tsv,$(1)))
@@ -48,12 +49,19 @@ $(OWN_DIR)/timing/%/slack.tsv: $(OWN_TIMING_INPUTS)
 	FLOW_LEVEL=fbc_top OWN_VIEW=$(word 1,$(subst -, ,$*)) OWN_MODE=$(word 2,$(subst -, ,$*)) \
 	  OWN_CORNER=$(word 3,$(subst -, ,$*)) OWN_TOP=$(OWN_TOP) OWN_PART=$(OWN_PART) OWN_VIEWS=$(OWN_VIEWS) \
 	  OWN_OUT=$(@D) $(PNR_RUN) checks/flat_timing.tcl > $(@D)/session.log 2>&1 \
-	  || { rm -f $@ $(@D)/arrivals.tsv; tail -20 $(@D)/session.log; exit 1; }
+	  || { rm -f $@ $(@D)/arrivals.tsv $(@D)/ports.tsv $(@D)/clocks.tsv; tail -20 $(@D)/session.log; exit 1; }
 	grep "^flat timing:" $(@D)/session.log
 
-flat-timing: $(call own_session,$(OWN_SESSIONS)) checks/flat_timing.py
+flat-timing: $(call own_session,$(filter-out part-%,$(OWN_SESSIONS))) checks/flat_timing.py
 	$(own_inputs)
 	python3 checks/flat_timing.py $(OWN_DIR)/timing
+
+# Tables for the run records, with OWN_RUN naming the run that built the layouts
+hold-table: $(call own_session,$(OWN_SESSIONS)) checks/hold_table.py checks/flat_timing.py checks/stagger.py
+	$(own_inputs)
+	python3 checks/hold_table.py --run "$(OWN_RUN)" $(OWN_DIR)
+
+.PHONY: hold-table
 
 clock-check: $(call own_session,flat-func-slow flat-func-typ flat-func-fast) checks/clock_tree.py
 	$(own_inputs)
@@ -129,7 +137,7 @@ own-checks:
 own-checks-test: private THREADS = $(OWN_THREADS)
 own-checks-test: $(call own_session,$(OWN_SESSIONS))
 	failed=""; \
-	for test in flat_timing/resistive_wires clock_tree/late_partition stagger/early_group \
+	for test in flat_timing/resistive_wires flat_timing/late_rx_clock clock_tree/late_partition stagger/early_group \
 	            hold_buffers/renamed_buffers ir_drop/heavy_partitions regions/wide_channel; do \
 	  PNR_RUN="$(PNR_RUN)" OWN_DIR=$(OWN_DIR) OWN_TOP=$(OWN_TOP) OWN_PART=$(OWN_PART) OWN_VIEWS=$(OWN_VIEWS) \
 	    OWN_TAPS=$(OWN_TAPS) OWN_PLACED_fbc_part=$(OWN_PLACED_fbc_part) OWN_PLACED_fbc_top=$(OWN_PLACED_fbc_top) \
