@@ -132,25 +132,154 @@ build/fbc_part/views/fbc_part.lef: build/fbc_part/views/fbc_part_slow.lib
 fbc_part-views: $(PART_VIEWS)
 
 # ------------------------------------------------------------------------------
-# Hand-off set of the partition in one folder
+# Top views, one corner a session
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR := build/fbc_part/handoff
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift capture mbist
 
-fbc_part-handoff: build/fbc_part/7_final.gds $(PART_VIEWS)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp build/fbc_part/7_final.gds $(HANDOFF_DIR)/fbc_part.gds
-	cp build/fbc_part/7_final.v $(HANDOFF_DIR)/fbc_part.v
-	cp build/fbc_part/views/fbc_part.lef $(HANDOFF_DIR)/fbc_part.lef
-	for corner in $(PART_VIEW_CORNERS); do \
-	  cp build/fbc_part/views/fbc_part_$$corner.lib build/fbc_part/views/fbc_part_$$corner.spef $(HANDOFF_DIR)/; \
-	done
-	cp constraints/fbc_part.*.sdc $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
-	ls -l $(HANDOFF_DIR)
+build/fbc_top/views/%: private THREADS = $(FLOW_THREADS_fbc_top)
 
-.PHONY: fbc_part-views fbc_part-handoff
+# $(call view_run,LEVEL,SCRIPT,LOG,VARIABLES): one views session, its log kept
+define view_run
+	@mkdir -p build/$(1)/logs
+	FLOW_LEVEL=$(1) $(4) $(PNR_RUN) $(2) > build/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -40 build/$(1)/logs/$(3).log; exit 1; }
+	@grep "^views:" build/$(1)/logs/$(3).log
+endef
+
+# The top's models read the partitions flat, from their netlist and the SPEF
+# of the partition's views.
+build/fbc_top/views/fbc_top_%.lib: flow/fbc_top/views.tcl flow/common/corner_rc.tcl constraints/fbc_top.func.sdc \
+                                   build/fbc_top/7_final.odb build/fbc_part/7_final.odb \
+                                   build/fbc_part/views/fbc_part_%.lib
+	$(call view_run,fbc_top,$<,views_$*,VIEW_KIND=model VIEW_CORNER=$*)
+
+build/fbc_top/views/fbc_top_%.spef: build/fbc_top/views/fbc_top_%.lib ;
+
+build/fbc_top/views/fbc_top.lef: flow/fbc_top/views.tcl build/fbc_top/7_final.odb
+	$(call view_run,fbc_top,$<,views_abstract,VIEW_KIND=abstract)
+
+TOP_VIEWS := build/fbc_top/views/fbc_top.lef \
+             $(foreach corner,$(VIEW_CORNERS),build/fbc_top/views/fbc_top_$(corner).lib)
+
+fbc_top-views: $(TOP_VIEWS)
+
+.PHONY: fbc_part-views fbc_top-views
+
+# ------------------------------------------------------------------------------
+# Constraints of each mode as sign-off reads them
+# ------------------------------------------------------------------------------
+
+build/fbc_part/views/fbc_part.%.sdc: flow/fbc_top/views.tcl constraints/fbc_part.%.sdc $(PART_VIEWS)
+	$(call view_run,fbc_part,$<,views_$*_sdc,VIEW_KIND=sdc VIEW_MODE=$*)
+
+build/fbc_top/views/fbc_top.%.sdc: flow/fbc_top/views.tcl constraints/fbc_top.%.sdc $(TOP_PART_VIEWS) \
+                                   $(foreach corner,$(VIEW_CORNERS),build/fbc_top/views/fbc_top_$(corner).lib)
+	$(call view_run,fbc_top,$<,views_$*_sdc,VIEW_KIND=sdc VIEW_MODE=$*)
+
+# ------------------------------------------------------------------------------
+# Hand-off sets of both levels
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?= unnumbered
+
+handoff_views = build/$(1)/7_final.gds build/$(1)/7_final.v build/$(1)/views/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(1)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),build/$(1)/views/$(1).$(mode).sdc)
+
+# $(call handoff_file,LEVEL,NAME,VIEW,CORNER OR MODE,SOURCE): one file and its
+# row in the manifest
+define handoff_file
+	cp $(5) $(HANDOFF_DIR)/$(1)/$(2)
+	printf '%-22s %-9s %-12s %s\n' $(2) $(3) $(4) $(5) >> $(HANDOFF_DIR)/$(1)/MANIFEST
+
+endef
+
+# $(call handoff_rules,LEVEL,TITLE): the hand-off folder of one level
+define handoff_rules
+handoff-$(1): $$(call handoff_views,$(1))
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	{ echo "$(2) hand-off views"; \
+	  echo; \
+	  echo "Commit:  $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD || echo ', with changes')"; \
+	  echo "Run:     $(HANDOFF_RUN), make handoff on $$$$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "Layout:  build/$(1)/7_final.odb of $$$$(date -u -r build/$(1)/7_final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; \
+	  printf '%-22s %-9s %-12s %s\n' File View Corner/mode Source; \
+	} > $(HANDOFF_DIR)/$(1)/MANIFEST
+	$$(call handoff_file,$(1),$(1).gds,layout,-,build/$(1)/7_final.gds)
+	$$(call handoff_file,$(1),$(1).lef,abstract,-,build/$(1)/views/$(1).lef)
+	$$(call handoff_file,$(1),$(1).v,netlist,-,build/$(1)/7_final.v)
+	$$(foreach corner,$(VIEW_CORNERS),$$(call handoff_file,$(1),$(1)_$$(corner).lib,timing,$$(corner),build/$(1)/views/$(1)_$$(corner).lib))
+	$$(foreach corner,$(VIEW_CORNERS),$$(call handoff_file,$(1),$(1)_$$(corner).spef,wires,$$(corner),build/$(1)/views/$(1)_$$(corner).spef))
+	$$(foreach mode,$(VIEW_MODES),$$(call handoff_file,$(1),$(1).$$(mode).sdc,modes,$$(mode),build/$(1)/views/$(1).$$(mode).sdc))
+	cd $(HANDOFF_DIR)/$(1) && sha256sum $$$$(ls | grep -v '^SHA256SUMS$$$$') > SHA256SUMS
+	ls -l $(HANDOFF_DIR)/$(1)
+
+.PHONY: handoff-$(1)
+endef
+
+$(eval $(call handoff_rules,fbc_part,Partition))
+$(eval $(call handoff_rules,fbc_top,Top))
+
+# The partition's name for its own folder, which make signoff builds
+fbc_part-handoff: handoff-fbc_part
+
+handoff: handoff-fbc_part handoff-fbc_top
+	$(MAKE) --no-print-directory handoff-check
+
+.PHONY: fbc_part-handoff handoff
+
+# ------------------------------------------------------------------------------
+# Read-back check of the hand-off sets
+# ------------------------------------------------------------------------------
+
+# The top's ports whose model arcs are held against flat timing
+HANDOFF_PORTS := rx_i[0] rx_i[34] rx_q[47] rx_valid[0] rx_frame \
+                 tx_i[0] tx_q[47] tx_valid[3] tx_dir \
+                 reg_req reg_we reg_addr[0] reg_wdata[31] reg_ack reg_rdata[0]
+HANDOFF_SRAMS := RM_IHPSG13_1P_512x32_c2_bm_bist,RM_IHPSG13_1P_256x32_c2_bm_bist
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+
+handoff_session = FLOW_LEVEL=fbc_top CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_OUT=$(HANDOFF_CHECK_DIR) \
+  $(1) $(PNR_RUN) checks/handoff_check.tcl > $(HANDOFF_CHECK_DIR)/$(2).log 2>&1 \
+  || { tail -5 $(HANDOFF_CHECK_DIR)/$(2).log; status=1; }
+
+handoff-check handoff-check-test: private THREADS = $(OWN_THREADS)
+
+# Every session runs, and a missing report fails the summary.
+handoff-check:
+	rm -rf $(HANDOFF_CHECK_DIR)
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for level in $(FLOW_LEVELS); do \
+	    $(call handoff_session,CHECK_KIND=pins CHECK_LEVEL=$$level CHECK_CORNER=$$corner,pins_$${level}_$$corner); \
+	  done; \
+	  $(call handoff_session,CHECK_KIND=arcs CHECK_CORNER=$$corner CHECK_PORTS="$(HANDOFF_PORTS)",arcs_$$corner); \
+	done; \
+	for mode in $(VIEW_MODES); do \
+	  for level in $(FLOW_LEVELS); do \
+	    $(call handoff_session,CHECK_KIND=mode CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=slow,mode_$${level}_$$mode); \
+	  done; \
+	done; \
+	$(PYTHON_EXE) checks/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_CHECK_DIR) $(HANDOFF_SRAMS) \
+	  | tee $(HANDOFF_CHECK_DIR)/summary.txt || status=1; \
+	exit $$status
+
+# The check must fail on each bad copy of the hand-off sets.
+handoff-check-test:
+	failed=""; \
+	for test in flipped_pin missing_lef_pin late_arc empty_sram; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) sh tests/handoff/$$test.sh || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check-test: not caught:$$failed"; exit 1; fi; \
+	echo "handoff-check-test: PASS"
+
+.PHONY: handoff-check handoff-check-test
 
 # ------------------------------------------------------------------------------
 # Targets for CI and sign-off

@@ -69,8 +69,43 @@ their versions and which runs each step) and the sign-off command `signoff`.
 `make ci` is the test command; `make signoff` rebuilds every level from a clean
 checkout and runs the whole sign-off of both levels, the own checks
 (`make own-checks`) and the simulations on the final netlists
-(`make gate-sims`). `make fbc_part-handoff` collects the partition's hand-off
-views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC).
+(`make gate-sims`).
+
+`make handoff` writes the hand-off views of both levels from their final
+layouts into build/handoff/fbc_part/ and build/handoff/fbc_top/, and then reads
+them back with `make handoff-check`. `make fbc_part-handoff`, which
+`make signoff` runs, writes the partition's folder alone, and
+`make handoff HANDOFF_RUN=N` puts the run's number into each manifest. Each
+folder holds the following files, named after its level (LEVEL).
+
+| File | View |
+|---|---|
+| LEVEL.gds | Layout. The top's holds the four partitions and all 13 SRAMs. |
+| LEVEL.lef | Abstract with the signal pins, the supply pins and an obstruction on every layer in use |
+| LEVEL.v | Final netlist |
+| LEVEL_CORNER.lib | Timing model for the slow, typ and fast corner |
+| LEVEL_CORNER.spef | Extraction, its capacitance scaled to the corner (1.12, 1.00, 0.88) |
+| LEVEL.MODE.sdc | Constraints of the func, shift, capture and mbist modes |
+| MANIFEST, SHA256SUMS | Corner or mode, source, commit and run of each file, and the checksums |
+
+Each timing model is written in a session of its own, with one corner loaded,
+no driving cells and unit derates, so the chip adds its own. The top's model
+reads the four partitions flat from their netlist and SPEF. The top's
+abstract has its supply pins on the TopMetal2 straps and ring sides, where a
+chip joins the supply from above, and blocks the rest of TopMetal2 and every
+layer below it. Each
+SDC is written by the timer from a session that loads the mode as sign-off
+does, with the port budgets' reference register resolved, so it needs none of
+the sign-off command's files.
+
+The check compares the pins and directions of every abstract and model with
+the netlist's ports, lists each GDS's cells and fails on a missing or empty
+partition or SRAM, reads each SDC back, and verifies the checksums. It also
+holds the top's setup, hold and clock to output arcs at 15 RX, TX and register
+ports within 10 ps of a flat timing session on the same netlists, SPEF and
+functional SDC.
+`make handoff-check-test` runs it on four bad copies of the folders, each of
+which must fail.
 
 Documents: doc/specification.rst, doc/interface.rst, doc/design_review.rst and
 doc/integration.rst. Run records are in runs/.
