@@ -554,10 +554,32 @@ drive and capture them. The macros need about 0.85 ns of hold on their inputs
 at the slow corner, and their input paths have several nanoseconds of setup
 slack, so the early clock removes most hold buffers there and adds the same
 time to the 6.45 ns read path, which ends in the register beside the macro.
+The partition's SRAMs lead by 0.68 to 0.73 ns at slow. The top's schedule
+SRAM stands in the northwest corner of the spine, below the top group's
+gate at the die centre, and the chain of four repeaters between them takes
+about 0.6 ns, so its lead is 0.41 ns at slow and 0.14 ns at fast. Its worst
+hold at fast is given in section 12, and its read path keeps more than
+1.8 ns of setup slack.
 
-Port budgets count from the mean clock arrival at the registers. The RX and
-TX port registers stand at the west and east ends of the spine and their
-clock arrivals must lie within 300 ps of that mean.
+Port budgets count from the mean clock arrival of ``core_clk`` at the
+block's registers, all of them, the partitions' included. The following
+table gives that reference from the ``core_clk`` pin at each corner, and the
+mean over the top's own registers, from which the top's sign-off counts. The
+RX and TX port registers stand at the west and east ends of the spine, and
+their clock arrivals must lie within 300 ps of both. Every RX, TX and
+register port path meets setup and hold in every mode and corner against
+either reference.
+
+======= ==================== ==================== ===========================
+Corner  All registers (ns)   Top's own (ns)       RX and TX registers (ns)
+======= ==================== ==================== ===========================
+slow    2.066                2.112                2.085 to 2.122
+typ     1.292                1.313                1.298 to 1.318
+fast    0.861                0.866                0.858 to 0.869
+======= ==================== ==================== ===========================
+
+The figures are from the own flat timing sessions on the layouts built at
+commit 12baf0e, with corner-scaled wires (run record Port timing across the hierarchy).
 
 In shift mode the five gates open in turn, so the shift edges of two groups
 are 8 ns apart against the required 6 ns. The ``reg_clk`` domain moves to the

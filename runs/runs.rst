@@ -33,6 +33,8 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 18  fbc_top    6    sign-off   +1.598   0.0   +0.053 5        0     245,902
 19  fbc_top    6    sign-off   +1.650   0.0   +0.039 not kept 1     244,313
 20  fbc_top    6    sign-off   +1.090   0.0   +0.068 4        0     244,695
+21  fbc_top    6    sign-off   +1.923   0.0   +0.005 1        0     242,840
+22  fbc_top    6    sign-off   +1.801   0.0   +0.132 1        0     243,860
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -220,4 +222,22 @@ overflow is not kept. The partition passed in run 17 and the top in run 20, as t
 records on the sign-off of each level give. runs/signoff.csv holds the
 figures of runs 17 and 20 as the sign-off command wrote them with
 ``--record``.
+
+9 Closure runs
+==============
+
+Runs 21 and 22 are whole sign-off runs of the top on the partition of run 17,
+whose routed DEF was rebuilt byte for byte. Run 21 took the layout built at
+commit cf76070, with the schedule SRAM's clock chain fed from its branch's
+driver, a buffer on each partition clock pin and the south channel's
+overflow fixes. It failed the final-netlist simulation of the resets run,
+where scan shift set ``mbist_done`` during the scan test and the bench judged
+it, and its shift-mode hold fell to 0.005 ns on ``scan_in[2]`` into
+``u_part0``. The bench then judged the BIST flags outside scan test only, the
+partition clock buffers were taken out and the ECO stage was added with a
+pass in each of functional and shift mode. Run 22 took the layout built at
+commit 12baf0e and passed every check but the record of figures, which still
+held run 20's. Its area counts the ECO stage's hold buffers. The records on
+port timing across the hierarchy, on the ECO stage and on the global overflow
+at the south channel give the trials between runs 20 and 22.
 
