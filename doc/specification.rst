@@ -523,6 +523,22 @@ edge up to the spine on Metal2 and Metal4. Partitions route signals on Metal1
 to Metal5 and use TopMetal1 for their grid. The top may use every layer up to
 TopMetal2.
 
+The following picture shows the southern half of the top up to the spine's
+north edge, with the power grid and the signal wires left out (layout built
+at commit 12baf0e, ``make fbc_top-spine-picture``). The partitions are grey
+and the schedule SRAM brown in the spine's northwest corner. The spine's
+cells are coloured by unit in data-flow order: the RX port (red) at the west
+end, the slot and guard timer (orange), the gain stage (blue) over the
+eastern half up to the TX port at the east end, with the configuration
+master (green), register port (violet), schedule (yellow), memory BIST
+controller (cyan) and test clock controller (white) between them. Clock
+wires are magenta: the trunk runs from ``core_clk`` at the southwest corner
+along the south margin, up the south channel to the group clock gates at the
+die centre, and the tree spreads from there along the spine.
+
+.. image:: pictures/fbc_top_spine.png
+   :width: 100%
+
 10 Clocking
 ===========
 

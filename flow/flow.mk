@@ -104,6 +104,19 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
+# The top's placement by unit with its clock wiring, from the southwest corner
+# to the top of the spine, without the power grid
+SPINE_PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(PART_VIEW_DIR)/fbc_part.lef
+
+fbc_top-spine-picture: build/fbc_top/7_final.odb
+	mkdir -p build/fbc_top/pictures
+	python3 flow/fbc_top/spine_picture.py build/fbc_top/7_final.def build/fbc_top/pictures/spine.png \
+	  1300 $(SPINE_PICTURE_LEFS)
+
+.PHONY: fbc_top-spine-picture
+
 # The partition's tree stage hangs its SRAM clocks on tap buffers.
 build/fbc_part/5_cts.odb: flow/fbc_part/sram_clock.tcl
 
