@@ -18,8 +18,11 @@ The following table lists the checks with the figure that each judges.
 ============= ======================== ===========================================
 Target        Scripts                  Judged
 ============= ======================== ===========================================
-flat-timing   flat_timing.tcl, .py     setup at slow and hold at fast, every mode,
-                                       with both levels' netlists and parasitics
+flat-timing   flat_timing.tcl, .py     setup and hold at slow, typ and fast in
+                                       every mode, with both levels' netlists and
+                                       parasitics, and the RX and TX port
+                                       registers within 0.3 ns of the flat and
+                                       the top's own mean clock arrival
 clock-check   flat_timing.tcl,         insertion from ``core_clk`` at most 5.1 ns
               clock_tree.py            and skew at most 0.7 ns over all flops
 stagger-check flat_timing.tcl,         shift edges of any two stagger groups at
@@ -33,11 +36,16 @@ region-check  floorplan_check.tcl,     utilization of each region and width of
 ============= ======================== ===========================================
 
 The timing checks share one session of the layout tool for each view, mode
-and corner (18 sessions, about 4 s each). The flat view links the top's final
+and corner (36 sessions, about 4 s each). The flat view links the top's final
 netlist with the partition's final netlist and reads each level's parasitics,
 the partition's once for each of ``u_part0`` to ``u_part3``. The views
 session is the top as the sign-off command times it, on the partition's
-Liberty view of that corner. Paths into and out of the partitions are those
+Liberty view of that corner, and the part session the partition alone. Each
+session reads the nominal extraction scaled to its corner as sign-off scales
+it (1.12 at slow, 0.88 at fast). Until commit 79c46fa every corner read the
+nominal wires, which left the fast corner's hold up to 75 ps off at the
+ports; the figures of run 20 below were made so. Each session also reads
+back the port budgets' reference that the constraints computed. Paths into and out of the partitions are those
 through the partition's pins, clock aside.
 
 Clock arrivals are taken at the clock pin of every flip-flop. SRAM clock pins
