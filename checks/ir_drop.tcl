@@ -129,6 +129,48 @@ if {$power_source eq "activity"} {
 read_def $design.def
 set block [ord::get_db_block]
 
+# ------------------------------------------------------------------------------
+# Resistances of the kit
+# ------------------------------------------------------------------------------
+
+# Every layer of the grid takes the sheet or cut resistance of the kit's own
+# technology LEF, which gives the process specification's maximum figures,
+# whatever copy of the LEF the flow reads.
+set kit_tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+if {![file exists $kit_tech_lef]} {
+  puts "ir drop: $kit_tech_lef is missing"
+  exit 1
+}
+set handle [open $kit_tech_lef]
+set kit_layer {}
+array set kit_ohms {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+    set kit_layer $name
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $kit_layer} {
+    set kit_layer {}
+  } elseif {$kit_layer ne {} && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    set kit_ohms($kit_layer) $ohms
+  }
+}
+close $handle
+
+set grid_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+set resistances {}
+foreach name $grid_layers {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL" || ![info exists kit_ohms($name)]} {
+    puts "ir drop: no resistance of $name in $kit_tech_lef"
+    exit 1
+  }
+  if {[$layer getResistance] != $kit_ohms($name)} {
+    puts "ir drop: $name takes $kit_ohms($name) ohm of the kit in place of [$layer getResistance]"
+  }
+  $layer setResistance $kit_ohms($name)
+  lappend resistances "$name $kit_ohms($name)"
+}
+puts "ir drop: resistances of the kit (ohm a square or a cut): [join $resistances {, }]"
+
 if {$power_source eq "activity"} {
   read_spef $design.spef
   set mode [expr {$workload eq "func" ? "func" : "shift"}]
@@ -325,6 +367,8 @@ puts [format "ir drop: budgets at 1x %s mV (partition) and %s mV (top), %s mV in
 puts "Rail  Partition (mV)  Top (mV)  At partition pins (mV)  Sum (mV)  Sum x1.25 (mV)  Sum x1.25 (%)  Verdict"
 puts "----  --------------  --------  ----------------------  --------  --------------  -------------  -------"
 set worst_total 0.0
+set summary [open $out/fbc_top_$workload.tsv w]
+puts $summary [join {rail partition_mw top_mw partition_mv top_mv at_partition_mv sum_mv scaled_mv} \t]
 foreach net {VDD VSS} {
   set part_drop [expr {$net eq "VDD" ? $part_vdd : $part_vss}]
   lassign [dict get $drops $net] top_drop top_at_part
@@ -333,10 +377,13 @@ foreach net {VDD VSS} {
   set ok [expr {$part_drop <= $part_budget && $top_drop <= $own_budget && $scaled <= $total_budget}]
   set failed [expr {$failed || !$ok}]
   set worst_total [expr {max($worst_total, $scaled)}]
+  puts $summary [join [concat $net [lmap value [list $part_power $own_power $part_drop $top_drop $top_at_part $sum $scaled] \
+    {format %.3f [expr {$value * 1e3}]}]] \t]
   puts [format "%-4s  %14s  %8s  %22s  %8s  %14s  %13.3f  %s" $net [mv $part_drop] [mv $top_drop] \
     [mv $top_at_part] [mv $sum] [mv $scaled] [expr {100.0 * $scaled / $supply_volts}] \
     [expr {$ok ? "pass" : "FAIL"}]]
 }
+close $summary
 puts [format "ir drop: %s %s, worst %s mV (%.3f%%) at %.2fx power, limit %.1f%%" $workload \
   [expr {$failed ? "FAIL" : "PASS"}] [mv $worst_total] [expr {100.0 * $worst_total / $supply_volts}] \
   $power_scale $total_pct]

@@ -58,6 +58,28 @@ read_corners typ
 read_def $build_dir/4_place.def
 read_sdc $flow_sdc
 
+# The grid takes the kit's own sheet and cut resistances, as in the drop check.
+set kit_tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set handle [open $kit_tech_lef]
+set kit_layer {}
+array set kit_ohms {}
+foreach line [split [read $handle] \n] {
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+    set kit_layer $name
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $kit_layer} {
+    set kit_layer {}
+  } elseif {$kit_layer ne {} && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    set kit_ohms($kit_layer) $ohms
+  }
+}
+close $handle
+foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
+  if {![info exists kit_ohms($name)]} {
+    error "ir trial: no resistance of $name in $kit_tech_lef"
+  }
+  [[ord::get_db_tech] findLayer $name] setResistance $kit_ohms($name)
+}
+
 # ------------------------------------------------------------------------------
 # Loads
 # ------------------------------------------------------------------------------

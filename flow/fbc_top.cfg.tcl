@@ -152,6 +152,11 @@ set channel_strap_width   17.0
 set channel_strap_spacing 2.0
 set spine_strap_pitch     70.0
 
+# The rails' via stacks take this many columns of cuts in the spine, and two
+# in the channels and within the clearance of the channels' sides.
+set spine_via_columns     4
+set mouth_clearance       100.0
+
 set die_strap_width     15.0
 set die_strap_spacing   5.0
 set die_strap_pitch     60.0

@@ -16,6 +16,7 @@ set core    [$block getCoreArea]
 set core_lx [ord::dbu_to_microns [$core xMin]]
 set core_ly [ord::dbu_to_microns [$core yMin]]
 set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
 set part_width [ord::dbu_to_microns [[$db findMaster $part_master] getWidth]]
 set channel_lx [expr {$core_lx + $part_width}]
 set channel_ux [expr {$core_ux - $part_width}]
@@ -51,7 +52,9 @@ define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal2}
 add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths $ring_width \
   -spacings $ring_spacing -core_offsets $ring_offset -starts_with POWER
 
-add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins
+# The rails run on to the ring, so that the cells at the spine's ends draw
+# from the ring sides and not along the rail from the spine's first pair.
+add_pdn_stripe -grid top -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 
 # The TopMetal1 pitch is counted from the channel, so that one pair stands in
 # its middle and runs from ring to ring. Elsewhere the pairs fall in the spine.
@@ -100,6 +103,66 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # ------------------------------------------------------------------------------
+# Wider via stacks in the spine
+# ------------------------------------------------------------------------------
+
+# Two cuts a level from each rail up to TopMetal1 set most of the spine's own
+# drop. Away from the south channel's mouth the spine's stacks take more
+# columns; in the channels and at the mouth they keep two, for the port nets
+# and the horizontal routing there.
+set part_height [ord::dbu_to_microns [[$db findMaster $part_master] getHeight]]
+set spine_ly    [expr {$core_ly + $part_height}]
+set spine_uy    [expr {$core_uy - $part_height}]
+set mouth_lx    [expr {$channel_lx - $mouth_clearance}]
+set mouth_ux    [expr {$channel_ux + $mouth_clearance}]
+
+proc wider_via {block via columns} {
+  set name [regsub {_1_2_} [$via getName] "_1_${columns}_"]
+  set wide [$block findVia $name]
+  if {$wide ne "NULL"} {
+    return $wide
+  }
+  set params [$via getViaParams]
+  set added [expr {($columns - 2) * ([$params getXCutSize] + [$params getXCutSpacing])}]
+  $params setNumCutCols $columns
+
+  # The TopMetal1 enclosure shrinks by what the cuts grow, or the via would
+  # reach past its strap towards the other rail's strap 2 um away.
+  if {[[$params getTopLayer] getName] eq "TopMetal1"} {
+    $params setXTopEnclosure [expr {[$params getXTopEnclosure] - $added / 2}]
+  }
+  set wide [odb::dbVia_create $block $name]
+  $wide setViaGenerateRule [$via getViaGenerateRule]
+  $wide setViaParams $params
+  return $wide
+}
+
+set widened 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" ||
+          ![regexp {^via[1-5]_[2-6]_[0-9]+_[0-9]+_1_2_} [[$box getBlockVia] getName]]} {
+        continue
+      }
+      lassign [lmap value [$box getViaXY] {ord::dbu_to_microns $value}] x y
+      if {$y < $spine_ly || $y > $spine_uy || ($x > $mouth_lx && $x < $mouth_ux)} {
+        continue
+      }
+      set via [wider_via $block [$box getBlockVia] $spine_via_columns]
+      lassign [$box getViaXY] via_x via_y
+      odb::dbSBox_create $swire $via $via_x $via_y [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      incr widened
+    }
+  }
+}
+if {$widened == 0} {
+  error "pdn: no via stack of the rails found in the spine"
+}
+puts "pdn: $widened vias of the spine's rail stacks widened to $spine_via_columns columns"
+
+# ------------------------------------------------------------------------------
 # TopMetal1 kept to the spine for signals
 # ------------------------------------------------------------------------------
 
@@ -112,10 +175,6 @@ pdngen
 set die         [$block getDieArea]
 set die_ux      [ord::dbu_to_microns [$die xMax]]
 set die_uy      [ord::dbu_to_microns [$die yMax]]
-set core_uy     [ord::dbu_to_microns [$core yMax]]
-set part_height [ord::dbu_to_microns [[$db findMaster $part_master] getHeight]]
-set spine_ly    [expr {$core_ly + $part_height}]
-set spine_uy    [expr {$core_uy - $part_height}]
 foreach box [list \
     [list 0 0 $core_lx $die_uy] \
     [list $core_ux 0 $die_ux $die_uy] \
