@@ -16,6 +16,9 @@ foreach {layer adjustment} $route_adjustment {
 # Global routing
 # ------------------------------------------------------------------------------
 
+# The router writes its congestion report only when some gcell is over, so
+# an earlier run's report is taken away first.
+file delete $build_dir/reports/6_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/6_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
