@@ -212,11 +212,13 @@ drop check with the file named.
 =============
 
 One extraction serves every corner at both levels, because the kit's rules
-are nominal only. The sign-off command scales capacitance by 1.12 and 0.88
-for the slow and fast corners, so the flat slacks here are a little
-optimistic at slow and pessimistic at fast. The drop solver takes the
-layers' resistance from the flow's RC settings, and it gave the partition
-1.21 mV where the sign-off run gave 0.98 mV. The top's functional power rests
+are nominal only. Until commit 79c46fa the flat sessions read it unscaled at
+every corner; since then they scale capacitance by 1.12 and 0.88 for the slow
+and fast corners, as the sign-off command does. The drop solver takes the
+layers' sheet and via resistance from the kit's technology LEF, as it states
+in its log (the text here once said the flow's RC settings, which it never
+read), and it gave the partition 1.21 mV where the sign-off run gave
+0.98 mV. The top's functional power rests
 on the input activity until its own sign-off run exists. Current density and
 dynamic drop were not analysed.
 
