@@ -573,9 +573,11 @@ time to the 6.45 ns read path, which ends in the register beside the macro.
 The partition's SRAMs lead by 0.68 to 0.73 ns at slow. The top's schedule
 SRAM stands in the northwest corner of the spine, below the top group's
 gate at the die centre, and the chain of four repeaters between them takes
-about 0.6 ns, so its lead is 0.41 ns at slow and 0.14 ns at fast. Its worst
-hold at fast is given in section 12, and its read path keeps more than
-1.8 ns of setup slack.
+about 0.6 ns, so its lead is 0.40 ns at slow and 0.14 ns at fast. The
+plan's 0.7 ns is not reached there. The early clock is not needed either:
+the worst hold at its inputs is +0.140 ns at fast (``A_DIN[2]``) and its read
+path keeps +2.286 ns of setup at slow (own timing session on the partition's
+views, layout of commit 2ffeefc).
 
 Port budgets count from the mean clock arrival of ``core_clk`` at the
 block's registers, all of them, the partitions' included. The following
@@ -589,13 +591,14 @@ either reference.
 ======= ==================== ==================== ===========================
 Corner  All registers (ns)   Top's own (ns)       RX and TX registers (ns)
 ======= ==================== ==================== ===========================
-slow    2.066                2.112                2.085 to 2.122
-typ     1.292                1.313                1.298 to 1.318
-fast    0.861                0.866                0.858 to 0.869
+slow    2.064                2.109                2.085 to 2.120
+typ     1.291                1.311                1.298 to 1.319
+fast    0.860                0.865                0.858 to 0.870
 ======= ==================== ==================== ===========================
 
 The figures are from the own flat timing sessions on the layouts built at
-commit 12baf0e, with corner-scaled wires (run record Port timing across the hierarchy).
+commit 2ffeefc, with corner-scaled wires (run record Port timing across the
+hierarchy).
 
 In shift mode the five gates open in turn, so the shift edges of two groups
 are 8 ns apart against the required 6 ns. The ``reg_clk`` domain moves to the
@@ -644,6 +647,111 @@ The top's own logic has 12,024 cells against the estimate of 16,000. Its gain
 stage (8,070 cells at TAPS = 8) is most of it. No function was added or cut to
 reach either size. The outlines follow from these areas at 62%: the partition
 is 1,022.40 x 1,016.82 um and the die 2,204.64 x 2,358.72 um (5.20 mm2).
+
+12.1 Hold
+---------
+
+The following table gives the worst hold slack in ns of each mode and corner,
+with the number of endpoints under 0.1 ns, for the partition alone, the top on
+the partition's timing views (as sign-off times it) and the flat design with
+all four partitions (own timing sessions on the layouts built at commit
+2ffeefc, printed by ``make hold-table``).
+
+======= ====== ========= ======== =========== ======== ====== ========
+Mode    Corner Partition < 0.1 ns Top (views) < 0.1 ns Flat   < 0.1 ns
+======= ====== ========= ======== =========== ======== ====== ========
+func    slow   +0.278    0        +0.379      0        +0.279 0
+func    typ    +0.162    0        +0.219      0        +0.162 0
+func    fast   +0.087    5        +0.124      0        +0.095 4
+shift   slow   +0.278    0        +0.379      0        +0.278 0
+shift   typ    +0.162    0        +0.215      0        +0.162 0
+shift   fast   +0.087    5        +0.124      0        +0.095 4
+capture slow   +0.278    0        +0.379      0        +0.278 0
+capture typ    +0.162    0        +0.215      0        +0.162 0
+capture fast   +0.087    5        +0.124      0        +0.095 4
+mbist   slow   +0.278    0        +0.379      0        +0.279 0
+mbist   typ    +0.162    0        +0.219      0        +0.162 0
+mbist   fast   +0.087    5        +0.124      0        +0.095 4
+======= ====== ========= ======== =========== ======== ====== ========
+
+The endpoints under 0.1 ns at fast are the data inputs of the partition's
+SRAMs, which the partition's hold margin of 0.05 ns leaves at +0.087 ns. In
+shift mode the five stagger groups pulse 8 ns apart, so hold between groups
+is long. The following table gives the least hold slack between any two
+groups at each corner.
+
+====== ========== ========== ========== ==========
+Corner From       To         Flat (ns)  Views (ns)
+====== ========== ========== ========== ==========
+slow   tclk_p0    tclk_top   +8.677     +8.678
+typ    tclk_p0    tclk_top   +8.406     +8.407
+fast   tclk_top   tclk_p3    +8.235     +8.259
+====== ========== ========== ========== ==========
+
+The following table gives the worst hold slack in ns in shift mode of the
+paths into and out of the partitions, at the top (flat and on the views) and
+at the partition's own ports.
+
+====== ======= ======== ======== ======== ========= =========
+Corner In flat In views In alone Out flat Out views Out alone
+====== ======= ======== ======== ======== ========= =========
+slow   +1.712  +0.757   +0.327   +1.454   +2.608    +0.429
+typ    +0.967  +0.371   +0.173   +0.838   +1.558    +0.247
+fast   +0.562  +0.165   +0.087   +0.516   +0.997    +0.139
+====== ======= ======== ======== ======== ========= =========
+
+The following table gives the hold buffers of each level and their share of
+the cell area, fill cells and macros aside, against the limit of 2%.
+
+=========================== ==== ========== ======= =========== ======
+Level                       Hold Hold (um2) Cells   Cells (um2) Share
+=========================== ==== ========== ======= =========== ======
+fbc_part                    126  1,562      30,102  426,088     0.367%
+fbc_top                     131  1,290      14,331  239,601     0.538%
+Whole design (4 partitions) 635  7,539      134,739 1,943,954   0.388%
+=========================== ==== ========== ======= =========== ======
+
+12.2 Static drop
+----------------
+
+The following table gives the static drop of each rail for the functional
+workload (the bench's full adaptation on all four streams, 33.30 mW a
+partition and 151.8 mW in all) and for scan shift at 50% toggle, at the
+workload's own power (1x) and at 1.25 times it, from the own solver and from
+sign-off's ir check. Sign-off solves the functional workload only. The own
+solver adds the partition's own drop to the top's drop at the partition's
+pins; sign-off's figure in all adds both levels' worst drops. The layouts are
+those built at commit 2ffeefc, with the sign-off runs 24 (partition, whose
+layout equals run 17's) and 23 (top), printed by checks/ir_table.py.
+
+========  ===============  ====  =============  ===========  =========  ================  ==============  =======
+Level     Workload         Rail  Limit          Own 1x (mV)  Own 1.25x  Sign-off 1x (mV)  Sign-off 1.25x  Verdict
+========  ===============  ====  =============  ===========  =========  ================  ==============  =======
+fbc_part  functional       VDD   0.3% at 1x     1.31         0.137%     1.04              0.108%          pass
+fbc_top   functional       VDD   1.3% at 1x     13.89        1.447%     5.58              0.581%          pass
+in all    functional       VDD   2.0% at 1.25x  13.89        1.447%     6.62              0.690%          pass
+fbc_part  functional       VSS   0.3% at 1x     1.12         0.117%     0.96              0.100%          pass
+fbc_top   functional       VSS   1.3% at 1x     14.51        1.512%     6.33              0.659%          pass
+in all    functional       VSS   2.0% at 1.25x  14.51        1.512%     7.29              0.760%          pass
+fbc_part  scan shift, 50%  VDD   0.3% at 1x     0.45         0.047%     not solved        not solved      pass
+fbc_top   scan shift, 50%  VDD   1.3% at 1x     5.93         0.618%     not solved        not solved      pass
+in all    scan shift, 50%  VDD   2.0% at 1.25x  5.93         0.618%     not solved        not solved      pass
+fbc_part  scan shift, 50%  VSS   0.3% at 1x     0.55         0.058%     not solved        not solved      pass
+fbc_top   scan shift, 50%  VSS   1.3% at 1x     6.24         0.650%     not solved        not solved      pass
+in all    scan shift, 50%  VSS   2.0% at 1.25x  6.24         0.650%     not solved        not solved      pass
+========  ===============  ====  =============  ===========  =========  ================  ==============  =======
+
+The following pictures map the own solver's functional drop over the top for
+VDD and VSS at 1x, with the partitions as loads at their pins (exploratory
+build of the grid at commit 16e2935 with the change of commit 6c4049f, whose
+grid the final layout shares). The worst drop lies at the spine's west end.
+
+.. image:: pictures/fbc_top_ir_fixed_vdd.png
+   :width: 49%
+
+.. image:: pictures/fbc_top_ir_fixed_vss.png
+   :width: 49%
+
 
 13 Verification plan
 ====================

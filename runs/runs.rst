@@ -35,6 +35,8 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 20  fbc_top    6    sign-off   +1.090   0.0   +0.068 4        0     244,695
 21  fbc_top    6    sign-off   +1.923   0.0   +0.005 1        0     242,840
 22  fbc_top    6    sign-off   +1.801   0.0   +0.132 1        0     243,860
+23  fbc_top    6    sign-off   +1.924   0.0   +0.123 0        0     243,737
+24  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -240,4 +242,15 @@ commit 12baf0e and passed every check but the record of figures, which still
 held run 20's. Its area counts the ECO stage's hold buffers. The records on
 port timing across the hierarchy, on the ECO stage and on the global overflow
 at the south channel give the trials between runs 20 and 22.
+
+Run 23 took the top built at commit 2ffeefc, with the grid of the record on
+the spine's feed (rails on to the ring, four-column via stacks in the spine)
+and the congestion report cleared before each global route. It passed all 30
+checks and its figures were written to runs/signoff.csv with ``--record``.
+Global routing ended with no overflow. Run 24 is the partition's whole
+sign-off on this machine's first rebuild, at commit 83758f5, whose routed
+DEF equals run 17's byte for byte and is unchanged by the ECO stage. It
+passed 30 checks, two more than run 17, whose lock and goals checks had
+nothing to judge: the configuration now includes the locked limits, with the
+die-area goal that the specification gained at the RTL freeze.
 
