@@ -110,7 +110,7 @@ def main():
         sys.exit(2)
     path = sys.argv[1]
     die, pins = read_pins(path)
-    digest = hashlib.md5(open(path, "rb").read()).hexdigest()[:8]
+    digest = hashlib.md5(open(path, "rb").read()).hexdigest()
 
     # Group the signal pins by side and bus
     groups = defaultdict(lambda: {"bits": [], "layers": set(), "positions": [],
