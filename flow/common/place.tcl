@@ -42,8 +42,13 @@ if {[info exists port_buffer_padding]} {
     if {$net eq "NULL"} {
       continue
     }
+    # The clock port's net still reaches every flop before the tree, so
+    # only the buffers that buffer_ports put on a port are padded.
     foreach iterm [$net getITerms] {
-      lappend port_buffers [[$iterm getInst] getName]
+      set inst [$iterm getInst]
+      if {[string match $port_buffer_pattern [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
+      }
     }
   }
   set_placement_padding -instances [get_cells $port_buffers] \

@@ -144,6 +144,10 @@ cut_rows
 create_blockage -region [list [expr {$channel_lx - $mouth_margin}] $spine_ly \
   [expr {$channel_ux + $mouth_margin}] [expr {$spine_ly + $mouth_depth}]] -max_density $mouth_density
 
+# The thinned cells would otherwise spill into the channel's last rows below
+# the mouth, where only buffers may stand. Those rows are kept free.
+create_blockage -region [list $channel_lx [expr {$spine_ly - $mouth_depth}] $channel_ux $spine_ly]
+
 # ------------------------------------------------------------------------------
 # Group clock gates
 # ------------------------------------------------------------------------------
