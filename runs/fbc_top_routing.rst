@@ -58,8 +58,14 @@ I     12baf0e's layout, one free site beside each gain stage   1 track      spin
       cell
 ===== ======================================================== ============ ===============================
 
-Trial H showed that a region adjustment only takes capacity away in this
-router, so the channel lost tracks instead of gaining them. Trials F and G
+Trials D to I padded more than the port buffers. Before the clock tree the
+net of ``core_clk`` still reaches every flop, so the padding that was meant
+for the buffers on the ports also reached the 1,900 flops on that net. CI on
+commit 6c779bc caught the result in the floorplan check: the spine was so
+full that legalization put 100 gain-stage cells into the north channel and
+register-port cells into the south one. Trial H showed that a region
+adjustment only takes capacity away in this router, so the channel lost
+tracks instead of gaining them. Trials F and G
 pushed the register port's cells further from the mouth and lengthened the
 nets that cross it. Trial D's settings were kept (cf76070). On the layout of
 commit 12baf0e, with the partition clock buffers taken out, the one track left
@@ -72,20 +78,33 @@ is on the gain stage's nets in the spine:
        bbox = (1432.8000, 1094.4000) - (1440.0000, 1101.6000) on Layer -
    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
 
+Two more builds followed the padding fix (commit dca9ff2), each from the
+floorplan to global routing on the layout of commit 033d7c9 with the grid of
+the record on the spine's feed:
+
+===== ======================================================== ============ ===============================
+Trial Change                                                   Overflow     Channels
+===== ======================================================== ============ ===============================
+J     padding on the port buffers alone, no blockage at mouth  3 tracks     buffers only
+K     J with the mouth's partial blockage and a hard blockage  0           buffers only
+      over the south channel's top 20 um
+===== ======================================================== ============ ===============================
+
+Without the hard blockage the thinned mouth pushed four register-port cells
+and a tie cell into the channel's last rows. Trial K's settings are those of
+commit dca9ff2.
+
 4 Results
 =========
 
-=============================== ========== ================
-Figure                          Run 20     12baf0e layout
-=============================== ========== ================
-Global overflow (tracks)        4          1
-Detailed router violations      0          0
-Port buffers in the channel's   61 in two  spread over the
-first rows                      rows       channel's end
-=============================== ========== ================
+=============================== ========== ================ ================
+Figure                          Run 20     12baf0e layout   dca9ff2 layout
+=============================== ========== ================ ================
+Global overflow (tracks)        4          1                0
+Detailed router violations      0          0                0
+Logic cells in the channels     0          not checked      0
+=============================== ========== ================ ================
 
-The remaining track stays in signoff/pending with its cause. Three different
-attempts were made (blockage over the mouth, port buffers and trunk off the
-channel's end, cells of the register port or the gain stage spread), and
-each moved the last track to another gcell of the spine or the channel
-rather than removing it. The detailed router resolves it with no violation.
+The grid of commit 6c4049f, which widened the via stacks in the spine but not
+within 100 um of the channel's sides, routed with 0 tracks over already on
+the layout of 2ffeefc (run 23).
