@@ -86,7 +86,7 @@ the record on the spine's feed:
 Trial Change                                                   Overflow     Channels
 ===== ======================================================== ============ ===============================
 J     padding on the port buffers alone, no blockage at mouth  3 tracks     buffers only
-K     J with the mouth's partial blockage and a hard blockage  0           buffers only
+K     J with the mouth's partial blockage and a hard blockage  0            buffers only
       over the south channel's top 20 um
 ===== ======================================================== ============ ===============================
 
