@@ -21,7 +21,7 @@ OWN_FUNC_POWER_fbc_top  ?= signoff
 OWN_POWER_TABLE_fbc_part ?= build/signoff/fbc_part/power/instances.tsv
 OWN_POWER_TABLE_fbc_top  ?= build/signoff/fbc_top/power/instances.tsv
 
-OWN_CHECKS := flat-timing clock-check stagger-check hold-check ir-check region-check
+OWN_CHECKS := flat-timing clock-check stagger-check hold-check ir-check region-check antenna-check
 
 $(OWN_DIR)/%: private THREADS = $(OWN_THREADS)
 $(OWN_CHECKS): private THREADS = $(OWN_THREADS)
@@ -120,6 +120,17 @@ region-check: checks/floorplan_check.tcl checks/regions.py
 	python3 checks/regions.py $(OWN_DIR)/regions
 
 # ------------------------------------------------------------------------------
+# Antennas across the partitions' edges
+# ------------------------------------------------------------------------------
+
+# Cells that the top's stream must hold with their own layouts, and how often
+OWN_ANTENNA_CELLS ?= fbc_part=4 RM_IHPSG13_1P_512x32_c2_bm_bist=12 RM_IHPSG13_1P_256x32_c2_bm_bist=1
+
+antenna-check: checks/antenna_strict.py
+	$(PYTHON_EXE) checks/antenna_strict.py --gds $(OWN_TOP).gds --top fbc_top --out $(OWN_DIR)/antenna \
+	  --threads $(THREADS) $(addprefix --expect ,$(OWN_ANTENNA_CELLS))
+
+# ------------------------------------------------------------------------------
 # All of them
 # ------------------------------------------------------------------------------
 
@@ -138,10 +149,10 @@ own-checks-test: private THREADS = $(OWN_THREADS)
 own-checks-test: $(call own_session,$(OWN_SESSIONS))
 	failed=""; \
 	for test in flat_timing/resistive_wires flat_timing/late_rx_clock clock_tree/late_partition stagger/early_group \
-	            hold_buffers/renamed_buffers ir_drop/heavy_partitions regions/wide_channel; do \
+	            hold_buffers/renamed_buffers ir_drop/heavy_partitions regions/wide_channel antenna/missing_diode; do \
 	  PNR_RUN="$(PNR_RUN)" OWN_DIR=$(OWN_DIR) OWN_TOP=$(OWN_TOP) OWN_PART=$(OWN_PART) OWN_VIEWS=$(OWN_VIEWS) \
 	    OWN_TAPS=$(OWN_TAPS) OWN_PLACED_fbc_part=$(OWN_PLACED_fbc_part) OWN_PLACED_fbc_top=$(OWN_PLACED_fbc_top) \
-	    sh tests/$$test.sh || failed="$$failed $$test"; \
+	    PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) sh tests/$$test.sh || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks-test: not caught:$$failed"; exit 1; fi; \
 	echo "own-checks-test: PASS"
