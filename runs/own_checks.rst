@@ -7,11 +7,11 @@ Own checks beside the sign-off command
 
 The sign-off command times each level on its own and the top on the
 partition's timing views, and it measures neither the clock tree across the
-hierarchy nor the drop of both levels together. Six short checks of the
+hierarchy nor the drop of both levels together. Seven short checks of the
 project cover the requirements that it leaves out. Each prints a table and
 ends with a verdict line, and each fails when its target is missed, when an
 input is missing or when a report line cannot be read. ``make own-checks``
-runs all six, and every one runs even when another fails.
+runs all seven, and every one runs even when another fails.
 
 The following table lists the checks with the figure that each judges.
 
@@ -33,6 +33,9 @@ ir-check      ir_drop.tcl              2% a rail at 1.25 times the power, with t
                                        shares 0.3% and 1.3% at the workload's own
 region-check  floorplan_check.tcl,     utilization of each region and width of
               regions.py               the channels in the placed design
+antenna-check antenna_strict.py        no marker of the kit's antenna deck, made
+                                       strict at run time, on the top's GDS with
+                                       the partitions and SRAMs merged in
 ============= ======================== ===========================================
 
 The timing checks share one session of the layout tool for each view, mode
