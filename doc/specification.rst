@@ -525,7 +525,7 @@ TopMetal2.
 
 The following picture shows the southern half of the top up to the spine's
 north edge, with the power grid and the signal wires left out (layout built
-at commit 12baf0e, ``make fbc_top-spine-picture``). The partitions are grey
+at commit dca9ff2, ``make fbc_top-spine-picture``). The partitions are grey
 and the schedule SRAM brown in the spine's northwest corner. The spine's
 cells are coloured by unit in data-flow order: the RX port (red) at the west
 end, the slot and guard timer (orange), the gain stage (blue) over the
@@ -573,11 +573,11 @@ time to the 6.45 ns read path, which ends in the register beside the macro.
 The partition's SRAMs lead by 0.68 to 0.73 ns at slow. The top's schedule
 SRAM stands in the northwest corner of the spine, below the top group's
 gate at the die centre, and the chain of four repeaters between them takes
-about 0.6 ns, so its lead is 0.40 ns at slow and 0.14 ns at fast. The
+about 0.6 ns, so its lead is 0.33 ns at slow and 0.12 ns at fast. The
 plan's 0.7 ns is not reached there. The early clock is not needed either:
-the worst hold at its inputs is +0.140 ns at fast (``A_DIN[2]``) and its read
-path keeps +2.286 ns of setup at slow (own timing session on the partition's
-views, layout of commit 2ffeefc).
+the worst hold at its inputs is +0.132 ns at fast (``A_DIN[2]``) and its read
+path keeps +2.215 ns of setup at slow (own timing session on the partition's
+views, layout of ``make signoff`` at commit dca9ff2).
 
 Port budgets count from the mean clock arrival of ``core_clk`` at the
 block's registers, all of them, the partitions' included. The following
@@ -591,13 +591,13 @@ either reference.
 ======= ==================== ==================== ===========================
 Corner  All registers (ns)   Top's own (ns)       RX and TX registers (ns)
 ======= ==================== ==================== ===========================
-slow    2.064                2.109                2.085 to 2.120
-typ     1.291                1.311                1.298 to 1.319
-fast    0.860                0.865                0.858 to 0.870
+slow    2.069                2.125                2.111 to 2.139
+typ     1.295                1.330                1.321 to 1.339
+fast    0.864                0.883                0.877 to 0.890
 ======= ==================== ==================== ===========================
 
-The figures are from the own flat timing sessions on the layouts built at
-commit 2ffeefc, with corner-scaled wires (run record Port timing across the
+The figures are from the own flat timing sessions on the layouts of
+``make signoff`` at commit dca9ff2, with corner-scaled wires (run record Port timing across the
 hierarchy).
 
 In shift mode the five gates open in turn, so the shift edges of two groups
@@ -654,24 +654,24 @@ is 1,022.40 x 1,016.82 um and the die 2,204.64 x 2,358.72 um (5.20 mm2).
 The following table gives the worst hold slack in ns of each mode and corner,
 with the number of endpoints under 0.1 ns, for the partition alone, the top on
 the partition's timing views (as sign-off times it) and the flat design with
-all four partitions (own timing sessions on the layouts built at commit
-2ffeefc, printed by ``make hold-table``).
+all four partitions (own timing sessions on the layouts of ``make signoff``
+at commit dca9ff2, printed by ``make hold-table``).
 
 ======= ====== ========= ======== =========== ======== ====== ========
 Mode    Corner Partition < 0.1 ns Top (views) < 0.1 ns Flat   < 0.1 ns
 ======= ====== ========= ======== =========== ======== ====== ========
-func    slow   +0.278    0        +0.379      0        +0.279 0
-func    typ    +0.162    0        +0.219      0        +0.162 0
-func    fast   +0.087    5        +0.124      0        +0.095 4
-shift   slow   +0.278    0        +0.379      0        +0.278 0
-shift   typ    +0.162    0        +0.215      0        +0.162 0
-shift   fast   +0.087    5        +0.124      0        +0.095 4
-capture slow   +0.278    0        +0.379      0        +0.278 0
-capture typ    +0.162    0        +0.215      0        +0.162 0
-capture fast   +0.087    5        +0.124      0        +0.095 4
-mbist   slow   +0.278    0        +0.379      0        +0.279 0
-mbist   typ    +0.162    0        +0.219      0        +0.162 0
-mbist   fast   +0.087    5        +0.124      0        +0.095 4
+func    slow   +0.278    0        +0.370      0        +0.279 0
+func    typ    +0.162    0        +0.220      0        +0.162 0
+func    fast   +0.087    5        +0.125      0        +0.095 4
+shift   slow   +0.278    0        +0.370      0        +0.278 0
+shift   typ    +0.162    0        +0.220      0        +0.162 0
+shift   fast   +0.087    5        +0.125      0        +0.095 4
+capture slow   +0.278    0        +0.370      0        +0.278 0
+capture typ    +0.162    0        +0.220      0        +0.162 0
+capture fast   +0.087    5        +0.125      0        +0.095 4
+mbist   slow   +0.278    0        +0.370      0        +0.279 0
+mbist   typ    +0.162    0        +0.220      0        +0.162 0
+mbist   fast   +0.087    5        +0.125      0        +0.095 4
 ======= ====== ========= ======== =========== ======== ====== ========
 
 The endpoints under 0.1 ns at fast are the data inputs of the partition's
@@ -683,9 +683,9 @@ groups at each corner.
 ====== ========== ========== ========== ==========
 Corner From       To         Flat (ns)  Views (ns)
 ====== ========== ========== ========== ==========
-slow   tclk_p0    tclk_top   +8.677     +8.678
-typ    tclk_p0    tclk_top   +8.406     +8.407
-fast   tclk_top   tclk_p3    +8.235     +8.259
+slow   tclk_p0    tclk_top   +8.759     +8.760
+typ    tclk_p0    tclk_top   +8.445     +8.446
+fast   tclk_top   tclk_p3    +8.259     +8.283
 ====== ========== ========== ========== ==========
 
 The following table gives the worst hold slack in ns in shift mode of the
@@ -695,9 +695,9 @@ at the partition's own ports.
 ====== ======= ======== ======== ======== ========= =========
 Corner In flat In views In alone Out flat Out views Out alone
 ====== ======= ======== ======== ======== ========= =========
-slow   +1.712  +0.757   +0.327   +1.454   +2.608    +0.429
-typ    +0.967  +0.371   +0.173   +0.838   +1.558    +0.247
-fast   +0.562  +0.165   +0.087   +0.516   +0.997    +0.139
+slow   +1.626  +0.674   +0.327   +1.667   +2.825    +0.429
+typ    +0.943  +0.349   +0.173   +0.940   +1.666    +0.247
+fast   +0.554  +0.158   +0.087   +0.555   +1.043    +0.139
 ====== ======= ======== ======== ======== ========= =========
 
 The following table gives the hold buffers of each level and their share of
@@ -707,8 +707,8 @@ the cell area, fill cells and macros aside, against the limit of 2%.
 Level                       Hold Hold (um2) Cells   Cells (um2) Share
 =========================== ==== ========== ======= =========== ======
 fbc_part                    126  1,562      30,102  426,088     0.367%
-fbc_top                     131  1,290      14,331  239,601     0.538%
-Whole design (4 partitions) 635  7,539      134,739 1,943,954   0.388%
+fbc_top                     148  1,462      14,287  240,519     0.608%
+Whole design (4 partitions) 652  7,711      134,695 1,944,872   0.396%
 =========================== ==== ========== ======= =========== ======
 
 12.2 Static drop
@@ -716,29 +716,30 @@ Whole design (4 partitions) 635  7,539      134,739 1,943,954   0.388%
 
 The following table gives the static drop of each rail for the functional
 workload (the bench's full adaptation on all four streams, 33.30 mW a
-partition and 151.8 mW in all) and for scan shift at 50% toggle, at the
+partition and 151.9 mW in all) and for scan shift at 50% toggle, at the
 workload's own power (1x) and at 1.25 times it, from the own solver and from
 sign-off's ir check. Sign-off solves the functional workload only. The own
 solver adds the partition's own drop to the top's drop at the partition's
 pins; sign-off's figure in all adds both levels' worst drops. The layouts are
-those built at commit 2ffeefc, with the sign-off runs 24 (partition, whose
-layout equals run 17's) and 23 (top), printed by checks/ir_table.py.
+those of ``make signoff`` at commit dca9ff2, with its sign-off runs 25
+(partition, whose layout equals run 17's) and 26 (top), printed by
+checks/ir_table.py.
 
 ========  ===============  ====  =============  ===========  =========  ================  ==============  =======
 Level     Workload         Rail  Limit          Own 1x (mV)  Own 1.25x  Sign-off 1x (mV)  Sign-off 1.25x  Verdict
 ========  ===============  ====  =============  ===========  =========  ================  ==============  =======
 fbc_part  functional       VDD   0.3% at 1x     1.31         0.137%     1.04              0.108%          pass
-fbc_top   functional       VDD   1.3% at 1x     13.89        1.447%     5.58              0.581%          pass
-in all    functional       VDD   2.0% at 1.25x  13.89        1.447%     6.62              0.690%          pass
+fbc_top   functional       VDD   1.3% at 1x     13.57        1.414%     5.53              0.576%          pass
+in all    functional       VDD   2.0% at 1.25x  13.57        1.414%     6.57              0.684%          pass
 fbc_part  functional       VSS   0.3% at 1x     1.12         0.117%     0.96              0.100%          pass
-fbc_top   functional       VSS   1.3% at 1x     14.51        1.512%     6.33              0.659%          pass
-in all    functional       VSS   2.0% at 1.25x  14.51        1.512%     7.29              0.760%          pass
+fbc_top   functional       VSS   1.3% at 1x     14.66        1.527%     6.42              0.669%          pass
+in all    functional       VSS   2.0% at 1.25x  14.66        1.527%     7.38              0.769%          pass
 fbc_part  scan shift, 50%  VDD   0.3% at 1x     0.45         0.047%     not solved        not solved      pass
-fbc_top   scan shift, 50%  VDD   1.3% at 1x     5.93         0.618%     not solved        not solved      pass
-in all    scan shift, 50%  VDD   2.0% at 1.25x  5.93         0.618%     not solved        not solved      pass
+fbc_top   scan shift, 50%  VDD   1.3% at 1x     5.93         0.617%     not solved        not solved      pass
+in all    scan shift, 50%  VDD   2.0% at 1.25x  5.93         0.617%     not solved        not solved      pass
 fbc_part  scan shift, 50%  VSS   0.3% at 1x     0.55         0.058%     not solved        not solved      pass
-fbc_top   scan shift, 50%  VSS   1.3% at 1x     6.24         0.650%     not solved        not solved      pass
-in all    scan shift, 50%  VSS   2.0% at 1.25x  6.24         0.650%     not solved        not solved      pass
+fbc_top   scan shift, 50%  VSS   1.3% at 1x     6.10         0.635%     not solved        not solved      pass
+in all    scan shift, 50%  VSS   2.0% at 1.25x  6.10         0.635%     not solved        not solved      pass
 ========  ===============  ====  =============  ===========  =========  ================  ==============  =======
 
 The following pictures map the own solver's functional drop over the top for
