@@ -77,6 +77,10 @@ if empty:
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
+
+# Without the dates in its header the stream is the same file every time, so
+# a rebuild that changes nothing keeps the checksums that sign-off recorded.
+save.gds2_write_timestamps = False
 top.write(stream["gds_out"], save)
 
 print(f"stream_gds: wrote {stream['gds_out']}, {top.child_instances()} instances, "
