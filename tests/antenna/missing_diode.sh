@@ -1,15 +1,16 @@
 #!/bin/sh
 # ==============================================================================
 # missing_diode.sh
-# The antenna check fails without one partition input's diode
+# The antenna check fails without one input net's diodes
 # ==============================================================================
 
-# The bad input is the routed top without the diode at u_part3/mbist_addr[1].
-# That pin's top wire reaches it on Metal4 while its driver joins only above
-# it, so without the diode the input gate inside u_part3 carries a Metal4
-# ratio of about 280. mbist_addr[0] showed a higher ratio with every
-# partition diode removed, but with only its own diode removed the check
-# found no marker there.
+# The bad input is the routed top without the diodes on the net of
+# u_part3/mbist_addr[7]. That net feeds all four partitions with a diode at
+# each pin, and any one of them protects it, so all four go. Its top wire
+# reaches the pins on Metal4 while its driver joins only above, and with
+# every partition diode removed the input gate behind u_part3/mbist_addr[7]
+# showed a Metal4 ratio of 319 (layout of make signoff at commit dca9ff2).
+# The pin was taken from that run; a new layout may move the worst pin.
 #
 # A whole-die run takes 12 to 14 minutes, and the test needs two. Both run
 # on a window that holds the whole top net (its wires and pins from the
@@ -19,7 +20,7 @@
 # good window must have none there and the bad one must.
 
 part=u_part3
-pin="mbist_addr[1]"
+pin="mbist_addr[7]"
 
 for name in PNR_RUN OWN_DIR OWN_TOP OWN_PART; do
   eval value=\$$name

@@ -1,6 +1,6 @@
 # ==============================================================================
 # remove_diode.tcl
-# Routed top without the diode at one partition input
+# Routed top without the diodes of one partition input net
 # ==============================================================================
 
 read_db $::env(ANTENNA_DB)
@@ -22,23 +22,16 @@ if {$pin eq "NULL" || ![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
 set net [$pin getNet]
 lassign [$pin getAvgXY] found pin_x pin_y
 
-# A net that feeds several partitions has a diode at each of their pins, so
-# the one nearest this pin is taken.
-set diode ""
-set best 1e30
+# A net that feeds several partitions has a diode at each of their pins, and
+# any one of them protects the whole net, so every one of them goes.
+set diodes {}
 foreach iterm [$net getITerms] {
   set inst [$iterm getInst]
-  if {![string match partition_antenna_* [$inst getName]]} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-  if {$distance < $best} {
-    set best $distance
-    set diode $inst
+  if {[string match partition_antenna_* [$inst getName]]} {
+    lappend diodes $inst
   }
 }
-if {$diode eq ""} {
+if {$diodes eq {}} {
   error "remove_diode: no partition diode on [$net getName]"
 }
 
@@ -64,10 +57,12 @@ set micron [$block getDbUnitsPerMicron]
 # Removal
 # ------------------------------------------------------------------------------
 
-set diode_name [$diode getName]
-odb::dbInst_destroy $diode
+set diode_names [lmap diode $diodes {$diode getName}]
+foreach diode $diodes {
+  odb::dbInst_destroy $diode
+}
 write_def $::env(ANTENNA_DEF)
-puts "remove_diode: removed $diode_name from [$net getName] at $part_name/$pin_name, [llength [$net getITerms]] pins left"
+puts "remove_diode: removed $diode_names from [$net getName] at $part_name/$pin_name, [llength [$net getITerms]] pins left"
 puts [format "remove_diode: net extent %.3f %.3f %.3f %.3f" \
   [expr {double($x0) / $micron}] [expr {double($y0) / $micron}] \
   [expr {double($x1) / $micron}] [expr {double($y1) / $micron}]]
