@@ -63,7 +63,17 @@ A6  83758f5 fbc_top without one diode         script  4       11 min 35 8
 B1  83758f5 fbc_top without its 756 diodes    kit's   4       13 min 15 0
 A7  2ffeefc fbc_top 7_final.gds, make target  script  3       10 min 36 0
 A8  2ffeefc fbc_top without its 756 diodes    script  4       10 min 18 234
+A9  dca9ff2 fbc_top 7_final.gds, make target  script  2       10 min 37 0
+A10 dca9ff2 fbc_top without its 756 diodes    script  2       9 min 33  286
 === ======= ================================= ======= ======= ========= =======
+
+Runs A9 and A10 read the layout of the closure run (``make signoff`` at
+commit dca9ff2), built again byte for byte in the working build. Run A9 is
+the check as ``make own-checks`` runs it; the closure run's checkout came
+before the check was committed, so it was run beside it on the same layout.
+Run A10 flagged 34 instances, the partition input gates behind
+mbist_addr[1], [2] and [4] to [8] at ratios 200.2 to 319.1 and top gates
+behind partition outputs up to 984.3 (hold3544 at Metal3).
 
 Runs A1 and A2 used the closing notes' sed form of the deck, which differs
 from the script's only in one line's indentation and a quote character.
@@ -144,8 +154,22 @@ markers in the bad window and none in the good one. Nets cut at the window's
 edge show markers in both windows, which the verdict does not read.
 ``make own-checks-test`` runs it.
 
-The pin is u_part3/mbist_addr[1] on the layout in force. Its output on
-2ffeefc was (2 min 30 s)::
+On the closure layout the test at first kept u_part3/mbist_addr[1] and
+removed only the diode nearest that pin. It reported the pin as not caught
+(``u_part3/input3648 has 0 markers with its diode and 0 without``), because
+each mbist_addr net feeds two partitions with a diode at each pin, and
+either diode protects the whole net. The test now removes every diode of the
+victim's net and uses u_part3/mbist_addr[7], the worst partition input of
+run A10 (319.1). Its output on dca9ff2 (2 min 27 s)::
+
+  remove_diode: removed partition_antenna_302 partition_antenna_680 from net492 at u_part3/mbist_addr[7], 3 pins left
+  antenna strict: 242 markers on 40 instances in build/own_checks/tests/antenna/bad.window.gds
+  missing_diode: u_part3/input3654 has 0 markers with its diode and 8 without
+  Ant.b_Metal4         2       8    200   319.1   319.1  1666.415  1301.335  u_part3/input3654 (sg13g2_dlygate4sd2_1$1)
+  missing_diode: pass
+
+On 2ffeefc the test used u_part3/mbist_addr[1] with one diode removed, and
+its output was (2 min 30 s)::
 
   missing_diode: loads of u_part3/mbist_addr[1]: u_part3/input3648
   remove_diode: removed partition_antenna_674 from net462 at u_part3/mbist_addr[1], 4 pins left
@@ -177,9 +201,9 @@ exits with 1 and one that exits with 0 but writes no report.
 5 Not run
 =========
 
-- The test's pin was chosen on the layout of 2ffeefc. After a new top layout
-  the test can stop catching it, and must then be given another pin from a
-  run like A8.
+- The test's pin was chosen on the layout of dca9ff2 (run A10). After a new
+  top layout the test can stop catching it, and must then be given another
+  pin from a run like A10.
 - The kit's deck was run here on the top without diodes only, not on the
   integrator's tops, whose sign-off covers the kit's rules.
 - The whole-die bad input was run on 83758f5 only.

@@ -5,8 +5,8 @@
 # ==============================================================================
 
 # The bad input is the routed top without the diodes on the net of
-# u_part3/mbist_addr[7]. That net feeds all four partitions with a diode at
-# each pin, and any one of them protects it, so all four go. Its top wire
+# u_part3/mbist_addr[7]. That net feeds two partitions with a diode at each
+# pin, and either diode protects it, so both go. Its top wire
 # reaches the pins on Metal4 while its driver joins only above, and with
 # every partition diode removed the input gate behind u_part3/mbist_addr[7]
 # showed a Metal4 ratio of 319 (layout of make signoff at commit dca9ff2).
