@@ -18,16 +18,16 @@ fbc_part,wire_length_um,1.53914e+06
 fbc_top,bench_rx_tx_latency_cycles,8
 fbc_top,bench_stream_msps,62.5
 fbc_top,bench_swap_cycles,12
-fbc_top,cell_area_um2,243737
+fbc_top,cell_area_um2,244677
 fbc_top,core_area_um2,4.66492e+06
 fbc_top,die_area_um2,5.20013e+06
-fbc_top,excepted_endpoints,776
+fbc_top,excepted_endpoints,732
 fbc_top,exceptions,46
-fbc_top,hold_slack_ns,0.12343
+fbc_top,hold_slack_ns,0.123555
 fbc_top,max_delays_ns,8
 fbc_top,period_ns,8
-fbc_top,power_mw,151.828
-fbc_top,setup_slack_ns,1.92387
+fbc_top,power_mw,151.892
+fbc_top,setup_slack_ns,2.0488
 fbc_top,synth_cells,12024
 fbc_top,timed_endpoints,22118
-fbc_top,wire_length_um,1.10366e+06
+fbc_top,wire_length_um,1.09087e+06
