@@ -129,7 +129,9 @@ def main():
         middle = (min(heights) + max(heights)) / 2
         for (layer, x, y), current in zip(sources[rail], currents):
             edge = "south" if y < middle else "north"
-            rows.append([rail, f"{x:,.2f}", edge, f"{current:.2f}", f"{(current / mean - 1) * 100:+.1f}%"])
+            # Adding 0.0 after rounding prints a tiny negative deviation as +0.0%
+            deviation = round((current / mean - 1) * 100, 1) + 0.0
+            rows.append([rail, f"{x:,.2f}", edge, f"{current:.2f}", f"{deviation:+.1f}%"])
         rows.append([rail, "all six", "", f"{total:.2f}", ""])
     headers = ["Rail", "x (um)", "Edge", "Current (mA)", "From mean"]
     widths = [max(len(headers[column]), *(len(row[column]) for row in rows))

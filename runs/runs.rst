@@ -37,6 +37,10 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 22  fbc_top    6    sign-off   +1.801   0.0   +0.132 1        0     243,860
 23  fbc_top    6    sign-off   +1.924   0.0   +0.123 0        0     243,737
 24  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+25  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+26  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+27  fbc_top    6    stopped    n/a      n/a   n/a    0        n/a   244,677
+28  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -253,4 +257,23 @@ DEF equals run 17's byte for byte and is unchanged by the ECO stage. It
 passed 30 checks, two more than run 17, whose lock and goals checks had
 nothing to judge: the configuration now includes the locked limits, with the
 die-area goal that the specification gained at the RTL freeze.
+
+10 Closure run
+==============
+
+Runs 25 and 26 are the whole sign-off runs of ``make signoff`` from a clean
+checkout of commit dca9ff2, in 31 minutes 38 seconds. The partition gave
+SIGNOFF PASS with 29 checks. Its lock check had nothing to judge, because the
+clone had no lock folder beside it. The top passed 29 checks and failed the
+record of figures, which still held run 23's (732 excepted endpoints against
+776). The own checks (flat timing, clock, stagger, hold buffers, drop of both
+workloads, regions) and the simulations on the final netlists (scan shift,
+memory BIST, reset X check) all passed in the same run. The strict antenna
+check was committed after the run's checkout, so it was run beside it on the
+same layout, built again byte for byte in the working build, and found no
+marker. Run 27 was a sign-off of that rebuilt top with ``--record``, stopped
+when its LVS found no sign-off of the partition's GDS, which a later make had
+streamed again with new header dates; the stream now writes none. Run 28
+repeated the top's sign-off with ``--record`` in the closure run's own clone
+and gave SIGNOFF PASS with 29 checks, and its figures are in runs/signoff.csv.
 

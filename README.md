@@ -11,55 +11,62 @@ and the staggered scan clocks.
 
 ![Routed top: four partitions around the spine](doc/pictures/fbc_top_routed.png)
 
-The picture shows the routed top of run 20 (runs/runs.rst): the four
-partitions as abstracts under the top's grid, the spine with the schedule
-SRAM at its west end, and the two 40 um channels. doc/pictures/fbc_part_routed.png
-shows the routed partition.
+The picture shows the routed top of the closure run (`make signoff` at commit
+dca9ff2): the four partitions as abstracts under the top's grid, the spine
+with the schedule SRAM at its west end, and the two 40 um channels. The
+specification's floorplan section shows the spine's placement by unit with
+its clock trunk.
 
 ## Targets and results
 
 The following table holds each target of the specification against the
-measured figure. Every figure comes from the layouts that `make signoff`
-built from a clean checkout: the partition of run 17 (built at commit
-2eeb5f5, and byte-identical in every later CI build) and the top of run 20
-(commit f187b38). runs/fbc_part_signoff.rst and runs/fbc_top_signoff.rst give
-the sign-off reports' lines.
+measured figure. Every figure comes from the closure run, `make signoff` from
+a clean checkout of commit dca9ff2: the partition's sign-off run 25, whose
+layout equals run 17's byte for byte, and the top's sign-off run 26, with the
+own checks and the simulations on the final netlists of the same build. The
+run records (runs/) give the reports' lines.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 17 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 20 |
-| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +1.090 ns, flat +1.002 ns | runs 17, 20, own flat timing |
-| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.068 ns, flat -0.008 ns (pending) | runs 17, 20, own flat timing |
-| Clock insertion from core_clk | at most 5.1 ns | 2.563 ns (slow) | own clock check, run 20 |
-| Clock skew across all flops | at most 0.7 ns | 0.584 ns (slow) | own clock check, run 20 |
-| Shift edges of two stagger groups | at least 6 ns apart | 7.337 ns | own stagger check, run 20 |
-| Hold buffers | under 2% of cell area | 0.367% | own hold check, run 20 |
-| Static IR drop, functional, 1.25x | 2% a rail, top share 1.3% | 1.84% in all, top 17.69 mV against 15.60 mV (pending) | own IR check, run 20 |
-| Static IR drop, scan shift, 1.25x | 2% a rail | 0.68% | own IR check, run 20 |
-| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.72% | runs 17, 20 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 25 |
+| Sign-off, top | SIGNOFF PASS | 29 checks pass in run 26, whose record of figures failed against run 23's; SIGNOFF PASS, 29 checks, in run 28 on the same layout, which renewed the record | runs 26, 28 |
+| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +2.049 ns, flat +0.796 ns | runs 25, 26, own flat timing |
+| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | runs 25, 26, own flat timing |
+| Hold, typical corner, every mode | WNS >= 0 | partition +0.170 ns, top +0.217 ns, flat +0.162 ns | runs 25, 26, own flat timing |
+| RX and TX port registers | within 300 ps of the mean | at most 70 ps from the mean over all registers, 15 ps from the top's own | own flat timing |
+| Clock insertion from core_clk | at most 5.1 ns | 2.611 ns (slow) | own clock check |
+| Clock skew across all flops | at most 0.7 ns | 0.585 ns (slow) | own clock check |
+| Shift edges of two stagger groups | at least 6 ns apart | 7.660 ns | own stagger check |
+| Hold buffers | under 2% of cell area | 0.367% partition, 0.608% top | own hold check |
+| Static IR drop, functional, 1.25x | 2% a rail, shares 0.3% and 1.3% at 1x | 1.53% in all; top 14.66 mV against 15.60 mV | own IR check |
+| Static IR drop, scan shift, 1.25x | 2% a rail | 0.64% | own IR check |
+| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.54% | runs 25, 26 |
+| Antennas across the partition edges | no marker | 0 markers, kit's deck made strict | own antenna check, same layout |
+| Global routing overflow | 0 | 0 tracks at both levels | closure run |
 | RX to TX latency | at most 9 cycles | 8 cycles | bench run workload |
 | Coefficient swap | at most 32 cycles | 12 cycles | bench run tdd |
 | Stream rate | at least 61.44 Msps | 62.5 Msps | bench run workload |
-| Die area | at most 7 mm2 | 5.20 mm2 (2,204.64 x 2,358.72 um) | run 20 |
-| Utilization at placement | 62% | partition 63.9%, spine 65.3% | own region check, run 20 |
-| Channels | at most 40 um | 39.84 um | own region check, run 20 |
-| DRC and LVS | clean | 0 violations, clean at both levels | runs 17, 20 |
-| Scan, BIST and reset X simulations on the final netlists | pass | pass | make gate-sims, run 20 |
-| Coverage | 90% of lines and branches | 98.8%, 98.7% | run 20 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | run 20 |
+| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2; 5,200,100 um2 (2,204.64 x 2,358.72 um) | runs 25, 26 |
+| Utilization at placement | 62% | partition 63.9%, spine 65.1% | own region check |
+| Channels | at most 40 um, buffers only | 39.84 um, buffers only | own region and floorplan checks |
+| DRC and LVS | clean | 0 violations, clean at both levels | runs 25, 26 |
+| Scan, BIST and reset X simulations on the final netlists | pass | pass | make gate-sims |
+| Coverage | 90% of lines and branches | 98.8%, 98.7% | run 26 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | run 26 |
 
 Cell counts (TAPS = 6): 25,722 a partition and 11,538 of the top's own logic
 at synthesis, buffers and ties aside (26,714 and 12,024 with them), against
-the planned 28,000 and 16,000; 135,370 cells are placed in all. No function
-was added or cut to reach a size.
+the planned 28,000 and 16,000. No function was added or cut to reach a size.
 
-The design is not signed off. Both levels give SIGNOFF PASS, but two of the
-project's own checks miss, as signoff/pending lists: flat hold across the
-hierarchy is -0.008 ns on one RX port path, and the top's own share of the
-functional drop is 17.69 mV against 15.60 mV.
+signoff/pending is empty. The design is signed off only when both levels
+give SIGNOFF PASS and every own check passes in one run from a clean
+checkout. In the closure run the partition gave SIGNOFF PASS and every own
+check and simulation passed, but the top's sign-off failed its record of
+figures, which the layout had outgrown; the antenna check joined the own
+checks after that run's checkout and was run on the same layout. So the
+design is not yet signed off by a single run; release 1.0 is that run.
 
-The RTL is frozen at commit f20695d (doc/specification.rst, section 14).
+The RTL is frozen at commit f20695d (specification, section 14).
 
 ## Building
 
