@@ -41,6 +41,10 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 26  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
 27  fbc_top    6    stopped    n/a      n/a   n/a    0        n/a   244,677
 28  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+29  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+30  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+31  fbc_part   6    release    +0.796   0.0   +0.085 0        0     426,088
+32  fbc_top    6    release    +2.049   0.0   +0.124 0        0     244,677
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -276,4 +280,13 @@ when its LVS found no sign-off of the partition's GDS, which a later make had
 streamed again with new header dates; the stream now writes none. Run 28
 repeated the top's sign-off with ``--record`` in the closure run's own clone
 and gave SIGNOFF PASS with 29 checks, and its figures are in runs/signoff.csv.
+
+11 Release 1.0
+==============
+
+Runs 29 to 32 are the release run of commit 1316aa0, which the record on
+release 1.0 gives in full. ``make signoff`` from a clean checkout gave SIGNOFF
+PASS at both levels (runs 29 and 30), and ``signoff run --release`` on the
+same build gave SIGNOFF PASS at both levels (runs 31 and 32). The layouts
+equal the closure run's byte for byte.
 

@@ -11,28 +11,28 @@ and the staggered scan clocks.
 
 ![Routed top: four partitions around the spine](doc/pictures/fbc_top_routed.png)
 
-The picture shows the routed top of the closure run (`make signoff` at commit
-dca9ff2): the four partitions as abstracts under the top's grid, the spine
-with the schedule SRAM at its west end, and the two 40 um channels. The
+Release 1.0 is commit 1316aa0 (tag v1.0). The picture shows its routed top:
+the four partitions as abstracts under the top's grid, the spine with the
+schedule SRAM at its west end, and the two 40 um channels. The
 specification's floorplan section shows the spine's placement by unit with
 its clock trunk.
 
 ## Targets and results
 
 The following table holds each target of the specification against the
-measured figure. Every figure comes from the closure run, `make signoff` from
-a clean checkout of commit dca9ff2: the partition's sign-off run 25, whose
-layout equals run 17's byte for byte, and the top's sign-off run 26, with the
-own checks and the simulations on the final netlists of the same build. The
-run records (runs/) give the reports' lines.
+measured figure. Every figure comes from the release run: `make signoff` and
+`make handoff` from a clean checkout of commit 1316aa0 (sign-off runs 29 and
+30, with the own checks and the simulations on the final netlists of the
+same build), and `signoff run --release` at both levels on that build (runs
+31 and 32). The run records (runs/) give the reports' lines.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 25 |
-| Sign-off, top | SIGNOFF PASS | 29 checks pass in run 26, whose record of figures failed against run 23's; SIGNOFF PASS, 29 checks, in run 28 on the same layout, which renewed the record | runs 26, 28 |
-| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +2.049 ns, flat +0.796 ns | runs 25, 26, own flat timing |
-| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | runs 25, 26, own flat timing |
-| Hold, typical corner, every mode | WNS >= 0 | partition +0.170 ns, top +0.217 ns, flat +0.162 ns | runs 25, 26, own flat timing |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 | runs 29, 31 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 | runs 30, 32 |
+| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +2.049 ns, flat +0.796 ns | runs 29, 30, own flat timing |
+| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | runs 29, 30, own flat timing |
+| Hold, typical corner, every mode | WNS >= 0 | partition +0.170 ns, top +0.217 ns, flat +0.162 ns | runs 29, 30, own flat timing |
 | RX and TX port registers | within 300 ps of the mean | at most 70 ps from the mean over all registers, 15 ps from the top's own | own flat timing |
 | Clock insertion from core_clk | at most 5.1 ns | 2.611 ns (slow) | own clock check |
 | Clock skew across all flops | at most 0.7 ns | 0.585 ns (slow) | own clock check |
@@ -40,31 +40,33 @@ run records (runs/) give the reports' lines.
 | Hold buffers | under 2% of cell area | 0.367% partition, 0.608% top | own hold check |
 | Static IR drop, functional, 1.25x | 2% a rail, shares 0.3% and 1.3% at 1x | 1.53% in all; top 14.66 mV against 15.60 mV | own IR check |
 | Static IR drop, scan shift, 1.25x | 2% a rail | 0.64% | own IR check |
-| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.54% | runs 25, 26 |
-| Antennas across the partition edges | no marker | 0 markers, kit's deck made strict | own antenna check, same layout |
-| Global routing overflow | 0 | 0 tracks at both levels | closure run |
+| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.54% | runs 29, 30 |
+| Antennas across the partition edges | no marker | 0 markers, kit's deck made strict | own antenna check |
+| Global routing overflow | 0 | 0 tracks at both levels | release run |
 | RX to TX latency | at most 9 cycles | 8 cycles | bench run workload |
 | Coefficient swap | at most 32 cycles | 12 cycles | bench run tdd |
 | Stream rate | at least 61.44 Msps | 62.5 Msps | bench run workload |
-| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2; 5,200,100 um2 (2,204.64 x 2,358.72 um) | runs 25, 26 |
-| Utilization at placement | 62% | partition 63.9%, spine 65.1% | own region check |
-| Channels | at most 40 um, buffers only | 39.84 um, buffers only | own region and floorplan checks |
-| DRC and LVS | clean | 0 violations, clean at both levels | runs 25, 26 |
+| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2; 5,200,100 um2 (2,204.64 x 2,358.72 um) | runs 29, 30 |
+| Utilization at placement | 62% | partition 63.9%, spine 65.3% | own region check |
+| Channels | at most 40 um, buffers only | 39.84 um, buffers only | own region check, CI floorplan check |
+| DRC and LVS | clean | 0 violations, clean at both levels | runs 29, 30 |
 | Scan, BIST and reset X simulations on the final netlists | pass | pass | make gate-sims |
-| Coverage | 90% of lines and branches | 98.8%, 98.7% | run 26 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | run 26 |
+| Hand-off views read back | pass | pass, 180 arcs within 4.33 ps of flat timing | make handoff |
+| Coverage | 90% of lines and branches | 98.8%, 98.7% | run 30 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | run 30 |
 
 Cell counts (TAPS = 6): 25,722 a partition and 11,538 of the top's own logic
 at synthesis, buffers and ties aside (26,714 and 12,024 with them), against
 the planned 28,000 and 16,000. No function was added or cut to reach a size.
 
-signoff/pending is empty. The design is signed off only when both levels
-give SIGNOFF PASS and every own check passes in one run from a clean
-checkout. In the closure run the partition gave SIGNOFF PASS and every own
-check and simulation passed, but the top's sign-off failed its record of
-figures, which the layout had outgrown; the antenna check joined the own
-checks after that run's checkout and was run on the same layout. So the
-design is not yet signed off by a single run; release 1.0 is that run.
+The design is signed off: in the release run both levels gave SIGNOFF PASS,
+also with `--release`, every own check passed and every simulation on the
+final netlists passed. signoff/pending is empty. What stays open is listed
+in the integration notes, section 12: the extraction rules are nominal and
+scaled to the corners, the schedule SRAM leads its registers by 0.33 ns
+against the plan's 0.7 ns (restated in the specification, section 10), 188
+of the top's 6,579 RTL comparison points rest on random simulation, and
+current density and dynamic drop were not analysed.
 
 The RTL is frozen at commit f20695d (specification, section 14).
 
