@@ -17,6 +17,8 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 PART_FILES := $(call design_files,fbc_part)
 TOP_FILES  := $(call design_files,fbc_top)
 
+include eco/eco.mk
+
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
 # Whole sign-off runs, one at a time, with the threads of the machine's share

@@ -175,18 +175,20 @@ Addresses with ``reg_addr[15:12]`` equal to p+1 (1 to 4) select partition p,
 with ``reg_addr[11:0]`` as ``cfg_addr``. Every other address reads zero and
 ignores writes.
 
-The following table lists the top's registers. W1C bits are sticky and are
-cleared by writing 1. A flag that is set in the cycle of the clearing write
-stays set.
+The following table lists the top's registers as they stand from release
+1.1. W1C bits are sticky and are cleared by writing 1. A flag that is set in
+the cycle of the clearing write stays set.
 
 =========== ============= ===== ============ ================================
 Address     Name          Type  Reset        Fields
 =========== ============= ===== ============ ================================
-0x0000      ID            RO    0xFBC100TT   [7:0] TAPS, [31:16] 0xFBC1
+0x0000      ID            RO    0xFBC1RRTT   [7:0] TAPS, [15:8] REVISION,
+                                             [31:16] 0xFBC1
 0x0001      CTRL          RW    0            [0] TIMER_EN
 0x0002      STATUS        mix   0            [3:0] RX_OVERRUN (W1C),
                                              [4] BEAM_ERR (W1C),
-                                             [8] TIMER_RUN (RO)
+                                             [8] TIMER_RUN (RO),
+                                             [15:12] TX_SAT (W1C)
 0x0003      SLOT_LEN      RW    30720        [15:0] samples a slot
 0x0004      GUARD_LEN     RW    1024         [15:0] samples of guard
 0x0005      LOAD_LEAD     RW    64           [7:0] samples from preload
@@ -203,12 +205,30 @@ Address     Name          Type  Reset        Fields
 0x01FF                                       [0] direction, [13:8] beam
 =========== ============= ===== ============ ================================
 
-TT in ID is the value of TAPS. TIMER_RUN is set from the frame mark until
-TIMER_EN is cleared, and TIMER_STATE reads zero while the timer does not run. The timer uses SLOT_LEN, GUARD_LEN and
+TT in ID is the value of TAPS, and RR is the revision (section 4.1).
+TIMER_RUN is set from the frame mark until TIMER_EN is cleared, and TIMER_STATE reads zero while the timer does not run. The timer uses SLOT_LEN, GUARD_LEN and
 LOAD_LEAD clamped to at least 512, 24 and 16, and a SCHED_LEN of 0 or above
 256 as 256. The registers read back as written. The MBIST fail flags are
 bit 3p for partition p's delay line, 3p+1 for its downlink macro, 3p+2 for
 its uplink macro and bit 12 for the schedule macro.
+
+4.1 Changes of ECO 1 (release 1.1)
+----------------------------------
+
+ECO 1 added the TX_SAT flags and the REVISION field, and changed no other
+register. In release 1.0, REVISION reads 0 (ID reads 0xFBC10006) and STATUS
+bits [15:12] read zero and ignore writes.
+
+``TX_SAT[k]`` is set when stage 2 of the gain stage saturates the I or the
+Q part of a valid sample of stream k, that is, when
+``(err * GAINk + 2^11) >> 12`` lies outside -2048 to 2047 and the sample
+leaves as 2047 or -2048 (specification, section 4). A result of exactly 2047
+or -2048 does not saturate. A muted sample, which leaves as zero in a guard
+period, never sets a flag, whatever its error and gain. The flag is set at
+the clock edge at which the saturated sample enters the TX port register, so
+it rises in the cycle in which that sample's ``tx_valid`` is high at the
+port. Writing 1 to bit 12+k clears ``TX_SAT[k]``, writing 0 leaves it, and
+core reset clears every flag. REVISION reads 1.
 
 5 Partition registers
 =====================
@@ -298,6 +318,10 @@ address or resource.
 | when reg_rst_n is asserted       | response is dropped, and the port takes  |
 |                                  | no new request until the core side is    |
 |                                  | idle.                                    |
++----------------------------------+------------------------------------------+
+| Saturation of stream k in the    | TX_SAT[k] stays set (added by ECO 1,     |
+| cycle of a STATUS write that     | release 1.1).                            |
+| clears TX_SAT[k]                 |                                          |
 +----------------------------------+------------------------------------------+
 | SRAM window access during memory | Reads return zero and writes are         |
 | BIST                             | dropped; the access is acknowledged.     |

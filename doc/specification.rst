@@ -302,6 +302,13 @@ sample fell in a guard period (section 6.3) is muted: it leaves as zero with
 returns to the partition, so the delay line holds zeros for the muted time.
 ``tx_dir`` gives the direction of the sample's slot.
 
+From release 1.1 (ECO 1), stage 2 also reports each stream whose valid,
+unmuted sample it saturated, on the I or the Q part. The configuration master
+keeps these events as the sticky STATUS.TX_SAT flags (interface
+specification, section 4.1), so that the host can back GAINk off. The event
+is registered beside the stage 2 sample and sets the flag at the next edge.
+Release 1.0 has neither the events nor the flags.
+
 6.3 Slot and guard timer
 ------------------------
 
