@@ -25,11 +25,14 @@ fi
 # and crossings are left to sign-off's crossing check and to timing.
 extra="control_rule: off"
 
-sources=$(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['files']))")
+# A change of the released design names its own description and build folder.
+design=${EQUIV_DESIGN:-designs/$level.json}
+build=${EQUIV_BUILD:-build/$level}
+sources=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level below.
-work=$(realpath -m build/$level/eqcheck)
+work=$(realpath -m $build/eqcheck)
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -73,8 +76,8 @@ if grep -qE "^(x|undriven|full_case|parallel_case)[[:space:]]" "$work/in/ref.fou
   golden_x=dont_care
 fi
 
-if [ -d "build/$level/synth/stages" ]; then
-  cp -r "build/$level/synth/stages" "$work/in/stages"
+if [ -d "$build/synth/stages" ]; then
+  cp -r "$build/synth/stages" "$work/in/stages"
   hints="hints: ['in/stages']"
 else
   hints=""
