@@ -168,7 +168,7 @@ SIGNOFF_FLOW ?=
 ci: tools-check
 	failed=""; \
 	if [ -z "$(CI_FLOW)" ]; then echo "ci: no layout targets in CI_FLOW"; failed=" flow"; fi; \
-	for step in bench synth "$(CI_FLOW)" layout-check early floorplan-check equiv; do \
+	for step in bench synth "$(CI_FLOW)" layout-check early floorplan-check equiv $(CI_ECO_STEPS); do \
 	  [ -n "$$step" ] || continue; \
 	  echo "ci: $$step"; \
 	  $(MAKE) -k $$step || failed="$$failed $$step"; \
@@ -176,18 +176,21 @@ ci: tools-check
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"
 
+# The released levels are rebuilt first, then each ECO on the released top.
 signoff:
 	test -n "$(SIGNOFF_FLOW)" || { echo "signoff: no layout targets in SIGNOFF_FLOW"; exit 1; }
-	rm -rf build/fbc_part build/fbc_top
+	test -n "$(ECO_FLOW)" || { echo "signoff: no ECO targets in ECO_FLOW"; exit 1; }
+	rm -rf build/fbc_part build/fbc_top $(ECO_BUILDS)
 	$(MAKE) synth
 	$(MAKE) $(SIGNOFF_FLOW) fbc_part-handoff
+	$(MAKE) $(ECO_FLOW)
 	mkdir -p build/signoff
 	failed=""; \
-	$(SIGNOFF_WHOLE) signoff/fbc_part.toml > build/signoff/fbc_part.log 2>&1 || failed="$$failed fbc_part"; \
-	tail -1 build/signoff/fbc_part.log; \
-	$(SIGNOFF_WHOLE) signoff/fbc_top.toml > build/signoff/fbc_top.log 2>&1 || failed="$$failed fbc_top"; \
-	tail -1 build/signoff/fbc_top.log; \
-	for step in own-checks gate-sims; do \
+	for config in fbc_part fbc_top $(ECO_CONFIGS); do \
+	  $(SIGNOFF_WHOLE) signoff/$$config.toml > build/signoff/$$config.log 2>&1 || failed="$$failed $$config"; \
+	  tail -1 build/signoff/$$config.log; \
+	done; \
+	for step in own-checks gate-sims $(ECO_CHECKS); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -95,3 +95,71 @@ fbc_top-eco1-route: $(ECO1_LAYOUT)/6_eco.odb
 fbc_top-eco1: $(ECO1_LAYOUT)/7_final.odb $(ECO1_LAYOUT)/7_final.gds
 
 .PHONY: fbc_top-eco1-patch fbc_top-eco1-route fbc_top-eco1
+
+# ------------------------------------------------------------------------------
+# ECO 1 checks
+# ------------------------------------------------------------------------------
+
+# The patched top's last netlist against the patched RTL
+equiv-fbc_top_eco1: $(ECO1_DIR)/synth/fbc_top.v
+	n=$(ECO1_DIR)/synth/fbc_top.v; [ -f $(ECO1_LAYOUT)/7_final.v ] && n=$(ECO1_LAYOUT)/7_final.v; \
+	[ -f $(ECO1_LAYOUT)/6_eco.v ] && [ ! -f $(ECO1_LAYOUT)/7_final.v ] && n=$(ECO1_LAYOUT)/6_eco.v; \
+	EQUIV_DESIGN=eco/eco1/design.json EQUIV_BUILD=$(ECO1_DIR) $(EQUIV_RUN) fbc_top $$n
+
+bench-fbc_top_eco1: $(ECO1_SRC)/stamp
+	$(SIGNOFF_RUN) signoff/fbc_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/fbc_top_eco1.bench
+
+.PHONY: equiv-fbc_top_eco1 bench-fbc_top_eco1
+
+# Own checks and final-netlist simulations on the patched top, beside the
+# released partition
+ECO1_OWN = OWN_DIR=build/own_checks_eco1 OWN_TOP=$(ECO1_LAYOUT)/7_final \
+  OWN_POWER_TABLE_fbc_top=build/signoff/fbc_top_eco1/power/instances.tsv \
+  OWN_PLACED_fbc_top=$(ECO1_LAYOUT)/6_eco.def
+
+eco1-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO1_OWN)
+
+eco1-gate-sims:
+	$(MAKE) --no-print-directory gate-sims GATE_TOP=$(ECO1_LAYOUT)/7_final.v
+
+.PHONY: eco1-own-checks eco1-gate-sims
+
+# ------------------------------------------------------------------------------
+# Every ECO, for make signoff
+# ------------------------------------------------------------------------------
+
+ECO_BUILDS  := $(ECO1_DIR) $(ECO1_LAYOUT)
+ECO_FLOW    := eco1-synth fbc_top-eco1
+ECO_CONFIGS := fbc_top_eco1
+ECO_CHECKS  := eco1-own-checks eco1-gate-sims
+
+# ------------------------------------------------------------------------------
+# Continuous integration of the ECO
+# ------------------------------------------------------------------------------
+
+# Router violations of the ECO's routing rounds and negative slack after its
+# repair fail, unless signoff/pending lists them as fbc_top_eco1-route-drc
+# or fbc_top_eco1-route-slack.
+layout-check-eco1:
+	failed=0; \
+	for stage in patch repair_func repair_shift; do \
+	  drc=$(ECO1_LAYOUT)/reports/eco_$$stage.drc.rpt; \
+	  [ -f $$drc ] || { echo "layout-check-eco1: $$drc is missing"; failed=1; continue; }; \
+	  violations=$$(grep -c "^violation type:" $$drc || true); \
+	  echo "layout-check-eco1: $$stage, $$violations router violations"; \
+	  if [ "$$violations" -gt 0 ] && ! grep -q "^fbc_top_eco1-route-drc " signoff/pending; then failed=1; fi; \
+	done; \
+	for mode in func shift; do \
+	  log=$(ECO1_LAYOUT)/logs/6_eco_$$mode.log; \
+	  line=$$(grep "^eco: $$mode, after" $$log 2>/dev/null); \
+	  [ -n "$$line" ] || { echo "layout-check-eco1: $$log holds no result"; failed=1; continue; }; \
+	  echo "layout-check-eco1: $$line"; \
+	  negative=$$(echo "$$line" | awk '{ for (i = 1; i <= NF; i++) if ($$i == "ns," || $$i == "ns") { if ($$(i - 1) + 0 < 0) print "yes" } }'); \
+	  if [ -n "$$negative" ] && ! grep -q "^fbc_top_eco1-route-slack " signoff/pending; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+CI_ECO_STEPS := bench-fbc_top_eco1 layout-check-eco1 equiv-fbc_top_eco1
+
+.PHONY: layout-check-eco1

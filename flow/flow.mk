@@ -298,7 +298,7 @@ handoff-check-test:
 # Targets for CI and sign-off
 # ------------------------------------------------------------------------------
 
-CI_FLOW      := fbc_part-eco fbc_top-eco
+CI_FLOW      := fbc_part-eco fbc_top-eco build/fbc_top/7_final.odb eco1-synth fbc_top-eco1-route
 SIGNOFF_FLOW := fbc_part-final fbc_part-views fbc_top-final
 
 # The placed design of each level against its floorplan and scan settings
