@@ -5,12 +5,14 @@
 # ==============================================================================
 
 # usage: sh checks/gate_sims.sh scan|mbist|xcheck...
-# GATE_TOP and GATE_PART name the netlists, GATE_SEED the seed. Each level's
+# GATE_TOP and GATE_PART name the netlists, GATE_SEED the seed and
+# GATE_REVISION the ID revision that the reset check expects. Each level's
 # chain list is the scan_chains.txt beside its netlist.
 
 top=${GATE_TOP:-build/fbc_top/7_final.v}
 part=${GATE_PART:-build/fbc_part/7_final.v}
 seed=${GATE_SEED:-1}
+revision=${GATE_REVISION:-0}
 chains="-part_chains $(dirname $part)/scan_chains.txt -top_chains $(dirname $top)/scan_chains.txt"
 out=build/checks/final
 summary=""
@@ -63,7 +65,7 @@ for check in "$@"; do
       ;;
     xcheck)
       run "xcheck fbc_top" $out/xcheck.log \
-        tclsh checks/xcheck/xcheck.tcl -out $out/xcheck $top $part
+        tclsh checks/xcheck/xcheck.tcl -out $out/xcheck -revision $revision $top $part
       ;;
     *)
       echo "gate-sims: no check named $check"

@@ -121,7 +121,7 @@ eco1-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN)
 
 eco1-gate-sims:
-	$(MAKE) --no-print-directory gate-sims GATE_TOP=$(ECO1_LAYOUT)/7_final.v
+	GATE_REVISION=1 $(MAKE) --no-print-directory gate-sims GATE_TOP=$(ECO1_LAYOUT)/7_final.v
 
 .PHONY: eco1-own-checks eco1-gate-sims
 
@@ -163,3 +163,14 @@ layout-check-eco1:
 CI_ECO_STEPS := bench-fbc_top_eco1 layout-check-eco1 equiv-fbc_top_eco1
 
 .PHONY: layout-check-eco1
+
+# ------------------------------------------------------------------------------
+# Picture of the merged top of release 1.1
+# ------------------------------------------------------------------------------
+
+# The README's picture: partitions and SRAMs from the merged GDS, the grid faint
+fbc_top-eco1-picture: flow/fbc_top/gds_picture.py $(ECO1_LAYOUT)/7_final.gds
+	mkdir -p $(ECO1_LAYOUT)/pictures
+	$(PYTHON_EXE) $< $(ECO1_LAYOUT)/7_final.gds $(ECO1_LAYOUT)/pictures/fbc_top_gds.png 1200
+
+.PHONY: fbc_top-eco1-picture

@@ -22,7 +22,7 @@ gds   = "build/fbc_top_eco1/7_final.gds"
 # ------------------------------------------------------------------------------
 
 [frozen]
-start = "build/fbc_top/7_final.odb"
+start = "build/fbc_top/7_final.def"
 keep  = ["outline", "pins", "ports", "placement", "clock_tree"]
 
 # ------------------------------------------------------------------------------

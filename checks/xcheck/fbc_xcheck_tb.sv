@@ -94,6 +94,10 @@ module fbc_xcheck_tb;
   // Unknown outputs
   // ==========================================================================
 
+  // Revision that ID must read, 0 in release 1.0
+  int revision     = 0;
+  initial void'($value$plusargs("revision=%d", revision));
+
   int errors       = 0;
   int unknowns     = 0;
   int core_samples = 0;
@@ -214,7 +218,7 @@ module fbc_xcheck_tb;
     repeat (IDLE_CYCLES / 2) @(posedge core_clk);
 
     reg_transfer(1'b0, 16'h0000, '0, id);
-    if ($isunknown(id) || id[31:16] !== 16'hFBC1 || id[15:8] !== 8'h00) begin
+    if ($isunknown(id) || id[31:16] !== 16'hFBC1 || id[15:8] !== revision[7:0]) begin
       fail($sformatf("ID reads 0x%08h", id));
     end
     reg_write(16'h0008, 32'h0000_1234);

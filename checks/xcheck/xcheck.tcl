@@ -5,13 +5,15 @@
 
 source [file join [file dirname [info script]] .. sim_run.tcl]
 
-set usage "usage: tclsh checks/xcheck/xcheck.tcl \[-out DIR\] \[SOURCE...\]"
+set usage "usage: tclsh checks/xcheck/xcheck.tcl \[-out DIR\] \[-revision N\] \[SOURCE...\]"
 set out_dir build/checks/xcheck/rtl
+set revision 0
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
   switch -glob -- $word {
-    -out    { set out_dir [lindex $argv [incr i]] }
+    -out      { set out_dir [lindex $argv [incr i]] }
+    -revision { set revision [lindex $argv [incr i]] }
     -*      { puts $usage; exit 2 }
     default { lappend sources $word }
   }
@@ -27,7 +29,7 @@ set status [catch {
   set testbench [file join [file dirname [info script]] fbc_xcheck_tb.sv]
   set file_list $out_dir/files.f
   write_file_list $file_list [concat [kit_models] $sources [list $testbench]]
-  set command [command_from SIM_CHECK [list TOP fbc_xcheck_tb FILES $file_list]]
+  set command "[command_from SIM_CHECK [list TOP fbc_xcheck_tb FILES $file_list]] +revision=$revision"
   run_judged $command $out_dir/sim.log XCHECK
 } passed]
 
