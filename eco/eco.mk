@@ -174,3 +174,63 @@ fbc_top-eco1-picture: flow/fbc_top/gds_picture.py $(ECO1_LAYOUT)/7_final.gds
 	$(PYTHON_EXE) $< $(ECO1_LAYOUT)/7_final.gds $(ECO1_LAYOUT)/pictures/fbc_top_gds.png 1200
 
 .PHONY: fbc_top-eco1-picture
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the release 1.1 top
+# ------------------------------------------------------------------------------
+
+# The views come from the ECO's database by the released top's view script,
+# one corner or mode a session; the partition's set is the released one.
+ECO1_VIEW_RUN = @mkdir -p $(ECO1_LAYOUT)/logs $(ECO1_LAYOUT)/views; \
+  FLOW_LEVEL=fbc_top FLOW_BUILD_DIR=$(ECO1_LAYOUT)
+
+$(ECO1_LAYOUT)/views/%: private THREADS = $(FLOW_THREADS_fbc_top)
+
+$(ECO1_LAYOUT)/views/fbc_top_%.lib: flow/fbc_top/views.tcl flow/common/corner_rc.tcl constraints/fbc_top.func.sdc \
+                                    $(ECO1_LAYOUT)/7_final.odb build/fbc_part/7_final.odb \
+                                    build/fbc_part/views/fbc_part_%.lib
+	$(ECO1_VIEW_RUN) VIEW_KIND=model VIEW_CORNER=$* $(PNR_RUN) $< > $(ECO1_LAYOUT)/logs/views_$*.log 2>&1 \
+	  || { tail -40 $(ECO1_LAYOUT)/logs/views_$*.log; exit 1; }
+	@grep "^views:" $(ECO1_LAYOUT)/logs/views_$*.log
+
+$(ECO1_LAYOUT)/views/fbc_top_%.spef: $(ECO1_LAYOUT)/views/fbc_top_%.lib ;
+
+$(ECO1_LAYOUT)/views/fbc_top.lef: flow/fbc_top/views.tcl $(ECO1_LAYOUT)/7_final.odb
+	$(ECO1_VIEW_RUN) VIEW_KIND=abstract $(PNR_RUN) $< > $(ECO1_LAYOUT)/logs/views_abstract.log 2>&1 \
+	  || { tail -40 $(ECO1_LAYOUT)/logs/views_abstract.log; exit 1; }
+	@grep "^views:" $(ECO1_LAYOUT)/logs/views_abstract.log
+
+$(ECO1_LAYOUT)/views/fbc_top.%.sdc: flow/fbc_top/views.tcl constraints/fbc_top.%.sdc $(TOP_PART_VIEWS) \
+                                    $(foreach corner,$(VIEW_CORNERS),$(ECO1_LAYOUT)/views/fbc_top_$(corner).lib)
+	$(ECO1_VIEW_RUN) VIEW_KIND=sdc VIEW_MODE=$* $(PNR_RUN) $< > $(ECO1_LAYOUT)/logs/views_$*_sdc.log 2>&1 \
+	  || { tail -40 $(ECO1_LAYOUT)/logs/views_$*_sdc.log; exit 1; }
+	@grep "^views:" $(ECO1_LAYOUT)/logs/views_$*_sdc.log
+
+ECO1_HANDOFF_VIEWS := $(ECO1_LAYOUT)/7_final.gds $(ECO1_LAYOUT)/7_final.v $(ECO1_LAYOUT)/views/fbc_top.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO1_LAYOUT)/views/fbc_top_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(ECO1_LAYOUT)/views/fbc_top.$(mode).sdc)
+
+# The release 1.1 top's set, in the top's folder and under the top's names
+handoff-fbc_top_eco1: $(ECO1_HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_DIR)/fbc_top
+	mkdir -p $(HANDOFF_DIR)/fbc_top
+	{ echo "Top hand-off views, release 1.1 (ECO 1 on the release 1.0 top)"; \
+	  echo; \
+	  echo "Commit:  $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with changes')"; \
+	  echo "Run:     $(HANDOFF_RUN), make handoff on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "Layout:  $(ECO1_LAYOUT)/7_final.odb of $$(date -u -r $(ECO1_LAYOUT)/7_final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; \
+	  printf '%-22s %-9s %-12s %s\n' File View Corner/mode Source; \
+	} > $(HANDOFF_DIR)/fbc_top/MANIFEST
+	$(call handoff_file,fbc_top,fbc_top.gds,layout,-,$(ECO1_LAYOUT)/7_final.gds)
+	$(call handoff_file,fbc_top,fbc_top.lef,abstract,-,$(ECO1_LAYOUT)/views/fbc_top.lef)
+	$(call handoff_file,fbc_top,fbc_top.v,netlist,-,$(ECO1_LAYOUT)/7_final.v)
+	$(foreach corner,$(VIEW_CORNERS),$(call handoff_file,fbc_top,fbc_top_$(corner).lib,timing,$(corner),$(ECO1_LAYOUT)/views/fbc_top_$(corner).lib))
+	$(foreach corner,$(VIEW_CORNERS),$(call handoff_file,fbc_top,fbc_top_$(corner).spef,wires,$(corner),$(ECO1_LAYOUT)/views/fbc_top_$(corner).spef))
+	$(foreach mode,$(VIEW_MODES),$(call handoff_file,fbc_top,fbc_top.$(mode).sdc,modes,$(mode),$(ECO1_LAYOUT)/views/fbc_top.$(mode).sdc))
+	cd $(HANDOFF_DIR)/fbc_top && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	ls -l $(HANDOFF_DIR)/fbc_top
+
+HANDOFF_TOP := handoff-fbc_top_eco1
+
+.PHONY: handoff-fbc_top_eco1

@@ -241,7 +241,9 @@ $(eval $(call handoff_rules,fbc_top,Top))
 # The partition's name for its own folder, which make signoff builds
 fbc_part-handoff: handoff-fbc_part
 
-handoff: handoff-fbc_part handoff-fbc_top
+# The top's set is that of the latest release, which HANDOFF_TOP names.
+handoff: handoff-fbc_part
+	$(MAKE) --no-print-directory $(HANDOFF_TOP)
 	$(MAKE) --no-print-directory handoff-check
 
 .PHONY: fbc_part-handoff handoff

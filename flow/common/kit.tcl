@@ -18,6 +18,10 @@ array set cell_lib [list \
 
 set level     $::env(FLOW_LEVEL)
 set build_dir build/$level
+# A change of the released design keeps its layout in a folder of its own.
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir $::env(FLOW_BUILD_DIR)
+}
 file mkdir $build_dir/reports
 
 # ------------------------------------------------------------------------------
