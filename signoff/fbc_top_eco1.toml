@@ -21,9 +21,61 @@ gds   = "build/fbc_top_eco1/7_final.gds"
 # Frozen release 1.0 layout
 # ------------------------------------------------------------------------------
 
+# The released top is the start. Outline, pins, ports and every released
+# cell's place stay, and so does the clock tree but for the new registers and
+# the copies of three leaf buffers that clock them: the tree builder had
+# filled its leaves to the fanout limit of 8, so each copy stands beside its
+# leaf on the same parent net. The gates that fed only the changed read data
+# registers' old inputs are swept; the ECO stage's report
+# (build/fbc_top_eco1/reports/eco_patch.rpt) lists the same 63 names.
 [frozen]
-start = "build/fbc_top/7_final.def"
-keep  = ["outline", "pins", "ports", "placement", "clock_tree"]
+start  = "build/fbc_top/7_final.def"
+keep   = ["outline", "pins", "ports", "placement", "clock_tree"]
+reason = "ECO 1 adds TX_SAT and REVISION: the new registers and the leaf buffer copies that clock them join the clock tree, and the gates that fed only the replaced inputs of the read data registers are swept"
+except = [
+  "u_gain.stage2_sat*", "u_cfg_master.tx_sat_flags*", "clkbuf_leaf_*__eco1",
+  "rebuffer1098", "rebuffer1535", "rebuffer1536", "rebuffer1660",
+  "rebuffer1661", "rebuffer2740", "u_cfg_master._1185_", "u_cfg_master._1186_",
+  "u_cfg_master._1187_", "u_cfg_master._1188_", "u_cfg_master._1189_", "u_cfg_master._1190_",
+  "u_cfg_master._1191_", "u_cfg_master._1192_", "u_cfg_master._1193_", "u_cfg_master._1194_",
+  "u_cfg_master._1195_", "u_cfg_master._1196_", "u_cfg_master._1223_", "u_cfg_master._1224_",
+  "u_cfg_master._1225_", "u_cfg_master._1264_", "u_cfg_master._1265_", "u_cfg_master._1266_",
+  "u_cfg_master._1267_", "u_cfg_master._1268_", "u_cfg_master._1269_", "u_cfg_master._1270_",
+  "u_cfg_master._1271_", "u_cfg_master._1272_", "u_cfg_master._1274_", "u_cfg_master._1275_",
+  "u_cfg_master._1276_", "u_cfg_master._1277_", "u_cfg_master._1278_", "u_cfg_master._1279_",
+  "u_cfg_master._1280_", "u_cfg_master._1281_", "u_cfg_master._1282_", "u_cfg_master._1283_",
+  "u_cfg_master._1284_", "u_cfg_master._1285_", "u_cfg_master._1286_", "u_cfg_master._1289_",
+  "u_cfg_master._1290_", "u_cfg_master._1291_", "u_cfg_master._1292_", "u_cfg_master._1293_",
+  "u_cfg_master._1294_", "u_cfg_master._1295_", "u_cfg_master._1296_", "u_cfg_master._1297_",
+  "u_cfg_master._1298_", "u_cfg_master._1299_", "u_cfg_master._1300_", "u_cfg_master._1301_",
+  "u_cfg_master._1302_", "u_cfg_master._1303_", "u_cfg_master._1304_", "u_cfg_master._1305_",
+  "u_cfg_master._1306_", "u_cfg_master._1307_", "u_cfg_master._1308_",
+]
+
+# ------------------------------------------------------------------------------
+# Targets of the ECO
+# ------------------------------------------------------------------------------
+
+# Set from the patch before the sign-off runs: no released cell moves; the
+# cone report copies 284 gates and 8 registers and the clock needs at most 4
+# leaf copies, with 10% more for the repair's buffers; the patch's cells have
+# 532 nets on their pins, and the router reroutes up to about half as many
+# again around them.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 330
+
+[[goal]]
+figure = "cells_removed"
+max = 63
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
 
 # ------------------------------------------------------------------------------
 # Modes
