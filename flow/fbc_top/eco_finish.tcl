@@ -60,3 +60,24 @@ report_clock_latency -include_internal_latency                > $report.clock.rp
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Worst paths through the patched logic
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set file [open $build_dir/eco_cells.txt]
+set eco_nets {}
+foreach name [split [string trim [read $file]] "\n"] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} { lappend eco_nets [$net getName] }
+  }
+}
+close $file
+set eco_nets [get_nets [lsort -unique $eco_nets]]
+set report $build_dir/reports/7_final_eco_paths.rpt
+report_checks -corner slow -path_delay max -through $eco_nets -group_path_count 5 -digits 3 > $report
+report_checks -corner fast -path_delay min -through $eco_nets -group_path_count 5 -digits 3 >> $report
