@@ -73,6 +73,7 @@ foreach name [split [string trim [read $file]] "\n"] {
   if {$inst eq "NULL"} { continue }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] in {CLK RESET_B SCE}} { continue }
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} { lappend eco_nets [$net getName] }
   }
 }
