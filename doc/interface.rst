@@ -319,9 +319,11 @@ address or resource.
 |                                  | no new request until the core side is    |
 |                                  | idle.                                    |
 +----------------------------------+------------------------------------------+
-| Saturation of stream k in the    | TX_SAT[k] stays set (added by ECO 1,     |
-| cycle of a STATUS write that     | release 1.1).                            |
-| clears TX_SAT[k]                 |                                          |
+| A saturated sample of stream k   | TX_SAT[k] stays set (added by ECO 1,     |
+| enters the TX port register at   | release 1.1).                            |
+| the edge at which a STATUS write |                                          |
+| that clears TX_SAT[k] takes      |                                          |
+| effect                           |                                          |
 +----------------------------------+------------------------------------------+
 | SRAM window access during memory | Reads return zero and writes are         |
 | BIST                             | dropped; the access is acknowledged.     |

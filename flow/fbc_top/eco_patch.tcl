@@ -97,13 +97,18 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Bus brackets in a flat name are escaped, as in the released database.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
 # Gate and net names of the new netlist clash with released ones, so the
 # copies take the ECO's name; registers keep theirs.
 proc copy_name {name} {
   set parts [split $name .]
   set last [lindex $parts end]
   set last "${::eco_name}[string trimleft $last _]"
-  join [lreplace $parts end end $last] .
+  db_name [join [lreplace $parts end end $last] .]
 }
 
 # ------------------------------------------------------------------------------
@@ -176,7 +181,7 @@ foreach {name master_name} [concat $new_cells $new_registers] {
   }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { fail "no cell $master_name" }
-  set inst_name [expr {$name in [dict keys $new_registers] ? $name : [copy_name $name]}]
+  set inst_name [expr {$name in [dict keys $new_registers] ? [db_name $name] : [copy_name $name]}]
   if {[$block findInst $inst_name] ne "NULL"} { fail "instance $inst_name exists already" }
   set created($name) [odb::dbInst_create $block $master $inst_name]
 }
@@ -494,7 +499,7 @@ while {[gets $file line] >= 0} {
   }
   set name [string trim $line]
   if {$name ne ""} {
-    lset chains end [concat [lindex $chains end] [list [string map {\\ {}} $name]]]
+    lset chains end [concat [lindex $chains end] [list $name]]
   }
 }
 close $file
@@ -539,7 +544,7 @@ foreach {name master_name} $new_registers {
   $next_in disconnect
   [$inst findITerm SCD] connect $from
   $next_in connect [[$inst findITerm Q] getNet]
-  lset chains $chain [linsert [lindex $chains $chain] $index $name]
+  lset chains $chain [linsert [lindex $chains $chain] $index [$inst getName]]
   lappend inserted [list $name [lindex $chain_heads $chain 0] [$next getName]]
 }
 
@@ -549,7 +554,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lassign [lindex $chain_heads $chain] scan_in scan_out
   puts $file "chain $scan_in $scan_out [llength [lindex $chains $chain]]"
   foreach name [lindex $chains $chain] {
-    puts $file "  [string map {\[ \\\[ \] \\\]} $name]"
+    puts $file "  $name"
   }
 }
 close $file
