@@ -96,10 +96,15 @@ set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $eco_cells]
 unset_dont_touch [get_nets [concat [eco_nets] $over_limit]]
 
+# The patched logic's own gates are sized for setup with this margin, so
+# that the ECO keeps most of the released top's slack; the released gates on
+# the same paths stay as they are.
+set eco_setup_margin 1.3
+
 global_route -start_incremental
 repair_design
 if {$eco_mode eq "func"} {
-  repair_timing -setup
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
