@@ -293,7 +293,7 @@
      for (int p = 0; p < 4; p++)
        for (int n = 0; n < 5; n++)
          for (int u = 0; u < 2; u++) set_expect(p, u[0], beam_pick[n]);
-@@ -2194,6 +2260,283 @@
+@@ -2194,14 +2260,331 @@
    endtask
  
    // ==========================================================================
@@ -577,11 +577,71 @@
    // Runs on model cases
    // ==========================================================================
  
-@@ -2222,13 +2565,15 @@
+-  task automatic run_case(string name);
++  task automatic run_case(string name, bit swap_reads);
+     power_up(1'b0);
+     load_case(name);
+     random_memories();
+-    play_case(name, test_name == "tdd");
++    play_case(name, swap_reads);
++  endtask
++
++  // ==========================================================================
++  // Second case behind a passing run
++  // ==========================================================================
++
++  // The second case starts from a power-up, as its own run would. The first
++  // run's test ports, modes, counts and figures are put back first, because
++  // they would leak into the second's checks, and the prefill of the delay
++  // lines counts accepted samples from zero.
++  task automatic run_then(string name);
++    longint from;
++
++    if (errors > 0) finish_fail();
++    $display("run %s passed, then case %s from a fresh power-up", test_name, name);
++    test_name = name;
++
++    test_mode   = 1'b0;
++    scan_en     = 1'b0;
++    mbist_mode  = 1'b0;
++    mbist_start = 1'b0;
++    in_test     = 1'b0;
++    mirror      = 1'b0;
++    mbist_ran   = 1'b0;
++    traffic_stop();
++
++    max_latency     = 0;
++    reset_count     = 0;
++    mark_start      = -1;
++    mark_end        = -1;
++    swap_cycles_max = 0;
++    for (int k = 0; k < 4; k++) begin
++      accepted_count[k] = 0;
++      tx_count[k]       = 0;
++      window_count[k]   = 0;
++    end
++
++    from = cycle;
++    run_case(name, 1'b0);
++    $display("run %s: %0d cycles, %0d resets, latency %0d", test_name, cycle - from, reset_count, max_latency);
+   endtask
+ 
+   // ==========================================================================
+@@ -2212,6 +2595,7 @@
+     int          seed;
+     int          watchdog_us;
+     logic [31:0] data;
++    string       then_name;
+ 
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+     if (!$value$plusargs("seed=%d", seed)) seed = int'($urandom() % 1000000);
+@@ -2222,13 +2606,17 @@
  
      case_name = (test_name == "resets" || test_name == "mbist") ? "after_reset" : test_name;
      void'($value$plusargs("case=%s", case_name));
 +    void'($value$plusargs("cases=%s", cases_dir));
++    then_name = "";
++    void'($value$plusargs("then=%s", then_name));
      case (test_name)
 -      "regs":   run_regs();
 -      "resets": run_resets();
@@ -595,7 +655,15 @@
 +      "mirror":     run_mirror();
 +      "capture":    run_capture();
 +      "saturation": run_saturation();
-+      default:      run_case(case_name);
++      default:      run_case(case_name, test_name == "tdd");
      endcase
  
      if (test_name == "workload") begin
+@@ -2250,6 +2638,7 @@
+       $display("FIGURE swap_cycles %0d", swap_cycles_max);
+     end
+     $display("run %s: %0d cycles, %0d resets, latency %0d", test_name, cycle, reset_count, max_latency);
++    if (then_name != "") run_then(then_name);
+     finish_run();
+   end
+ 

@@ -73,9 +73,8 @@
       "+test=regs +cases=build/eco1/src/tests/cases",
       "+test=resets +cases=build/eco1/src/tests/cases",
       "+test=mbist +cases=build/eco1/src/tests/cases",
-      "+test=first_swap +cases=build/eco1/src/tests/cases",
+      "+test=first_swap +then=delay_change +cases=build/eco1/src/tests/cases",
       "+test=guard_fill +cases=build/eco1/src/tests/cases",
-      "+test=delay_change +cases=build/eco1/src/tests/cases",
       "+test=mirror +cases=build/eco1/src/tests/cases",
       "+test=capture +cases=build/eco1/src/tests/cases",
       "+test=saturation +cases=build/eco1/src/tests/cases"
