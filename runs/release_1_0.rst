@@ -85,7 +85,21 @@ fbc_top     the same set                                   GDS 66.1 MB, LEF 191 
                                                            SPEF 22.7 MB a corner
 =========== ============================================== =================================================
 
-4 Not run
+4 Checksums
+===========
+
+Sign-off runs 29 to 32 recorded the SHA-256 of the routed DEFs that they
+judged. A later build of release 1.0 is the same layout when its DEFs give
+these sums.
+
+========== ============================== ==================================================================
+Level      File                           SHA-256
+========== ============================== ==================================================================
+fbc_part   build/fbc_part/7_final.def     762d2a8c0e00a8eba42dc689a7a9d2613c92678d34c14fcf8a10bc19c003b44d
+fbc_top    build/fbc_top/7_final.def      5e60c3ff13b979569db622c71972770577ab9e9f9a01a5231b00f2a9b7432a21
+========== ============================== ==================================================================
+
+5 Not run
 =========
 
 CI ran on commit 1316aa0 on a clean copy and passed in 9 minutes 46 seconds.
