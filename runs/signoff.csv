@@ -31,3 +31,19 @@ fbc_top,setup_slack_ns,2.0488
 fbc_top,synth_cells,12024
 fbc_top,timed_endpoints,22118
 fbc_top,wire_length_um,1.09087e+06
+fbc_top_eco1,bench_rx_tx_latency_cycles,8
+fbc_top_eco1,bench_stream_msps,62.5
+fbc_top_eco1,bench_swap_cycles,12
+fbc_top_eco1,cell_area_um2,247245
+fbc_top_eco1,core_area_um2,4.66492e+06
+fbc_top_eco1,die_area_um2,5.20013e+06
+fbc_top_eco1,excepted_endpoints,732
+fbc_top_eco1,exceptions,46
+fbc_top_eco1,hold_slack_ns,0.123556
+fbc_top_eco1,max_delays_ns,8
+fbc_top_eco1,period_ns,8
+fbc_top_eco1,power_mw,152.045
+fbc_top_eco1,setup_slack_ns,0.905576
+fbc_top_eco1,synth_cells,12092
+fbc_top_eco1,timed_endpoints,22206
+fbc_top_eco1,wire_length_um,1.11142e+06
