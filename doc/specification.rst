@@ -779,3 +779,9 @@ disable conditions on six assertions, and line and branch coverage of the
 top's bench is 98.8% and 98.7%. From this commit on, a change to rtl/ needs
 a reason from a report, a review or a failing test, written in its commit
 message and in the run records.
+
+Release 1.1 changes the RTL only by the patch of ECO 1 (eco/eco1/rtl.patch,
+section 6.2 and the interface specification, section 4.1), which the build
+applies to a copy. The reason is a request from the system side: the host
+could not tell when the gain stage clipped a stream. rtl/ stays as release
+1.0 froze it.

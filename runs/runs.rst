@@ -45,6 +45,16 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 30  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
 31  fbc_part   6    release    +0.796   0.0   +0.085 0        0     426,088
 32  fbc_top    6    release    +2.049   0.0   +0.124 0        0     244,677
+33  ECO 1 top  6    sign-off   +0.774   0.0   +0.124 n/a      0     247,220
+34  ECO 1 top  6    sign-off   +0.756   0.0   +0.124 n/a      0     247,225
+35  ECO 1 top  6    frozen     n/a      n/a   n/a    n/a      n/a   n/a
+36  ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
+37  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+38  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+39  ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
+40  fbc_part   6    release    +0.796   0.0   +0.085 0        0     426,088
+41  fbc_top    6    release    +2.049   0.0   +0.124 0        0     244,677
+42  ECO 1 top  6    release    +0.906   0.0   +0.124 n/a      0     247,245
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -289,4 +299,30 @@ release 1.0 gives in full. ``make signoff`` from a clean checkout gave SIGNOFF
 PASS at both levels (runs 29 and 30), and ``signoff run --release`` on the
 same build gave SIGNOFF PASS at both levels (runs 31 and 32). The layouts
 equal the closure run's byte for byte.
+
+12 ECO 1
+========
+
+Runs 33 to 36 are the sign-off runs of the ECO 1 top
+(signoff/fbc_top_eco1.toml), which the run record on ECO 1 gives in full.
+The ECO routes incrementally on the routed release 1.0 top, so it has no
+global routing overflow of its own. Run 33 judged the layout without the
+bench and failed on the frozen start, which sign-off's reader could not open
+as a database, and on 35 nets whose new names it read as bus bits. Run 34
+failed the design check on 13 bench runs, the bench on the unpatched bench
+and frozen on the changes not yet excepted. Run 35 judged frozen and goals
+only and passed both. Run 36, a whole run with ``--record`` on the layout of
+commit 30280f0 and the bench of commit 73bac01, gave SIGNOFF PASS with 31
+checks, and its figures are in runs/signoff.csv.
+
+13 Release 1.1
+==============
+
+Runs 37 to 42 are the release run of commit 7be4455, which the record
+on release 1.1 gives in full. ``make signoff`` from a clean checkout rebuilt
+release 1.0 and then ECO 1, and gave SIGNOFF PASS on the partition (run 37),
+the release 1.0 top (run 38) and the ECO 1 top (run 39). ``signoff run
+--release`` on the same build gave SIGNOFF PASS on all three (runs 40 to
+42). The
+routed DEFs of both release 1.0 levels equal release 1.0's byte for byte.
 

@@ -9,83 +9,119 @@ beam and direction from two more SRAMs. The top holds the slot and guard timer
 with its schedule SRAM, the forward gain stage, the register port, memory BIST
 and the staggered scan clocks.
 
-![Routed top: four partitions around the spine](doc/pictures/fbc_top_routed.png)
+![Merged top layout of release 1.1: four partitions and 13 SRAMs](doc/pictures/fbc_top_gds.png)
 
-Release 1.0 is commit 1316aa0 (tag v1.0). The picture shows its routed top:
-the four partitions as abstracts under the top's grid, the spine with the
-schedule SRAM at its west end, and the two 40 um channels. The
-specification's floorplan section shows the spine's placement by unit with
-its clock trunk.
+The picture is the merged GDS of the release 1.1 top (`make
+fbc_top-eco1-picture`, flow/fbc_top/gds_picture.py). The four `fbc_part`
+partitions (blue logic) each hold three 512x32 SRAMs (amber), and the spine
+holds the top's own logic (green) with the 256x32 schedule SRAM at its west
+end. The top's TopMetal1 and TopMetal2 grid and ring are drawn faint under
+the blocks.
+
+## Releases
+
+Release 1.1 is commit 7be4455. It is release 1.0 (commit 1316aa0)
+with ECO 1, which adds the sticky STATUS.TX_SAT[3:0] flags, set when the
+gain stage saturates a valid, unmuted sample of a stream, and sets the new
+ID.REVISION field to 1, so that the host can back GAINk off and tell the
+revisions apart (interface specification, section 4.1). ECO 1 is a patch on
+the released RTL, bench and model in eco/eco1/ and a script on the routed
+top of release 1.0. It added 301 cells to the top, swept 63 and moved none.
+The partitions did not change, and `make` still rebuilds both release 1.0
+databases byte for byte. The run record on ECO 1 (runs/fbc_top_eco1.rst)
+gives the cones, the clock and scan changes and the figures before and
+after.
 
 ## Targets and results
 
 The following table holds each target of the specification against the
-measured figure. Every figure comes from the release run: `make signoff` and
-`make handoff` from a clean checkout of commit 1316aa0 (sign-off runs 29 and
-30, with the own checks and the simulations on the final netlists of the
-same build), and `signoff run --release` at both levels on that build (runs
-31 and 32). The run records (runs/) give the reports' lines.
+measured figure of release 1.1. Every figure comes from the release run:
+`make signoff` and `make handoff` from a clean checkout of commit
+7be4455 (sign-off runs 37 to 39, with the own checks and the
+simulations on the final netlists of the same build), and `signoff run
+--release` on the three configurations on that build (runs 40 to 42). The
+release record (runs/release_1_1.rst) gives the reports' lines. Top figures
+are the ECO 1 top's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 | runs 29, 31 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 | runs 30, 32 |
-| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +2.049 ns, flat +0.796 ns | runs 29, 30, own flat timing |
-| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | runs 29, 30, own flat timing |
-| Hold, typical corner, every mode | WNS >= 0 | partition +0.170 ns, top +0.217 ns, flat +0.162 ns | runs 29, 30, own flat timing |
-| RX and TX port registers | within 300 ps of the mean | at most 70 ps from the mean over all registers, 15 ps from the top's own | own flat timing |
-| Clock insertion from core_clk | at most 5.1 ns | 2.611 ns (slow) | own clock check |
-| Clock skew across all flops | at most 0.7 ns | 0.585 ns (slow) | own clock check |
-| Shift edges of two stagger groups | at least 6 ns apart | 7.660 ns | own stagger check |
-| Hold buffers | under 2% of cell area | 0.367% partition, 0.608% top | own hold check |
-| Static IR drop, functional, 1.25x | 2% a rail, shares 0.3% and 1.3% at 1x | 1.53% in all; top 14.66 mV against 15.60 mV | own IR check |
-| Static IR drop, scan shift, 1.25x | 2% a rail | 0.64% | own IR check |
-| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.54% | runs 29, 30 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 checks | runs 37, 40 |
+| Sign-off, release 1.0 top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 checks | runs 38, 41 |
+| Sign-off, release 1.1 top (ECO 1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks; with `--release`, 32 checks | runs 39, 42 |
+| ECO 1 frozen figures | cells_moved 0, cells_added at most 330, cells_removed at most 63, nets_rerouted at most 900 | 0 moved, 301 added, 63 removed, 0 resized, 775 nets rerouted | run 39 |
+| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +0.906 ns, flat +0.796 ns | runs 37, 39, own flat timing |
+| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | runs 37, 39, own flat timing |
+| Hold, typical corner, every mode | WNS >= 0 | partition +0.170 ns, top +0.217 ns, flat +0.162 ns | runs 37, 39, own flat timing |
+| RX and TX port registers | within 300 ps of the mean | at most 81 ps from the mean over all registers | own flat timing |
+| Clock insertion from core_clk | at most 5.1 ns | 2.616 ns (slow) | own clock check |
+| Clock skew across all flops | at most 0.7 ns | 0.589 ns (slow) | own clock check |
+| Shift edges of two stagger groups | at least 6 ns apart | 7.656 ns | own stagger check |
+| Hold buffers | under 2% of cell area | 0.367% partition, 0.602% top | own hold check |
+| Static IR drop, functional, 1.25x | 2% a rail, shares 0.3% and 1.3% at 1x | 1.530% in all; top 14.69 mV against 15.60 mV | own IR check |
+| Static IR drop, scan shift, 1.25x | 2% a rail | 0.637% | own IR check |
+| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.54% | runs 37, 39 |
 | Antennas across the partition edges | no marker | 0 markers, kit's deck made strict | own antenna check |
-| Global routing overflow | 0 | 0 tracks at both levels | release run |
+| Global routing overflow | 0 | 0 tracks at both levels | release 1.0 run; ECO 1 routes incrementally |
 | RX to TX latency | at most 9 cycles | 8 cycles | bench run workload |
 | Coefficient swap | at most 32 cycles | 12 cycles | bench run tdd |
 | Stream rate | at least 61.44 Msps | 62.5 Msps | bench run workload |
-| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2; 5,200,100 um2 (2,204.64 x 2,358.72 um) | runs 29, 30 |
-| Utilization at placement | 62% | partition 63.9%, spine 65.3% | own region check |
-| Channels | at most 40 um, buffers only | 39.84 um, buffers only | own region check, CI floorplan check |
-| DRC and LVS | clean | 0 violations, clean at both levels | runs 29, 30 |
-| Scan, BIST and reset X simulations on the final netlists | pass | pass | make gate-sims |
-| Hand-off views read back | pass | pass, 180 arcs within 4.33 ps of flat timing | make handoff |
-| Coverage | 90% of lines and branches | 98.8%, 98.7% | run 30 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | run 30 |
+| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2; 5,200,100 um2 (2,204.64 x 2,358.72 um) | runs 37, 39 |
+| Utilization at the floorplan, the specification's starting figure | 62% (cells with their scan twins and the macros, over the region) | partition 61.8% (633,694 um2 in 1,015.68 x 1,009.26 um), spine 62.5% (216,249 um2 of cells and the 49,488 um2 SRAM in 2,084.64 x 204.12 um) | log lines of the floorplan stages in the release run (flow/fbc_part/floorplan.tcl, flow/fbc_top/floorplan.tcl) |
+| Utilization at placement | 62% +- 4% | partition 63.9%, spine 65.3% | own region check (checks/floorplan_check.tcl) on the placed designs of the release run |
+| Channels | at most 40 um, buffers only | 39.84 um; one delay buffer of release 1.0 in the south channel (integration notes, section 12) | own region check, CI floorplan check, run record on ECO 1 |
+| DRC and LVS | clean | 0 violations, clean at both levels and on the ECO 1 top | runs 37 to 39 |
+| Scan, BIST and reset X simulations on the final netlists | pass | pass on both tops; chain 1 shifted at 960 flops after ECO 1 (952 before) | make gate-sims, make eco1-gate-sims |
+| Hand-off views read back | pass | pass, 180 arcs within 4.34 ps of flat timing | make handoff |
+| Coverage | 90% of lines and branches | 98.9%, 98.7% (patched RTL) | run 39 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (patched RTL) | run 39 |
+| Equivalence of the ECO 1 netlist | proved | equivalent to the patched RTL | make equiv-fbc_top_eco1 |
 
-Cell counts (TAPS = 6): 25,722 a partition and 11,538 of the top's own logic
-at synthesis, buffers and ties aside (26,714 and 12,024 with them), against
-the planned 28,000 and 16,000. No function was added or cut to reach a size.
+Cell counts (TAPS = 6): 25,722 a partition and 11,591 of the top's own logic
+at synthesis of release 1.1, buffers and ties aside (26,714 and 12,092 with
+them), against the planned 28,000 and 16,000. No function was added or cut
+to reach a size.
 
-The design is signed off: in the release run both levels gave SIGNOFF PASS,
-also with `--release`, every own check passed and every simulation on the
-final netlists passed. signoff/pending is empty. What stays open is listed
-in the integration notes, section 12: the extraction rules are nominal and
-scaled to the corners, the schedule SRAM leads its registers by 0.33 ns
-against the plan's 0.7 ns (restated in the specification, section 10), 188
-of the top's 6,579 RTL comparison points rest on random simulation, and
-current density and dynamic drop were not analysed.
+Release 1.1 is signed off: in the release run the partition, the release
+1.0 top and the ECO 1 top gave SIGNOFF PASS, also with `--release`, every
+own check passed on both tops and every simulation on the final netlists
+passed. signoff/pending is empty. What stays open is listed in the
+integration notes, section 12: the extraction rules are nominal and scaled to
+the corners, the schedule SRAM leads its registers by 0.33 ns against the
+plan's 0.7 ns (restated in the specification, section 10), 188 of the top's
+6,603 RTL comparison points rest on random simulation, current density and
+dynamic drop were not analysed, one delay buffer of release 1.0 stands in
+the south channel, and ECO 1 added three leaf buffers to the clock tree.
 
-The RTL is frozen at commit f20695d (specification, section 14).
+Release 1.0 is commit 1316aa0, signed off in its own release run (sign-off
+runs 29 to 32, record on release 1.0). The RTL is frozen at commit f20695d
+(specification, section 14), and release 1.1 changes it only by the patch of
+ECO 1.
 
 ## Building
 
 The flow needs the installed IHP SG13G2 kit, OpenROAD-compatible place and
 route, synthesis, simulation and equivalence tools (tools/README.rst names them,
 their versions and which runs each step) and the sign-off command `signoff`.
-`make ci` is the test command; `make signoff` rebuilds every level from a clean
-checkout and runs the whole sign-off of both levels, the own checks
-(`make own-checks`) and the simulations on the final netlists
-(`make gate-sims`).
+`make ci` is the test command. `make signoff` rebuilds release 1.0 from a
+clean checkout, then applies ECO 1 to its routed top, runs the whole sign-off
+of the partition, the release 1.0 top and the ECO 1 top
+(signoff/fbc_top_eco1.toml), and runs the own checks (`make own-checks`,
+`make eco1-own-checks`) and the simulations on the final netlists (`make
+gate-sims`, `make eco1-gate-sims`).
 
-`make handoff` writes the hand-off views of both levels from their final
-layouts into build/handoff/fbc_part/ and build/handoff/fbc_top/, and then reads
-them back with `make handoff-check`. `make fbc_part-handoff`, which
-`make signoff` runs, writes the partition's folder alone, and
-`make handoff HANDOFF_RUN=N` puts the run's number into each manifest. Each
-folder holds the following files, named after its level (LEVEL).
+ECO 1 has its own targets: `make eco1-sources` applies the patches of
+eco/eco1/ to a copy of the released RTL, bench and model under
+build/eco1/src and generates the cases there again, `make eco1-synth`
+synthesizes the patched top, and `make fbc_top-eco1` copies the changed
+logic into the routed release 1.0 top and writes build/fbc_top_eco1/.
+`make equiv-fbc_top_eco1` proves its netlist against the patched RTL.
+
+`make handoff` writes the hand-off views of the partition and of the release
+1.1 top into build/handoff/fbc_part/ and build/handoff/fbc_top/ and then reads
+them back with `make handoff-check`. The top's set comes from the ECO 1
+database. `make handoff HANDOFF_RUN=N` puts the run's number into each
+manifest. Each folder holds the following files, named after its level
+(LEVEL).
 
 | File | View |
 |---|---|
@@ -102,19 +138,17 @@ no driving cells and unit derates, so the chip adds its own. The top's model
 reads the four partitions flat from their netlist and SPEF. The top's
 abstract has its supply pins on the TopMetal2 straps and ring sides, where a
 chip joins the supply from above, and blocks the rest of TopMetal2 and every
-layer below it. Each
-SDC is written by the timer from a session that loads the mode as sign-off
-does, with the port budgets' reference register resolved, so it needs none of
-the sign-off command's files.
+layer below it. Each SDC is written by the timer from a session that loads
+the mode as sign-off does, with the port budgets' reference register
+resolved, so it needs none of the sign-off command's files.
 
 The check compares the pins and directions of every abstract and model with
 the netlist's ports, lists each GDS's cells and fails on a missing or empty
 partition or SRAM, reads each SDC back, and verifies the checksums. It also
 holds the top's setup, hold and clock to output arcs at 15 RX, TX and register
 ports within 10 ps of a flat timing session on the same netlists, SPEF and
-functional SDC.
-`make handoff-check-test` runs it on four bad copies of the folders, each of
-which must fail.
+functional SDC. `make handoff-check-test` runs it on four bad copies of the
+folders, each of which must fail.
 
 Documents: doc/specification.rst, doc/interface.rst, doc/design_review.rst and
 doc/integration.rst. Run records are in runs/.
