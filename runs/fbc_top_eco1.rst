@@ -243,6 +243,15 @@ integration notes.
 The reset X check expected REVISION 0. It now takes the revision to expect
 (``GATE_REVISION``), and fails with 0 on the ECO netlist.
 
+Each of the ECO's own checks was seen to fail on a bad input once, outside
+the release run. eco_cones.py stopped with ``u_cfg_master.access_rdata[8]
+changes on pins ['D'] but is not listed as changed`` when that register was
+left out of eco/eco1/changed.txt. The equivalence proof of the release 1.0
+top's final netlist against the patched RTL gave NOT-EQUIVALENT, with the
+difference at ``reg_rdata[8]``, the REVISION bit. ``make layout-check-eco1``
+failed on a copy of the ECO's reports with one router violation added, and
+on one with a negative setup slack.
+
 8 Not done
 ==========
 
