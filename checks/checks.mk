@@ -21,7 +21,14 @@ OWN_FUNC_POWER_fbc_top  ?= signoff
 OWN_POWER_TABLE_fbc_part ?= build/signoff/fbc_part/power/instances.tsv
 OWN_POWER_TABLE_fbc_top  ?= build/signoff/fbc_top/power/instances.tsv
 
-OWN_CHECKS := flat-timing clock-check stagger-check hold-check ir-check region-check antenna-check
+# Slow-corner wires of the final layouts, and the sign-off run's activity
+# beside its power table
+OWN_SPEF_fbc_part ?= $(OWN_VIEWS)/fbc_part_slow.spef
+OWN_SPEF_fbc_top  ?= $(dir $(OWN_TOP))views/fbc_top_slow.spef
+OWN_ACTIVITY_fbc_part ?= $(patsubst %/power/instances.tsv,%/activity/activity.tcl,$(OWN_POWER_TABLE_fbc_part))
+OWN_ACTIVITY_fbc_top  ?= $(patsubst %/power/instances.tsv,%/activity/activity.tcl,$(OWN_POWER_TABLE_fbc_top))
+
+OWN_CHECKS := flat-timing clock-check stagger-check hold-check ir-check current-check region-check antenna-check
 
 $(OWN_DIR)/%: private THREADS = $(OWN_THREADS)
 $(OWN_CHECKS): private THREADS = $(OWN_THREADS)
@@ -107,6 +114,50 @@ ir-check: checks/ir_drop.tcl
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Current density of both grids and of the clock and busiest signal nets
+# ------------------------------------------------------------------------------
+
+# Each workload solves the partition for its power, then the top, which lists
+# where its vias feed each partition instance, then every instance so fed.
+OWN_INSTANCES := u_part0 u_part1 u_part2 u_part3
+
+current-check: checks/grid_model.tcl checks/current_density.tcl checks/current_density.py \
+               checks/signal_current.tcl checks/signal_current.py $(OWN_SPEF_fbc_part) $(OWN_SPEF_fbc_top)
+	rm -rf $(OWN_DIR)/current
+	status=0; runs=""; \
+	for workload in func shift; do \
+	  dir=$(OWN_DIR)/current/$$workload; \
+	  for run in fbc_part fbc_top $(OWN_INSTANCES); do \
+	    level=fbc_part; design=$(OWN_PART); source=$(OWN_FUNC_POWER_fbc_part); table=$(OWN_POWER_TABLE_fbc_part); \
+	    out=$$dir; feed=""; \
+	    case $$run in \
+	      fbc_top) level=fbc_top; design=$(OWN_TOP); source=$(OWN_FUNC_POWER_fbc_top); \
+	               table=$(OWN_POWER_TABLE_fbc_top); runs="$$runs fbc_top:$$workload:$$dir";; \
+	      u_part*) out=$$dir/$$run; feed=OWN_FEED=$$dir/feed_$$run.txt; runs="$$runs fbc_part:$$workload:$$out";; \
+	    esac; \
+	    mkdir -p $$out; \
+	    env FLOW_LEVEL=$$level OWN_WORKLOAD=$$workload OWN_DESIGN=$$design OWN_FUNC_POWER=$$source \
+	      OWN_POWER_TABLE=$$table OWN_VIEWS=$(OWN_VIEWS) OWN_TAPS=$(OWN_TAPS) OWN_OUT=$$out $$feed \
+	      $(PNR_RUN) checks/current_density.tcl > $$out/$$level.log 2>&1 || { status=1; tail -5 $$out/$$level.log; }; \
+	  done; \
+	done; \
+	python3 checks/current_density.py --report $(OWN_DIR)/current/grid_worst.txt --tsv $(OWN_DIR)/current/grid.tsv \
+	  $$runs || status=1; \
+	for mode in func shift; do \
+	  for level in fbc_part fbc_top; do \
+	    design=$(OWN_PART); spef=$(OWN_SPEF_fbc_part); \
+	    [ $$level = fbc_top ] && design=$(OWN_TOP) && spef=$(OWN_SPEF_fbc_top); \
+	    FLOW_LEVEL=$$level OWN_MODE=$$mode OWN_DESIGN=$$design OWN_SPEF=$$spef OWN_OUT=$(OWN_DIR)/current/signal \
+	      $(PNR_RUN) checks/signal_current.tcl > $(OWN_DIR)/current/signal_$$level.$$mode.log 2>&1 \
+	      || { status=1; tail -5 $(OWN_DIR)/current/signal_$$level.$$mode.log; }; \
+	  done; \
+	done; \
+	python3 checks/signal_current.py --tsv $(OWN_DIR)/current/signal.tsv \
+	  fbc_part:$(OWN_DIR)/current/signal:$(OWN_ACTIVITY_fbc_part) \
+	  fbc_top:$(OWN_DIR)/current/signal:$(OWN_ACTIVITY_fbc_top) || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Regions of the placed design
 # ------------------------------------------------------------------------------
 
@@ -149,9 +200,12 @@ own-checks-test: private THREADS = $(OWN_THREADS)
 own-checks-test: $(call own_session,$(OWN_SESSIONS))
 	failed=""; \
 	for test in flat_timing/resistive_wires flat_timing/late_rx_clock clock_tree/late_partition stagger/early_group \
-	            hold_buffers/renamed_buffers ir_drop/heavy_partitions regions/wide_channel antenna/missing_diode; do \
+	            hold_buffers/renamed_buffers ir_drop/heavy_partitions current_density/small_limits \
+	            current_density/one_cut regions/wide_channel antenna/missing_diode; do \
 	  PNR_RUN="$(PNR_RUN)" OWN_DIR=$(OWN_DIR) OWN_TOP=$(OWN_TOP) OWN_PART=$(OWN_PART) OWN_VIEWS=$(OWN_VIEWS) \
 	    OWN_TAPS=$(OWN_TAPS) OWN_PLACED_fbc_part=$(OWN_PLACED_fbc_part) OWN_PLACED_fbc_top=$(OWN_PLACED_fbc_top) \
+	    OWN_POWER_TABLE_fbc_part=$(OWN_POWER_TABLE_fbc_part) OWN_POWER_TABLE_fbc_top=$(OWN_POWER_TABLE_fbc_top) \
+	    OWN_SPEF_fbc_part=$(OWN_SPEF_fbc_part) OWN_ACTIVITY_fbc_part=$(OWN_ACTIVITY_fbc_part) \
 	    PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) sh tests/$$test.sh || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks-test: not caught:$$failed"; exit 1; fi; \
