@@ -107,15 +107,24 @@ ir-check: checks/ir_drop.tcl
 	exit $$status
 
 # ------------------------------------------------------------------------------
-# Regions of the placed design
+# Regions of the placed design, channel cells of the final layout too
 # ------------------------------------------------------------------------------
+
+# The channel cells are judged again after the clock tree, repair, fill and
+# ECO stages, which place cells of their own.
+OWN_FINAL_fbc_part ?= $(OWN_PART).def
+OWN_FINAL_fbc_top  ?= $(OWN_TOP).def
 
 region-check: checks/floorplan_check.tcl checks/regions.py
 	mkdir -p $(OWN_DIR)/regions
+	rm -f $(OWN_DIR)/regions/*.log
 	for level in fbc_part fbc_top; do \
-	  design=$(OWN_PLACED_fbc_part); [ $$level = fbc_top ] && design=$(OWN_PLACED_fbc_top); \
-	  FLOW_LEVEL=$$level FLOORPLAN_DESIGN=$$design \
+	  placed=$(OWN_PLACED_fbc_part); final=$(OWN_FINAL_fbc_part); \
+	  if [ $$level = fbc_top ]; then placed=$(OWN_PLACED_fbc_top); final=$(OWN_FINAL_fbc_top); fi; \
+	  FLOW_LEVEL=$$level FLOORPLAN_DESIGN=$$placed \
 	    $(PNR_RUN) checks/floorplan_check.tcl > $(OWN_DIR)/regions/$$level.log 2>&1 || true; \
+	  FLOW_LEVEL=$$level FLOORPLAN_DESIGN=$$final FLOORPLAN_ONLY=channel_cells \
+	    $(PNR_RUN) checks/floorplan_check.tcl > $(OWN_DIR)/regions/$$level.final.log 2>&1 || true; \
 	done
 	python3 checks/regions.py $(OWN_DIR)/regions
 
@@ -129,6 +138,22 @@ OWN_ANTENNA_CELLS ?= fbc_part=4 RM_IHPSG13_1P_512x32_c2_bm_bist=12 RM_IHPSG13_1P
 antenna-check: checks/antenna_strict.py
 	$(PYTHON_EXE) checks/antenna_strict.py --gds $(OWN_TOP).gds --top fbc_top --out $(OWN_DIR)/antenna \
 	  --threads $(THREADS) $(addprefix --expect ,$(OWN_ANTENNA_CELLS))
+
+# ------------------------------------------------------------------------------
+# Decoupling capacitance of the final layouts
+# ------------------------------------------------------------------------------
+
+# A table for the integration notes, not a check, so own-checks leaves it out.
+# Each decoupling cell is sized from the kit's netlist at run time.
+decap-table: checks/decap_table.py
+	mkdir -p $(OWN_DIR)/decap
+	python3 checks/decap_table.py --run "$(OWN_RUN)" --out $(OWN_DIR)/decap/decap_table.txt \
+	  --cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef)) \
+	  --lef $(OWN_VIEWS)/fbc_part.lef $(OWN_PART).def $(OWN_TOP).def
+
+.PHONY: decap-table
 
 # ------------------------------------------------------------------------------
 # All of them
@@ -149,9 +174,11 @@ own-checks-test: private THREADS = $(OWN_THREADS)
 own-checks-test: $(call own_session,$(OWN_SESSIONS))
 	failed=""; \
 	for test in flat_timing/resistive_wires flat_timing/late_rx_clock clock_tree/late_partition stagger/early_group \
-	            hold_buffers/renamed_buffers ir_drop/heavy_partitions regions/wide_channel antenna/missing_diode; do \
+	            hold_buffers/renamed_buffers ir_drop/heavy_partitions regions/wide_channel regions/logic_in_channel \
+	            regions/gate_on_list antenna/missing_diode; do \
 	  PNR_RUN="$(PNR_RUN)" OWN_DIR=$(OWN_DIR) OWN_TOP=$(OWN_TOP) OWN_PART=$(OWN_PART) OWN_VIEWS=$(OWN_VIEWS) \
 	    OWN_TAPS=$(OWN_TAPS) OWN_PLACED_fbc_part=$(OWN_PLACED_fbc_part) OWN_PLACED_fbc_top=$(OWN_PLACED_fbc_top) \
+	    OWN_FINAL_fbc_part=$(OWN_FINAL_fbc_part) OWN_FINAL_fbc_top=$(OWN_FINAL_fbc_top) \
 	    PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) sh tests/$$test.sh || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks-test: not caught:$$failed"; exit 1; fi; \

@@ -1,6 +1,6 @@
 # ==============================================================================
 # floorplan_check.tcl
-# Placed design against its floorplan and scan settings
+# Layout against its floorplan and scan settings
 # ==============================================================================
 
 source flow/common/kit.tcl
@@ -11,6 +11,13 @@ if {[info exists ::env(FLOORPLAN_DESIGN)]} {
   set design_file $::env(FLOORPLAN_DESIGN)
 }
 
+# FLOORPLAN_ONLY=channel_cells judges the cells of the channels alone, for a
+# layout after placement.
+set only ""
+if {[info exists ::env(FLOORPLAN_ONLY)]} {
+  set only $::env(FLOORPLAN_ONLY)
+}
+
 set faults 0
 proc verdict {item ok detail} {
   puts [format "floorplan check: %-22s %-4s %s" $item [expr {$ok ? "pass" : "FAIL"}] $detail]
@@ -19,7 +26,11 @@ proc verdict {item ok detail} {
   }
 }
 proc finish {} {
-  puts "floorplan check: $::level, $::faults fault(s) in $::design_file"
+  if {$::only eq ""} {
+    puts "floorplan check: $::level, $::faults fault(s) in $::design_file"
+  } else {
+    puts "floorplan check: $::level, $::only only, $::faults fault(s) in $::design_file"
+  }
   exit [expr {$::faults > 0}]
 }
 proc setting {name} {
@@ -30,6 +41,10 @@ proc setting {name} {
   return [set ::$name]
 }
 
+if {$only ni {"" channel_cells}} {
+  verdict settings 0 "FLOORPLAN_ONLY=$only, channel_cells or nothing expected"
+  finish
+}
 if {![file exists $design_file]} {
   verdict design 0 "$design_file is missing"
   finish
@@ -89,6 +104,182 @@ foreach inst [$block getInsts] {
   } elseif {[$master getType] eq "CORE"} {
     lappend cells $inst
   }
+}
+
+# ------------------------------------------------------------------------------
+# Masters that a plain channel may hold
+# ------------------------------------------------------------------------------
+
+# A plain channel holds only cells without logic or state, for the nets that
+# pass through it. Each kind gives its master patterns and what Liberty must
+# give as the function of the master's output: its one input (value), that
+# input's complement, or no output at all (none).
+set channel_kinds {
+  buffer   {sg13g2_buf_*}      value
+  inverter {sg13g2_inv_*}      complement
+  delay    {sg13g2_dlygate*}   value
+  diode    {sg13g2_antennanp}  none
+  fill     {sg13g2_fill_*}     none
+  decap    {sg13g2_decap_*}    none
+}
+if {[info exists ::env(FLOORPLAN_CHANNEL_KINDS)]} {
+  set channel_kinds $::env(FLOORPLAN_CHANNEL_KINDS)
+}
+
+proc channel_kind {master} {
+  foreach {kind patterns function} $::channel_kinds {
+    foreach pattern $patterns {
+      if {[string match $pattern $master]} {
+        return $kind
+      }
+    }
+  }
+  return ""
+}
+
+proc liberty_fault {master function} {
+  set cell [get_lib_cells -quiet */$master]
+  if {[llength $cell] != 1} {
+    return "no Liberty cell"
+  }
+  set inputs {}
+  set outputs {}
+  foreach pin [get_lib_pins -quiet -of_objects $cell] {
+    switch [get_property $pin direction] {
+      input   { lappend inputs [get_property $pin name] }
+      default { lappend outputs $pin }
+    }
+  }
+  if {$function eq "none"} {
+    return [expr {[llength $outputs] == 0 ? "" : "[llength $outputs] outputs, none expected"}]
+  }
+  if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+    return "[llength $inputs] inputs and [llength $outputs] outputs, one of each expected"
+  }
+  set input [lindex $inputs 0]
+  set seen [string map {" " ""} [get_property [lindex $outputs 0] function]]
+  if {$function eq "value"} {
+    set forms [list $input ($input)]
+  } else {
+    set forms [list !$input !($input) (!$input) $input']
+  }
+  if {$seen ni $forms} {
+    return "function $seen, [lindex $forms 0] expected"
+  }
+  return ""
+}
+
+read_liberty $cell_lib(typ)
+set admitted 0
+set unmatched {}
+set wrong {}
+foreach {kind patterns function} $channel_kinds {
+  if {$function ni {value complement none}} {
+    lappend wrong "$kind: function $function"
+    continue
+  }
+  foreach pattern $patterns {
+    set matched 0
+    foreach lib [$db getLibs] {
+      foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {![string match $pattern $name] || [channel_kind $name] ne $kind} {
+          continue
+        }
+        incr matched
+        incr admitted
+        set fault [liberty_fault $name $function]
+        if {$fault ne ""} {
+          lappend wrong "$name ($kind): $fault"
+        }
+      }
+    }
+    if {$matched == 0} {
+      lappend unmatched $pattern
+    }
+  }
+}
+set detail "$admitted masters of [expr {[llength $channel_kinds] / 3}] kinds in [file tail $cell_lib(typ)],\
+  [llength $wrong] with another function"
+if {[llength $wrong] > 0} {
+  append detail " ([join $wrong {; }])"
+}
+if {[llength $unmatched] > 0} {
+  append detail ", no master for $unmatched"
+}
+verdict channel_masters [expr {[llength $wrong] == 0 && [llength $unmatched] == 0}] $detail
+
+# ------------------------------------------------------------------------------
+# Channels between partition columns
+# ------------------------------------------------------------------------------
+
+# Every instance whose box overlaps a channel counts, whatever its class.
+set channels {}
+if {[llength $part_insts] > 1} {
+  foreach a $part_insts {
+    lassign [box_of $a] ax1 ay1 ax2 ay2
+    set right {}
+    foreach b $part_insts {
+      lassign [box_of $b] bx1 by1 bx2 by2
+      if {$bx1 >= $ax2 && $by1 < $ay2 && $by2 > $ay1 && ($right eq {} || $bx1 < [lindex $right 0])} {
+        set right [list $bx1 $by1 $by2 [$b getName]]
+      }
+    }
+    if {$right eq {}} {
+      continue
+    }
+    lassign $right bx1 by1 by2 b_name
+    set width [expr {$bx1 - $ax2}]
+    if {$only eq ""} {
+      verdict channel [expr {$width > 0 && $width <= [setting channel_width] + 1e-6}] \
+        [format "%s to %s %.2f um, at most %.1f" [$a getName] $b_name $width [setting channel_width]]
+    }
+    lappend channels "[$a getName] to $b_name" [list $ax2 [expr {max($ay1, $by1)}] $bx1 [expr {min($ay2, $by2)}]]
+  }
+}
+
+array set in_channel {}
+array set breaches {}
+foreach {name box} $channels {
+  foreach {kind patterns function} $channel_kinds {
+    set in_channel($name,$kind) 0
+  }
+  set in_channel($name) 0
+  set breaches($name) {}
+}
+if {[llength $channels] > 0} {
+  foreach inst [$block getInsts] {
+    set inst_box [box_of $inst]
+    foreach {name box} $channels {
+      if {[overlap $box $inst_box] <= 0} {
+        continue
+      }
+      incr in_channel($name)
+      set master [[$inst getMaster] getName]
+      set kind [channel_kind $master]
+      if {$kind ne ""} {
+        incr in_channel($name,$kind)
+      } else {
+        lappend breaches($name) [list [plain_name $inst] $master {*}[lrange $inst_box 0 1]]
+      }
+    }
+  }
+}
+foreach {name box} $channels {
+  set counts {}
+  foreach {kind patterns function} $channel_kinds {
+    lappend counts "$kind $in_channel($name,$kind)"
+  }
+  verdict channel_cells [expr {[llength $breaches($name)] == 0}] \
+    "$name: $in_channel($name) cells ([join $counts {, }]), [llength $breaches($name)] against the rule"
+  foreach breach $breaches($name) {
+    lassign $breach inst master x y
+    puts [format "floorplan check: channel_breach         %s: %s %s at %.2f %.2f" $name $inst $master $x $y]
+  }
+}
+
+if {$only eq "channel_cells"} {
+  finish
 }
 
 # ------------------------------------------------------------------------------
@@ -175,52 +366,6 @@ set measured  [expr {100.0 * $used / $free}]
 verdict utilization [expr {abs($measured - $target) <= $tolerance}] \
   [format "%s %.1f%% (%.0f of %.0f um2), planned %.1f +- %.1f%%" \
      $region_name $measured $used $free $target $tolerance]
-
-# ------------------------------------------------------------------------------
-# Channels between partition columns
-# ------------------------------------------------------------------------------
-
-if {[llength $part_insts] > 1} {
-  set limit [setting channel_width]
-  set allowed [setting channel_cells]
-  foreach a $part_insts {
-    lassign [box_of $a] ax1 ay1 ax2 ay2
-    set right {}
-    foreach b $part_insts {
-      lassign [box_of $b] bx1 by1 bx2 by2
-      if {$bx1 >= $ax2 && $by1 < $ay2 && $by2 > $ay1 && ($right eq {} || $bx1 < [lindex $right 0])} {
-        set right [list $bx1 $by1 $by2 [$b getName]]
-      }
-    }
-    if {$right eq {}} {
-      continue
-    }
-    lassign $right bx1 by1 by2 b_name
-    set width [expr {$bx1 - $ax2}]
-    verdict channel [expr {$width > 0 && $width <= $limit + 1e-6}] \
-      [format "%s to %s %.2f um, at most %.1f" [$a getName] $b_name $width $limit]
-
-    set channel [list $ax2 [expr {max($ay1, $by1)}] $bx1 [expr {min($ay2, $by2)}]]
-    set count 0
-    set strangers {}
-    foreach inst $cells {
-      lassign [box_of $inst] x1 y1 x2 y2
-      if {[overlap $channel [list $x1 $y1 $x2 $y2]] > 0} {
-        incr count
-        set master [[$inst getMaster] getName]
-        set known 0
-        foreach pattern $allowed {
-          if {[string match $pattern $master]} { set known 1 }
-        }
-        if {!$known} {
-          lappend strangers "[plain_name $inst] ($master)"
-        }
-      }
-    }
-    verdict channel_cells [expr {[llength $strangers] == 0}] \
-      "[$a getName] to $b_name: $count cells, [llength $strangers] not buffers [lrange $strangers 0 4]"
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Keep-outs around macros and partitions

@@ -112,11 +112,11 @@ bench-fbc_top_eco1: $(ECO1_SRC)/stamp
 .PHONY: equiv-fbc_top_eco1 bench-fbc_top_eco1
 
 # Own checks and final-netlist simulations on the patched top, beside the
-# released partition. The region check measures the placement stage, which
-# the ECO does not run again, so it reads the release's placed top.
+# released partition. The ECO does not place again, so the region check
+# reads the release's placed top, and the ECO's final top for the channels.
 ECO1_OWN = OWN_DIR=build/own_checks_eco1 OWN_TOP=$(ECO1_LAYOUT)/7_final \
   OWN_POWER_TABLE_fbc_top=build/signoff/fbc_top_eco1/power/instances.tsv \
-  OWN_PLACED_fbc_top=build/fbc_top/4_place.def
+  OWN_PLACED_fbc_top=build/fbc_top/4_place.def OWN_FINAL_fbc_top=$(ECO1_LAYOUT)/7_final.def
 
 eco1-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN)

@@ -5,9 +5,9 @@
 # ==============================================================================
 
 # The bad input is the placed top with u_part1 moved 10 um east, which widens
-# the south channel to about 50 um.
+# the south channel to about 50 um. The final layouts are the good ones.
 
-for name in PNR_RUN OWN_DIR OWN_PLACED_fbc_part OWN_PLACED_fbc_top; do
+for name in PNR_RUN OWN_DIR OWN_PLACED_fbc_part OWN_PLACED_fbc_top OWN_FINAL_fbc_part OWN_FINAL_fbc_top; do
   eval value=\$$name
   if [ -z "$value" ]; then
     echo "wide_channel: $name is not set"
@@ -15,7 +15,7 @@ for name in PNR_RUN OWN_DIR OWN_PLACED_fbc_part OWN_PLACED_fbc_top; do
   fi
 done
 
-out=$OWN_DIR/tests/regions
+out=$OWN_DIR/tests/regions/wide_channel
 rm -rf $out
 mkdir -p $out
 if [ ! -f $OWN_PLACED_fbc_top ]; then
@@ -31,6 +31,11 @@ fi
 
 FLOW_LEVEL=fbc_part FLOORPLAN_DESIGN=$OWN_PLACED_fbc_part $PNR_RUN checks/floorplan_check.tcl > $out/fbc_part.log 2>&1
 FLOW_LEVEL=fbc_top FLOORPLAN_DESIGN=$out/bad.def $PNR_RUN checks/floorplan_check.tcl > $out/fbc_top.log 2>&1
+for level in fbc_part fbc_top; do
+  eval final=\$OWN_FINAL_$level
+  FLOW_LEVEL=$level FLOORPLAN_DESIGN=$final FLOORPLAN_ONLY=channel_cells \
+    $PNR_RUN checks/floorplan_check.tcl > $out/$level.final.log 2>&1
+done
 
 python3 checks/regions.py $out > $out/verdict.log 2>&1
 status=$?
