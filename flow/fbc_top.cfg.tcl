@@ -73,9 +73,6 @@ set mouth_margin      20.0
 set mouth_depth       20.0
 set mouth_density     40
 
-# Only buffers, inverters and physical cells may stand in the channels.
-set channel_cells     {sg13g2_buf_* sg13g2_inv_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
-
 # Group clock gates at the die's centre, each by its offset from the centre
 # in um, towards the partition pin that it drives. The register clock mux,
 # which takes tclk_top in test mode, stands with them.
