@@ -102,6 +102,31 @@ class Shapes:
 # Pieces of one solution
 # ------------------------------------------------------------------------------
 
+def cross_section(wires, x0, y0, x1, y1):
+    """Width of the metal across a piece, where the wire and the enclosures of
+    vias overlap, from the shapes that hold the whole piece."""
+    along_x = y0 == y1 and x0 != x1
+    along_y = x0 == x1 and y0 != y1
+    if not along_x and not along_y:
+        return min(min(shape[5] - shape[3], shape[6] - shape[4]) for shape in wires)
+    centre = y0 if along_x else x0
+    spans = sorted((shape[4], shape[6]) if along_x else (shape[3], shape[5]) for shape in wires)
+    low, high = spans[0]
+    best = None
+    for start, end in spans[1:] + [(float("inf"), float("inf"))]:
+        if start <= high + 1e-6:
+            high = max(high, end)
+            continue
+        if low - 1e-6 <= centre <= high + 1e-6:
+            best = high - low if best is None else max(best, high - low)
+        low, high = start, end
+    return best if best is not None else min(end - start for start, end in spans)
+
+
+# ------------------------------------------------------------------------------
+# Solutions
+# ------------------------------------------------------------------------------
+
 def judge(em_path, shapes, net, limits):
     """Every piece of one rail's solution as (layer, percent, amps, size, x, y), and what was not judged."""
     if not em_path.is_file():
@@ -146,14 +171,7 @@ def judge(em_path, shapes, net, limits):
                      if shape in shapes.at(net, layer0, x1, y1)]
             wires = [shape for shape in found if shape[0] == "wire"]
             if wires:
-                def width(shape):
-                    if y0 == y1 and x0 != x1:
-                        return shape[6] - shape[4]
-                    if x0 == x1 and y0 != y1:
-                        return shape[5] - shape[3]
-                    return min(shape[5] - shape[3], shape[6] - shape[4])
-                wire = min(wires, key=lambda shape: (width(shape), shape[9]))
-                size = width(wire)
+                size = cross_section(wires, x0, y0, x1, y1)
                 percent = 100.0 * amps * 1e3 / (limits[layer0] * size)
                 judged.append((layer0, percent, amps, size, (x0 + x1) / 2, (y0 + y1) / 2))
                 continue
@@ -283,7 +301,7 @@ def main():
         with args.tsv.open("w") as handle:
             handle.write("level\tworkload\trun\tlayer\tnet\tcurrent_ma\tsize\tpercent\tx\ty\n")
             for level, workload, name, layer, net, amps, size, percent, x, y in summary:
-                handle.write(f"{level}\t{workload}\t{name}\t{layer}\t{net}\t{amps * 1e3:.5f}\t{size}\t"
+                handle.write(f"{level}\t{workload}\t{name}\t{layer}\t{net}\t{amps * 1e3:.5f}\t{size:.3f}\t"
                              f"{percent:.3f}\t{x:.2f}\t{y:.2f}\n")
     print()
     print(f"current density: {'FAIL' if failed else 'PASS'}")

@@ -1,11 +1,12 @@
 #!/bin/sh
 # ==============================================================================
 # small_limits.sh
-# Both current checks fail on limits ten times smaller
+# Both current checks fail on limits twenty times smaller
 # ==============================================================================
 
 # The bad input is a copy of the kit's technology LEF with every current
-# limit divided by ten. The same solutions pass with the kit's own limits.
+# limit divided by twenty, since the worst piece stands at under a tenth of
+# its limit. The same solutions pass with the kit's own limits.
 
 for name in PNR_RUN OWN_DIR OWN_TOP OWN_PART OWN_VIEWS OWN_TAPS OWN_POWER_TABLE_fbc_part OWN_POWER_TABLE_fbc_top \
             OWN_SPEF_fbc_part OWN_ACTIVITY_fbc_part PDK_ROOT; do
@@ -20,7 +21,7 @@ out=$OWN_DIR/tests/current_density
 rm -rf $out
 mkdir -p $out/signal
 lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-awk '$1 == "DCCURRENTDENSITY" { $3 = $3 / 10; changed++ } { print } END { exit changed != 13 }' $lef > $out/small.lef
+awk '$1 == "DCCURRENTDENSITY" { $3 = $3 / 20; changed++ } { print } END { exit changed != 13 }' $lef > $out/small.lef
 if [ $? -ne 0 ]; then
   echo "small_limits: $lef does not give the 13 limits expected"
   exit 1
@@ -69,7 +70,7 @@ for limits in $lef $out/small.lef; do
     failed=1
   fi
   if [ $name = small ] && [ $grid -eq 0 -o $signal -eq 0 ]; then
-    echo "small_limits: a check passed limits ten times smaller"
+    echo "small_limits: a check passed limits twenty times smaller"
     failed=1
   fi
 done
