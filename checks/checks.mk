@@ -157,6 +157,15 @@ current-check: checks/grid_model.tcl checks/current_density.tcl checks/current_d
 	  fbc_top:$(OWN_DIR)/current/signal:$(OWN_ACTIVITY_fbc_top) || status=1; \
 	exit $$status
 
+# A picture for the run records, not a check, so own-checks leaves it out.
+# It reads the functional solutions of the last current-check.
+current-picture: checks/current_map.py checks/current_density.py
+	$(PYTHON_EXE) checks/current_map.py --run "$(OWN_RUN)" --def $(OWN_TOP).def --lef $(OWN_VIEWS)/fbc_part.lef \
+	  --part-def $(OWN_PART).def --sram-lefs $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef \
+	  --width 1200 $(OWN_DIR)/current/func $(OWN_DIR)/current/current_density.png
+
+.PHONY: current-picture
+
 # ------------------------------------------------------------------------------
 # Regions of the placed design, channel cells of the final layout too
 # ------------------------------------------------------------------------------
