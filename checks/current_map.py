@@ -332,7 +332,7 @@ row = die.bottom - MARGIN - TEXT_HEIGHT
 label(f"{layer} of the top, {workload} workload, {args.power_scale:g} x power, percent of the limit",
       die.left, row)
 row -= 1.75 * TEXT_HEIGHT
-label(f"solution in {args.folder}" + (f", run {args.run}" if args.run else ""), die.left, row)
+label(f"own current density check, {args.run}" if args.run else "own current density check", die.left, row)
 row -= 1.75 * TEXT_HEIGHT
 label("rings mark the worst piece of the top and of each partition, any layer", die.left, row)
 row -= 2 * TEXT_HEIGHT

@@ -121,10 +121,14 @@ ECO1_OWN = OWN_DIR=build/own_checks_eco1 OWN_TOP=$(ECO1_LAYOUT)/7_final \
 eco1-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN)
 
+# Current density over the released top, for the documents
+eco1-current-picture:
+	$(MAKE) --no-print-directory current-picture $(ECO1_OWN)
+
 eco1-gate-sims:
 	GATE_REVISION=1 $(MAKE) --no-print-directory gate-sims GATE_TOP=$(ECO1_LAYOUT)/7_final.v
 
-.PHONY: eco1-own-checks eco1-gate-sims
+.PHONY: eco1-own-checks eco1-current-picture eco1-gate-sims
 
 # ------------------------------------------------------------------------------
 # Every ECO, for make signoff
