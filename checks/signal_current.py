@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # signal_current.py
-# Clock and busiest signal nets against the kit's limits
+# Clock and signal nets against the kit's limits
 # ==============================================================================
 
 import argparse
@@ -66,7 +66,7 @@ def read_nets(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock and busiest signal nets against the kit's limits")
+    parser = argparse.ArgumentParser(description="Clock and signal nets against the kit's limits")
     parser.add_argument("--tech-lef", type=Path,
                         default=Path(os.environ.get("PDK_ROOT", "/nonexistent")) /
                         "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef")
@@ -128,13 +128,16 @@ def main():
             judged.append((kind, name, driver, capacitance, rate, amps) + worst)
 
         clocks = [net for net in judged if net[0] == "clock"]
-        data = sorted((net for net in judged if net[0] == "data"), key=lambda net: -net[5])[:args.busiest]
+        data = [net for net in judged if net[0] == "data"]
+        busiest = sorted(data, key=lambda net: -net[5])[:args.busiest]
         print()
-        print(f"signal current: {level}, {len(nets)} nets, {len(clocks)} clock nets, "
-              f"the {len(data)} busiest of {sum(net[0] == 'data' for net in judged)} other nets judged; "
-              f"{len(missing)} nets without a clock or activity")
+        print(f"signal current: {level}, {len(nets)} nets, {len(clocks)} clock nets and {len(data)} other nets "
+              f"judged; {len(missing)} nets without a clock or activity")
         if missing:
             print(f"signal current: without a clock or activity: {', '.join(sorted(missing)[:10])}")
+        if busiest:
+            print(f"signal current: the {len(busiest)} busiest other nets carry {busiest[-1][5] * 1e3:.4f} to "
+                  f"{busiest[0][5] * 1e3:.4f} mA, at most {max(net[6] for net in busiest):.2f}% of the limit")
         print("Kind   Net                                 Load (pF)  Edges (M/s)  Current (mA)  Narrowest      "
               "Limit (%)  x (um)     y (um)")
         print("-----  ----------------------------------  ---------  -----------  ------------  -------------  "
