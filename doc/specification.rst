@@ -504,8 +504,17 @@ banks between them and the coefficient SRAMs.
 Utilization is the standard-cell area, scan flops included, plus the area
 of the macros, over the core area of the region. It starts at 62% at the
 floorplan for the partition and for the spine. The plan's first areas use 19 um2 a cell,
-which the first synthesis replaces (section 12). The channels between the
-partition columns hold port buffers and repeaters only and do not count.
+which the first synthesis replaces (section 12). The two channels between
+the partition columns are plain channels and do not count.
+
+A plain channel holds only cells without logic or state for the nets that
+pass through it. These are buffers, inverters and delay buffers (the port
+buffers and repeaters of any stage), the antenna diodes of the partitions'
+pins, and fill and decoupling cells. No logic gate, flop, latch, clock gate,
+multiplexer, tie cell or macro may stand in a channel. Every instance whose
+outline overlaps a channel counts, whatever its LEF class, in the placed
+design and in the final layout of each level, because the clock tree,
+repair, fill and ECO stages add cells of their own.
 
 The following table derives the outline from the plan's cell estimates.
 
@@ -630,6 +639,22 @@ the share is 0.3% for ``fbc_part`` and 1.3% for ``fbc_top`` (3.6 mV and
 15.6 mV of 1.2 V). The partition is fed at all its TopMetal1 pins, so its own
 drop is small, while the top carries the current of every partition from the
 edges. The scan shift workload (50% toggle) is held to the same shares.
+
+The current in every wire and via of both grids must stay at or below the
+kit's limit in both workloads at 1.25 times their power. The limits are the
+DC average current densities of the SG13G2 Process Specification (section
+2.15), which the kit's technology LEF repeats: 1 mA/um of width on Metal1,
+2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1 and 16 mA/um on
+TopMetal2, and 0.4 mA a cut on Via1 to Via4, 1.4 mA on TopVia1 and 10 mA on
+TopVia2. They hold for 11 years at 105 C. The partition is judged fed where
+the top's vias land on its pins, and the top with its partitions as loads,
+fed at its six taps a rail. Every clock and signal net is held to the same
+limits at the average current that its edges draw at 1.2 V and 1.25 times,
+from its load at the slow corner and its rate: twice a period of the fastest
+clock that a clock net carries in any mode, and the functional workload's
+rate for other nets. The whole current of a net is set against the narrowest
+wire and the via of fewest cuts of that net. The kit gives no RMS, peak or
+temperature-derated limit.
 
 12 Sizes and results
 ====================
@@ -760,6 +785,33 @@ grid the final layout shares). The worst drop lies at the spine's west end.
 .. image:: pictures/fbc_top_ir_fixed_vss.png
    :width: 49%
 
+
+12.3 Current density
+--------------------
+
+The following table gives the worst wire or via of each level and workload,
+at 1.25 times the power, and the worst clock and other net, in percent of the
+kit's limit. The figures are from ``make current-check`` at commit c02fe45 on
+the partition and the ECO 1 top of release 1.1 (run record Current density of
+both levels), and the release run of release 1.2 repeated them.
+
+========= ============== =========== ================ ========= =======
+Level     Item           Worst layer Place (um)       Limit (%) Verdict
+========= ============== =========== ================ ========= =======
+fbc_part  grid, func     Metal1      810.76, 714.42   4.82      pass
+fbc_part  grid, shift    Metal1      659.56, 1009.26  2.30      pass
+fbc_part  clock nets     Metal1      623.04, 746.34   26.51     pass
+fbc_part  other nets     Metal1      710.16, 693.42   13.26     pass
+fbc_top   grid, func     TopMetal1   1092.82, 59.77   8.43      pass
+fbc_top   grid, shift    Via1        1111.82, 90.72   4.24      pass
+fbc_top   clock nets     Metal5      1372.32, 1181.04 15.10     pass
+fbc_top   other nets     Metal5      1777.44, 1081.29 9.08      pass
+========= ============== =========== ================ ========= =======
+
+The top's worst piece is the south end of the VDD channel strap, which
+carries its tap's 21.5 mA into the spine. The partition's worst nets are
+clock leaves and its worst grid piece is a Metal1 rail between two via
+stacks.
 
 13 Verification plan
 ====================

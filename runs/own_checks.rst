@@ -7,11 +7,11 @@ Own checks beside the sign-off command
 
 The sign-off command times each level on its own and the top on the
 partition's timing views, and it measures neither the clock tree across the
-hierarchy nor the drop of both levels together. Seven short checks of the
+hierarchy nor the drop of both levels together. Eight short checks of the
 project cover the requirements that it leaves out. Each prints a table and
 ends with a verdict line, and each fails when its target is missed, when an
 input is missing or when a report line cannot be read. ``make own-checks``
-runs all seven, and every one runs even when another fails.
+runs all eight, and every one runs even when another fails.
 
 The following table lists the checks with the figure that each judges.
 
@@ -31,8 +31,14 @@ hold-check    hold_buffers.tcl         hold buffers under 2% of cell area at eac
                                        level and over the whole design
 ir-check      ir_drop.tcl              2% a rail at 1.25 times the power, with the
                                        shares 0.3% and 1.3% at the workload's own
+current-check current_density.tcl,      every wire and via of both grids and every
+              .py, signal_current.tcl, clock and signal net at or below the kit's
+              .py, grid_model.tcl      current limit at 1.25 times the power (run
+                                       record Current density of both levels)
 region-check  floorplan_check.tcl,     utilization of each region and width of
-              regions.py               the channels in the placed design
+              regions.py               the channels in the placed design, and the
+                                       cells in the channels in the placed design
+                                       and the final layout
 antenna-check antenna_strict.py        no marker of the kit's antenna deck, made
                                        strict at run time, on the top's GDS with
                                        the partitions and SRAMs merged in
@@ -78,6 +84,10 @@ toggles every net at half the rate of the 40 ns shift clock.
 
 The region check runs the floorplan check on the placed design of each level
 and reads its utilization and channel lines, so nothing is measured twice.
+Since release 1.2 it also runs the channel part of that check on each level's
+final layout, because the clock tree, repair, fill and ECO stages place cells
+of their own. The cells that a channel may hold are a setting of the check,
+which confirms their functions in the kit's Liberty at every run.
 
 2 Inputs
 ========
@@ -206,7 +216,18 @@ stagger/early_group             ``tclk_p1``'s flops 2.5 ns earlier           5.2
 hold_buffers/renamed_buffers    repair buffers named as hold buffers         4.947% at the partition
 ir_drop/heavy_partitions        partitions of 150 mW in shift                57.84 mV (4.82%) at 1.25x
 regions/wide_channel            u_part1 moved 10 um east                     channel 49.84 um
+regions/logic_in_channel        a NAND of the spine (``_1113_``) moved into  breach named in the final south
+                                the final south channel                      channel
+regions/gate_on_list            sg13g2_nand2_* added to the permitted        sg13g2_nand2_1 and _2, two inputs
+                                buffers                                      each
+current_density/small_limits    every current limit of the kit's LEF         top grid 168.63%, partition nets
+                                divided by 20                                530.16%
+current_density/one_cut         the top's VDD tap via at the channel strap   TopVia2 214.99%
+                                given one cut of 104
 =============================== ============================================ =====================================
+
+The last four tests came with release 1.2 (commit c02fe45); their figures are
+from runs on the release 1.1 layouts.
 
 A missing top power table and a power table of another layout both stop the
 drop check with the file named.
@@ -222,8 +243,8 @@ layers' sheet and via resistance from the kit's technology LEF, as it states
 in its log (the text here once said the flow's RC settings, which it never
 read), and it gave the partition 1.21 mV where the sign-off run gave
 0.98 mV. The top's functional power rests
-on the input activity until its own sign-off run exists. Current density and
-dynamic drop were not analysed.
+on the input activity until its own sign-off run exists. Dynamic drop was not
+analysed, and current density only since release 1.2.
 
 6 Results on the sign-off layouts
 =================================
