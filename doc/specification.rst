@@ -793,7 +793,7 @@ The following table gives the worst wire or via of each level and workload,
 at 1.25 times the power, and the worst clock and other net, in percent of the
 kit's limit. The figures are from ``make current-check`` at commit c02fe45 on
 the partition and the ECO 1 top of release 1.1 (run record Current density of
-both levels), and the release run of release 1.2 repeated them.
+both levels), and the release run of release 1.2 (runs 43 to 45) gave the same.
 
 ========= ============== =========== ================ ========= =======
 Level     Item           Worst layer Place (um)       Limit (%) Verdict

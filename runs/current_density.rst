@@ -20,7 +20,9 @@ The figures below are from ``make current-check`` at commit c02fe45 on the
 layouts of release 1.1 (the partition and the ECO 1 top, with the DEF
 checksums of the release 1.1 record, section 2) and on the release 1.0 top,
 with the sign-off runs' power tables and activity. The release run of
-release 1.2 (record on release 1.2) repeated them from a clean checkout.
+release 1.2 (``make signoff`` at commit c02fe45, runs 43 to 45, record on
+release 1.2) gave the same tables line for line from a clean checkout, and
+the picture in section 5 is drawn from that build.
 
 2 Limits
 ========
@@ -206,7 +208,9 @@ current, the spine's straps little.
 6 Bad inputs
 ============
 
-The check was seen to fail on two bad inputs (``make own-checks-test``).
+The check was seen to fail on two bad inputs (``make own-checks-test``),
+first on the ECO 1 top while it was written, as the table gives, and again
+in the release run on the release 1.0 top (168.43% and 214.78%).
 
 =============================== ============================================ ==================================
 Test                            Bad input                                    Verdict

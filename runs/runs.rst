@@ -55,6 +55,12 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 40  fbc_part   6    release    +0.796   0.0   +0.085 0        0     426,088
 41  fbc_top    6    release    +2.049   0.0   +0.124 0        0     244,677
 42  ECO 1 top  6    release    +0.906   0.0   +0.124 n/a      0     247,245
+43  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+44  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+45  ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
+46  fbc_part   6    release    +0.796   0.0   +0.085 0        0     426,088
+47  fbc_top    6    release    +2.049   0.0   +0.124 0        0     244,677
+48  ECO 1 top  6    release    +0.906   0.0   +0.124 n/a      0     247,245
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
@@ -326,3 +332,13 @@ the release 1.0 top (run 38) and the ECO 1 top (run 39). ``signoff run
 42). The
 routed DEFs of both release 1.0 levels equal release 1.0's byte for byte.
 
+14 Release 1.2
+==============
+
+Runs 43 to 48 are the release run of commit c02fe45, which the record on
+release 1.2 gives in full. The layouts are release 1.1's byte for byte, so
+the figures of the table are too. ``make signoff`` from a clean checkout gave
+SIGNOFF PASS on the partition (run 43), the release 1.0 top (run 44) and the
+ECO 1 top (run 45), with every own check passing, the new current density
+check among them. ``signoff run --release`` on the same build gave SIGNOFF
+PASS on all three (runs 46 to 48).

@@ -9,9 +9,9 @@ beam and direction from two more SRAMs. The top holds the slot and guard timer
 with its schedule SRAM, the forward gain stage, the register port, memory BIST
 and the staggered scan clocks.
 
-![Merged top layout of release 1.1: four partitions and 13 SRAMs](doc/pictures/fbc_top_gds.png)
+![Merged top layout of releases 1.1 and 1.2: four partitions and 13 SRAMs](doc/pictures/fbc_top_gds.png)
 
-The picture is the merged GDS of the release 1.1 top (`make
+The picture is the merged GDS of the release 1.1 top, which release 1.2 keeps (`make
 fbc_top-eco1-picture`, flow/fbc_top/gds_picture.py). The four `fbc_part`
 partitions (blue logic) each hold three 512x32 SRAMs (amber), and the spine
 holds the top's own logic (green) with the 256x32 schedule SRAM at its west
@@ -19,6 +19,24 @@ end. The top's TopMetal1 and TopMetal2 grid and ring are drawn faint under
 the blocks.
 
 ## Releases
+
+Release 1.2 is commit c02fe45. It is release 1.1 with the analysis of
+current density (electromigration) of both power grids and of every clock
+and signal net at both levels, against the kit's limits at 1.25 times the
+power. Every figure is within its limit, so no layout changed, and `make`
+still rebuilds releases 1.0 and 1.1 byte for byte. The region check now
+also judges the cells in the channels of the final layouts, against the
+channel rule that the specification states in section 9, and the
+integration notes give the decoupling capacitance per level for a dynamic
+drop analysis (section 6.4). The run record on current density
+(runs/current_density.rst) gives the method, the worst pieces and what was
+not judged.
+
+![Current density of the top's TopMetal1, functional workload at 1.25 times the power](doc/pictures/current_density.png)
+
+The picture maps the worst layer of the top (TopMetal1) in the functional
+workload by share of its limit (`make eco1-current-picture`), with the
+worst piece of the top and of each partition marked.
 
 Release 1.1 is commit 7be4455. It is release 1.0 (commit 1316aa0)
 with ECO 1, which adds the sticky STATUS.TX_SAT[3:0] flags, set when the
@@ -35,23 +53,24 @@ after.
 ## Targets and results
 
 The following table holds each target of the specification against the
-measured figure of release 1.1. Every figure comes from the release run:
+measured figure of release 1.2. Every figure comes from the release run:
 `make signoff` and `make handoff` from a clean checkout of commit
-7be4455 (sign-off runs 37 to 39, with the own checks and the
+c02fe45 (sign-off runs 43 to 45, with the own checks and the
 simulations on the final netlists of the same build), and `signoff run
---release` on the three configurations on that build (runs 40 to 42). The
-release record (runs/release_1_1.rst) gives the reports' lines. Top figures
-are the ECO 1 top's.
+--release` on the three configurations on that build (runs 46 to 48). The
+release record (runs/release_1_2.rst) gives the reports' lines. Top figures
+are the ECO 1 top's. The layouts are release 1.1's byte for byte, so every
+figure that release 1.1 measured is the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 checks | runs 37, 40 |
-| Sign-off, release 1.0 top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 checks | runs 38, 41 |
-| Sign-off, release 1.1 top (ECO 1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks; with `--release`, 32 checks | runs 39, 42 |
-| ECO 1 frozen figures | cells_moved 0, cells_added at most 330, cells_removed at most 63, nets_rerouted at most 900 | 0 moved, 301 added, 63 removed, 0 resized, 775 nets rerouted | run 39 |
-| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +0.906 ns, flat +0.796 ns | runs 37, 39, own flat timing |
-| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | runs 37, 39, own flat timing |
-| Hold, typical corner, every mode | WNS >= 0 | partition +0.170 ns, top +0.217 ns, flat +0.162 ns | runs 37, 39, own flat timing |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks; with `--release`, 30 checks | runs 43, 46 |
+| Sign-off, release 1.0 top | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release`, 31 checks | runs 44, 47 |
+| Sign-off, release 1.1 top (ECO 1) | SIGNOFF PASS | SIGNOFF PASS, 31 checks; with `--release`, 32 checks | runs 45, 48 |
+| ECO 1 frozen figures | cells_moved 0, cells_added at most 330, cells_removed at most 63, nets_rerouted at most 900 | 0 moved, 301 added, 63 removed, 0 resized, 775 nets rerouted | run 45 |
+| Setup, slow corner, every mode | WNS >= 0 | partition +0.796 ns, top +0.906 ns, flat +0.796 ns | runs 43, 45, own flat timing |
+| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | runs 43, 45, own flat timing |
+| Hold, typical corner, every mode | WNS >= 0 | partition +0.170 ns, top +0.217 ns, flat +0.162 ns | runs 43, 45, own flat timing |
 | RX and TX port registers | within 300 ps of the mean | at most 81 ps from the mean over all registers | own flat timing |
 | Clock insertion from core_clk | at most 5.1 ns | 2.616 ns (slow) | own clock check |
 | Clock skew across all flops | at most 0.7 ns | 0.589 ns (slow) | own clock check |
@@ -59,21 +78,24 @@ are the ECO 1 top's.
 | Hold buffers | under 2% of cell area | 0.367% partition, 0.602% top | own hold check |
 | Static IR drop, functional, 1.25x | 2% a rail, shares 0.3% and 1.3% at 1x | 1.530% in all; top 14.69 mV against 15.60 mV | own IR check |
 | Static IR drop, scan shift, 1.25x | 2% a rail | 0.637% | own IR check |
-| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.54% | runs 37, 39 |
+| Current density, power grids, functional, 1.25x | every wire and via at most 100% of the kit's limit | partition 4.82% (Metal1 rail), top 8.43% (TopMetal1 channel strap at its south tap) | own current density check |
+| Current density, power grids, scan shift, 1.25x | every wire and via at most 100% | partition 2.30%, top 4.24% (Via1) | own current density check |
+| Current density, clock and signal nets, 1.25x | every net at most 100% | clock nets 26.51% (partition leaf on Metal1 0.16 um), 15.10% at the top; other nets 13.26% and 9.08% | own current density check |
+| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.087%, 0.54% | runs 43, 45 |
 | Antennas across the partition edges | no marker | 0 markers, kit's deck made strict | own antenna check |
 | Global routing overflow | 0 | 0 tracks at both levels | release 1.0 run; ECO 1 routes incrementally |
 | RX to TX latency | at most 9 cycles | 8 cycles | bench run workload |
 | Coefficient swap | at most 32 cycles | 12 cycles | bench run tdd |
 | Stream rate | at least 61.44 Msps | 62.5 Msps | bench run workload |
-| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2; 5,200,100 um2 (2,204.64 x 2,358.72 um) | runs 37, 39 |
+| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2; 5,200,100 um2 (2,204.64 x 2,358.72 um) | runs 43, 45 |
 | Utilization at the floorplan, the specification's starting figure | 62% (cells with their scan twins and the macros, over the region) | partition 61.8% (633,694 um2 in 1,015.68 x 1,009.26 um), spine 62.5% (216,249 um2 of cells and the 49,488 um2 SRAM in 2,084.64 x 204.12 um) | log lines of the floorplan stages in the release run (flow/fbc_part/floorplan.tcl, flow/fbc_top/floorplan.tcl) |
 | Utilization at placement | 62% +- 4% | partition 63.9%, spine 65.3% | own region check (checks/floorplan_check.tcl) on the placed designs of the release run |
-| Channels | at most 40 um, buffers only | 39.84 um; one delay buffer of release 1.0 in the south channel (integration notes, section 12) | own region check, CI floorplan check, run record on ECO 1 |
-| DRC and LVS | clean | 0 violations, clean at both levels and on the ECO 1 top | runs 37 to 39 |
+| Channels | at most 40 um; buffers, inverters, delay buffers, partition diodes, fill and decap only | 39.84 um; in the final layouts 165 buffers, one delay buffer, 4 diodes and fill in the south channel, fill in the north | own region check on the placed and final layouts, CI floorplan check |
+| DRC and LVS | clean | 0 violations, clean at both levels and on the ECO 1 top | runs 43 to 45 |
 | Scan, BIST and reset X simulations on the final netlists | pass | pass on both tops; chain 1 shifted at 960 flops after ECO 1 (952 before) | make gate-sims, make eco1-gate-sims |
 | Hand-off views read back | pass | pass, 180 arcs within 4.34 ps of flat timing | make handoff |
-| Coverage | 90% of lines and branches | 98.9%, 98.7% (patched RTL) | run 39 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (patched RTL) | run 39 |
+| Coverage | 90% of lines and branches | 98.9%, 98.7% (patched RTL) | run 45 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (patched RTL) | run 45 |
 | Equivalence of the ECO 1 netlist | proved | equivalent to the patched RTL | make equiv-fbc_top_eco1 |
 
 Cell counts (TAPS = 6): 25,722 a partition and 11,591 of the top's own logic
@@ -81,16 +103,23 @@ at synthesis of release 1.1, buffers and ties aside (26,714 and 12,092 with
 them), against the planned 28,000 and 16,000. No function was added or cut
 to reach a size.
 
-Release 1.1 is signed off: in the release run the partition, the release
+Release 1.2 is signed off: in the release run the partition, the release
 1.0 top and the ECO 1 top gave SIGNOFF PASS, also with `--release`, every
-own check passed on both tops and every simulation on the final netlists
-passed. signoff/pending is empty. What stays open is listed in the
-integration notes, section 12: the extraction rules are nominal and scaled to
-the corners, the schedule SRAM leads its registers by 0.33 ns against the
-plan's 0.7 ns (restated in the specification, section 10), 188 of the top's
-6,603 RTL comparison points rest on random simulation, current density and
-dynamic drop were not analysed, one delay buffer of release 1.0 stands in
-the south channel, and ECO 1 added three leaf buffers to the clock tree.
+own check passed on both tops, the current density check among them, and
+every simulation on the final netlists passed. The same build caught every
+bad input of the own checks, the simulations and the hand-off check. CI
+passed on commit c02fe45. signoff/pending is empty. What stays open is
+listed in the integration notes, section 12: the extraction rules are
+nominal and scaled to the corners, the schedule SRAM leads its registers by
+0.33 ns against the plan's 0.7 ns (restated in the specification, section
+10), 188 of the top's 6,603 RTL comparison points rest on random simulation,
+dynamic drop was not analysed, the kit gives its current limits for 105 C
+only and with no RMS or peak figure, read in the LEF's own unit for cut
+layers the top's rail via stacks would stand at 171%, and ECO 1 added three
+leaf buffers to the clock tree.
+
+Release 1.1 (commit 7be4455) was signed off in its own release run (sign-off
+runs 37 to 42, record on release 1.1).
 
 Release 1.0 is commit 1316aa0, signed off in its own release run (sign-off
 runs 29 to 32, record on release 1.0). The RTL is frozen at commit f20695d
@@ -107,7 +136,9 @@ clean checkout, then applies ECO 1 to its routed top, runs the whole sign-off
 of the partition, the release 1.0 top and the ECO 1 top
 (signoff/fbc_top_eco1.toml), and runs the own checks (`make own-checks`,
 `make eco1-own-checks`) and the simulations on the final netlists (`make
-gate-sims`, `make eco1-gate-sims`).
+gate-sims`, `make eco1-gate-sims`). The own checks include the current
+density check (`make current-check`); `make decap-table` prints the
+decoupling capacitance of the final layouts.
 
 ECO 1 has its own targets: `make eco1-sources` applies the patches of
 eco/eco1/ to a copy of the released RTL, bench and model under
