@@ -31,7 +31,8 @@ hold-check    hold_buffers.tcl         hold buffers under 2% of cell area at eac
                                        level and over the whole design
 ir-check      ir_drop.tcl              2% a rail at 1.25 times the power, with the
                                        shares 0.3% and 1.3% at the workload's own
-current-check current_density.tcl,      every wire and via of both grids and every
+                                       power
+current-check current_density.tcl,     every wire and via of both grids and every
               .py, signal_current.tcl, clock and signal net at or below the kit's
               .py, grid_model.tcl      current limit at 1.25 times the power (run
                                        record Current density of both levels)
