@@ -63,3 +63,19 @@ fbc_top_eco1,setup_slack_ns,0.905576
 fbc_top_eco1,synth_cells,12092
 fbc_top_eco1,timed_endpoints,22206
 fbc_top_eco1,wire_length_um,1.11142e+06
+fbc_top_eco2,bench_rx_tx_latency_cycles,8
+fbc_top_eco2,bench_stream_msps,62.5
+fbc_top_eco2,bench_swap_cycles,12
+fbc_top_eco2,cell_area_um2,251668
+fbc_top_eco2,core_area_um2,4.66492e+06
+fbc_top_eco2,die_area_um2,5.20013e+06
+fbc_top_eco2,excepted_endpoints,732
+fbc_top_eco2,exceptions,46
+fbc_top_eco2,hold_slack_ns,0.123556
+fbc_top_eco2,max_delays_ns,8
+fbc_top_eco2,period_ns,8
+fbc_top_eco2,power_mw,152.125
+fbc_top_eco2,setup_slack_ns,0.905576
+fbc_top_eco2,synth_cells,12092
+fbc_top_eco2,timed_endpoints,22206
+fbc_top_eco2,wire_length_um,1.11501e+06
