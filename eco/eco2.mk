@@ -190,6 +190,7 @@ ECO2_OWN = OWN_DIR=build/own_checks_eco2 OWN_TOP=$(ECO2_TOP)/7_final OWN_PART=$(
 
 eco2-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO2_OWN)
+	$(MAKE) --no-print-directory eco2-grid-check
 
 eco2-gate-sims:
 	GATE_REVISION=1 $(MAKE) --no-print-directory gate-sims GATE_TOP=$(ECO2_TOP)/7_final.v GATE_PART=$(ECO2_PART)/7_final.v
@@ -266,5 +267,29 @@ eco2-spare-map: $(ECO2_PART)/7_final.odb $(ECO2_TOP)/7_final.odb
 	  eco/eco2/spares_fbc_top.tsv doc/pictures/spares_fbc_top.png --reach 165 --title "Top, ECO 2: 23 spare clusters"
 
 ECO_CHECKS += eco2-spare-check
+
+# ------------------------------------------------------------------------------
+# Supply grid against the release
+# ------------------------------------------------------------------------------
+
+# Every VDD and VSS wire, via and pin shape of each level's ECO 2 layout must
+# equal its release's: ECO 2 only adds cells to the fill, and the sign-off
+# frozen check does not hold the grid. A step of the ECO 2 own checks.
+eco2-grid-check: $(ECO2_PART)/7_final.odb $(ECO2_TOP)/7_final.odb
+	@mkdir -p build/checks/grid
+	python3 checks/grid_compare.py fbc_part build/fbc_part/7_final.def $(ECO2_PART)/7_final.def \
+	  > build/checks/grid/fbc_part.txt || { cat build/checks/grid/fbc_part.txt; exit 1; }
+	cat build/checks/grid/fbc_part.txt
+	python3 checks/grid_compare.py fbc_top $(ECO1_LAYOUT)/7_final.def $(ECO2_TOP)/7_final.def \
+	  > build/checks/grid/fbc_top.txt || { cat build/checks/grid/fbc_top.txt; exit 1; }
+	cat build/checks/grid/fbc_top.txt
+
+# The comparison fails on the partition with one grid via removed or moved
+grid-compare-test: $(ECO2_PART)/7_final.odb
+	sh tests/grid_compare/via_removed.sh build/checks/bad_inputs/grid_compare
+
+CI_ECO_STEPS += grid-compare-test
+
+.PHONY: eco2-grid-check grid-compare-test
 
 .PHONY: eco2-spare-check spare-plan-test eco2-spare-map
