@@ -8,6 +8,18 @@ SHELL       := /bin/bash
 
 LEVELS := fbc_part fbc_top
 
+# A dry run (-n), a question (-q) or a touch (-t) still runs every recipe line
+# that calls $(MAKE), and here those lines start layout, sign-off and check
+# runs. Such a run of a goal whose recipe calls $(MAKE) is refused.
+RECURSIVE_GOALS := signoff ci handoff own-checks eco1-own-checks eco2-own-checks \
+  eco1-gate-sims eco2-gate-sims eco2-decap-table eco2-current-derate eco1-current-picture
+DRY_FLAGS := $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))$(findstring q,$(filter-out -%,$(firstword $(MAKEFLAGS))))$(findstring t,$(filter-out -%,$(firstword $(MAKEFLAGS))))
+ifneq (,$(DRY_FLAGS))
+ifneq (,$(filter $(RECURSIVE_GOALS),$(MAKECMDGOALS)))
+$(error make -$(DRY_FLAGS) would still start the runs inside $(filter $(RECURSIVE_GOALS),$(MAKECMDGOALS)): run it without -n, -q or -t)
+endif
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
