@@ -34,14 +34,14 @@ include eco/eco2.mk
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
-# Whole sign-off runs, one at a time, with the threads of the machine's share
 # Whole sign-off runs. make signoff runs its configurations side by side on
 # the machine's 15 cores. A top starts only when its partition's run has
-# ended, because the top's LVS and level checks read that run's report. The
-# ECO 2 top is the longest run (its DRC deck works through the decoupling
-# cells of all five layouts); its thread count is held to 5, since the
-# deck's processes take up to 9 GB each and more of them side by side ran
-# out of the machine's 47 GB.
+# ended, because the top's LVS, DRC and level checks read that run's report:
+# with a passing report the partition is a black box there, and without one
+# the DRC deck works through all four partitions (2 h 53 min and processes of
+# up to 7.5 GB in run 52, against 14 min and at most 1.33 GB in run 56, both
+# on the ECO 2 top). With three runs side by side (runs 55 to 57), the largest
+# process was 2.3 GB and the machine used at most 10.1 GB of its 47.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_WHOLE = signoff run -j $(SIGNOFF_THREADS)
 SIGNOFF_SIDE_fbc_part      := 5

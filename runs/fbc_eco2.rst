@@ -204,11 +204,39 @@ Hold buffers, partition / top        0.367% / 0.602%   0.367% / 0.602%
 Power, partition (mW)                33.303            33.319
 ==================================== ================= =================
 
-The sign-off drop of the partition rose from 0.087% to 0.203% (2.43 mV). The
-sign-off solver ties the partition to the supply at its pins as before;
-what in the ECO changed the figure was not traced, and the own solver,
-which the block is judged by (integration notes, section 6.1), moved by
-0.001%. The figure stays far under the partition's 0.3% share.
+The sign-off drop of the partition rose from 0.087% to 0.203% (VDD, 1.04 to
+2.43 mV); VSS stayed at 0.96 to 0.98 mV. The grid did not change: the grid
+comparison (checks/grid_compare.py, ``make eco2-grid-check``, a step of the
+ECO 2 own checks) finds all 20,985 VDD and VSS wires, vias and pin shapes of
+the partition and all 15,109 of the top equal to the release's, and their via
+definitions too. Its test (tests/grid_compare/via_removed.sh) fails it on a
+copy of the ECO 2 partition's DEF with one VSS Via4 array removed, and on one
+with a VDD via moved by one database unit.
+
+Run 57 read the released partition's drop again (power and drop checks
+alone), so that both solutions could be compared node by node with run 53's.
+The sign-off solver builds its Metal1 network from the rails and from the
+supply pin shapes of the cells on them. A fill cell of the release
+(sg13g2_fill_2) has only a rail-wide pin; a decoupling cell's VDD pin has,
+besides its rail, three Metal1 fingers 0.26 to 0.94 um wide that reach 1.8
+to 2.5 um into the cell. The network grew from 146,104 to 229,555 resistors
+(Metal1 alone from 131,767 to 215,218). The worst VDD point moved from
+(440.6, 877.0) um to (444.0, 929.9) um. On the rail at y = 929.88 um, five
+sg13g2_decap_8 cells (decap_15659 to decap_15663, x = 495.4 to 512.2 um)
+now lie between the worst point and the rail's Via1 stack at x = 508.4 um.
+Run 53's current file leads the 42 uA of that rail section through nodes at
+y = 929.14 and 930.56 um, inside decap_15659's fingers, rather than along the
+rail, and the drop rises by 1.64 mV over those 14 um, against 0.03 mV in
+run 57: about 41 ohm, where the rail's own resistance is about 4 ohm. An
+unchanged register there (u_est_store.store_est_q[2][13]) went from 0.70 to
+2.39 mV. In the layout the rail is continuous: its special wire is the
+release's, and the decoupling cells' own rails abut along it. The own drop
+check, which judges the block (integration notes, section 6.1) and adds the
+top's and the partition's drops at 1.25 times the power, moved by 0.001%;
+its partition figures were not compared node by node. The rise is therefore the sign-off solver's reading of the decoupling cells'
+pins, not a change of the grid, and the ECO script stands. No solver run
+with those decoupling cells taken out was made to confirm it. The figure
+stays far under the partition's 0.3% share.
 
 7 Runs that failed or were cut
 ==============================
@@ -238,8 +266,23 @@ which the block is judged by (integration notes, section 6.1), moved by
   minutes, 19:16 to 20:05 UTC on 24 December) and gave ``SIGNOFF PASS
   fbc_part_eco2: 31 passed; not applicable: rebuilt, levels, faults``, its
   record check comparing with the committed row. Run 54, the top with
-  ``--record`` after it (eight threads, started 20:05 UTC), had not ended
-  when this record was written.
+  ``--record`` after it (eight threads, started 20:05 UTC), ended with the
+  working session at 20:20 UTC in its DRC check, after 27 checks had
+  passed.
+- Run 55 (24 December, 21:19 to 21:28 UTC, six threads) judged the top with
+  ``--record`` and every check but DRC and mutants, after run 53: SIGNOFF
+  PARTIAL with 29 checks passed, LVS and the level check among them, and
+  the top's 16 figures written to runs/signoff.csv (power 152.125 mW, the
+  partitions counted; commit 3d41d5a).
+- Run 56 (21:19 to 21:33 UTC, eight threads) judged the top's DRC alone:
+  PASS, 3 of 3 items, in 14 minutes 16 seconds, with the partition a black
+  box passed in run 53's report. The largest deck process took 1.33 GB. Run
+  52's DRC had no passing partition report to read, so its deck worked
+  through all four partitions' decoupling cells; that is why it took 2
+  hours 53 minutes and processes of 4.9 and 7.5 GB.
+- Run 57 (21:23 to 21:30 UTC, two threads) read the released partition's
+  power and drop again for the comparison in section 6 (33.303 mW, VDD drop
+  1.04 mV, 0.087%).
 - A dry run of ``make signoff`` (make -n) in the working build executed its
   recursive steps and started four sign-off runs, which were stopped; they
   emptied the report folders of run 51. At the same time an own check's
@@ -262,14 +305,18 @@ inputs among its steps, and passed in 34 minutes 12 seconds (beside run
 
 - The release run of release 1.3 from a clean checkout: ``make signoff``
   with all five configurations and every own check, ``make handoff`` and
-  ``signoff run --release`` on each configuration. The top's sign-off run
-  took 3 hours 3 minutes in run 52, 2 hours 53 minutes of it in the DRC
-  deck over the decoupling cells of all five layouts, and the release did
-  not fit in the session. The ECO 2 top has no passing sign-off run yet.
+  ``signoff run --release`` on each configuration; the record on release
+  1.3 gives it. The ECO 2 top had no whole passing sign-off run before it:
+  run 52 failed, runs 50 and 54 were cut, and runs 55 and 56 together
+  passed every check but mutants, in two runs.
 - ``make own-checks-test`` on the build at commit 128df97 caught 12 of its
   15 bad inputs; the three current density cases need the release sign-off
   runs' power tables, which that build did not have, so they did not run
   there. They ran in the release 1.2 run.
 - The decap test of section 1 was made on the partition only, not on the
-  top; the top's ECO 2 layout passed the sign-off command's DRC check
-  (run 52).
+  top. The top's ECO 2 layout did not pass the sign-off DRC check in run 52:
+  that check failed when a deck process was killed (section 7). Until run
+  56, on 24 December, no DRC run had judged the top's ECO 2 layout in full,
+  and the decoupling cells' Metal1 clearance at the top rested on the
+  placement rule alone (no signal Metal1 or Via1 within 0.22 um). Run 56's
+  DRC passed it, with the partition judged by its own run 53.

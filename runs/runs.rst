@@ -66,6 +66,10 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 51  ECO 2 part 6    sign-off   +0.794   0.0   +0.085 n/a      0     434,166
 52  ECO 2 top  6    sign-off   +0.906   0.0   +0.124 n/a      n/a   251,668
 53  ECO 2 part 6    sign-off   +0.794   0.0   +0.085 n/a      0     434,166
+54  ECO 2 top  6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+55  ECO 2 top  6    partial    +0.906   0.0   +0.124 n/a      n/a   251,668
+56  ECO 2 top  6    DRC only   n/a      n/a   n/a    n/a      0     n/a
+57  fbc_part   6    drop only  n/a      n/a   n/a    n/a      n/a   n/a
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -75,7 +79,13 @@ run 50 was stopped, and run 52 failed DRC, LVS and the level check for
 causes outside the layout (run record on ECO 2, section 7). Run 53 repeated
 the partition without ``--record`` and gave SIGNOFF PASS with 31 checks, the
 record check among them. The area counts the spare cells, not the
-decoupling cells. Run 54 repeats the top after it.
+decoupling cells. Run 54 repeated the top after it and ended with its
+session in the DRC check. Run 55 judged the top with ``--record`` and every
+check but DRC and mutants (29 passed, SIGNOFF PARTIAL) and wrote its row of
+runs/signoff.csv; run 56 judged its DRC alone and passed it in 14 minutes,
+with the partition a black box passed in run 53. Run 57 read the released
+partition's power and drop again, for the comparison of the sign-off drop in
+the run record on ECO 2, section 6.
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
 the schedule SRAM wrapper and the partition's ports, and are the netlists in

@@ -25,20 +25,25 @@ with ECO 2, which puts clusters of spare cells, for a later metal-only fix,
 and the kit's decoupling cells into the fill of the routed layouts of both
 levels, with no released cell moved or resized and no logic changed
 (run record on ECO 2, runs/fbc_eco2.rst; specification, sections 9.1, 11
-and 12.4). The ECO 2 partition gave SIGNOFF PASS in development run 51.
-The ECO 2 top's run 52 passed 28 checks, the frozen figures and goals among
-them, and failed three for causes outside the layout: a DRC process was
-killed when the machine ran out of memory under a stray run, and the LVS
-and level checks found no passing report of the partition, which that
-stray run had overwritten (run record, section 7). Run 53 repeated the
-partition with SIGNOFF PASS and 31 checks, and run 54 repeats the top; the
-top is not signed off until that run passes. Every own check, the final-netlist
-simulations, the netlist proofs against release 1.1 and the hand-off
-read-back passed on the build of commit 128df97, whose routed DEFs are the
-ones those runs judged. The release run from a clean checkout has not been
-made: the top's sign-off run takes two to three hours with the decoupling
-cells, and did not fit in the working session. Until then release 1.2 is
-the signed-off release.
+and 12.4). The ECO 2 partition gave SIGNOFF PASS in development runs 51
+and 53. The ECO 2 top has no whole passing run yet. Run 52 failed DRC, LVS
+and the level check because the partition's passing report had been
+overwritten by a stray run: without it the top's DRC deck worked through
+all four partitions, and one of its processes was killed when the machine
+ran out of memory (run record, section 7). So the ECO 2 top's DRC did not
+pass in run 52, and until run 56 no DRC run had judged the top's ECO 2
+layout in full: the decoupling cells' Metal1 clearance at the top rested
+on the placement rule alone. Run 56 passed the top's DRC, with the
+partition judged by its own run 53, and run 55 passed every other check
+but mutants and wrote the top's record row. The supply grid of both ECO 2
+layouts equals the release's shape for shape (`make eco2-grid-check`);
+the partition's sign-off drop rose from 0.087% to 0.203% because the
+sign-off solver reads current through the decoupling cells' pin fingers
+(run record, section 6). Every own check, the final-netlist simulations,
+the netlist proofs against release 1.1 and the hand-off read-back passed
+on the build of commit 128df97, whose routed DEFs are the ones those runs
+judged. The release run from a clean checkout has not been made yet;
+until it passes, release 1.2 is the signed-off release.
 
 | ECO 2 item | Goal or rule | Figure (development runs) | Source |
 |---|---|---|---|
@@ -47,6 +52,7 @@ the signed-off release.
 | Decoupling capacitance | decaps in the fill, clear of routed Metal1 | 589.45 pF a partition (17,138 cells), 463.37 pF the top (12,643), 2,821.16 pF the chip; leakage 2.97 and 2.34 uW (slow) | `make eco2-decap-figures` |
 | Frozen figures, partition | moved, resized, removed 0; added at most 672; rerouted at most 336 | 0, 0, 0, 672, 271 | run 51 |
 | Frozen figures, top | moved, resized, removed 0; added at most 368; rerouted at most 184 | 0, 0, 0, 368, 144 (goals check passed; the run as a whole did not) | run 52 |
+| Supply grid | every VDD and VSS wire, via and pin shape as released | equal: 20,985 shapes (partition), 15,109 (top) | `make eco2-grid-check` |
 | Counts apart | spare and decoupling cells counted apart from the design's own | hold buffers 0.367% and 0.602% of the own cell area (unchanged); utilization with the macros 64.90% own, 84.71% with spares and decaps (partition) | own hold and decap checks |
 
 ![Spare clusters of the partition, ECO 2](doc/pictures/spares_fbc_part.png)
@@ -187,7 +193,9 @@ eco2-spare-check` (the spare cover), `make eco2-decap-figures` and `make
 eco2-spare-map` judge and describe them. `make signoff` now also signs off
 the ECO 2 partition and top (signoff/fbc_part_eco2.toml,
 signoff/fbc_top_eco2.toml), each top after its partition, and runs their own
-checks; it takes about four hours, most of it in the ECO 2 top's DRC.
+checks. Each top's run starts when its partition's run has ended, since
+the top's DRC, LVS and level checks treat the partition as a black box only
+when its own run has passed.
 
 `make handoff` writes the hand-off views of the partition and of the top
 into build/handoff/fbc_part/ and build/handoff/fbc_top/ and then reads them
