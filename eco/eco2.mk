@@ -293,3 +293,12 @@ CI_ECO_STEPS += grid-compare-test
 .PHONY: eco2-grid-check grid-compare-test
 
 .PHONY: eco2-spare-check spare-plan-test eco2-spare-map
+
+# The README's picture of release 1.3: the merged ECO 2 top, drawn as the
+# release 1.1 top was (partitions, SRAMs and logic; filler and decoupling
+# cells are not drawn, spare cells count as logic)
+fbc_top-eco2-picture: flow/fbc_top/gds_picture.py $(ECO2_TOP)/7_final.gds
+	mkdir -p $(ECO2_TOP)/pictures
+	$(PYTHON_EXE) $< $(ECO2_TOP)/7_final.gds $(ECO2_TOP)/pictures/fbc_top_gds.png 1200
+
+.PHONY: fbc_top-eco2-picture
