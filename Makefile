@@ -189,16 +189,53 @@ gate-sims-test:
 CI_FLOW      ?=
 SIGNOFF_FLOW ?=
 
-# Every step runs, so that one failure still shows the others' results.
+# CI runs its steps in lanes side by side, each lane's steps in order, every
+# run at its own pinned thread count. The bench lanes read only the RTL. The
+# build lane makes every layout that the later lanes read; the check and
+# proof lanes start when it ends, and if it failed they run one after another,
+# so that no two lanes rebuild the same file. CI_PREP names the files that
+# lanes of both kinds read, made before the lanes start. The ECO makefiles add
+# their steps to the lanes.
+CI_PREP         ?=
+CI_BENCH_ECO    ?=
+CI_BUILD_ECO    ?=
+CI_CHECKS_ECO   ?=
+CI_PROOFS_ECO   ?=
+CI_PROOFS_ECO2  ?=
+
+# Every step runs, so that one failure still shows the others' results. Each
+# step's output goes to build/ci/LANE.STEP.log, its tail is printed if it
+# fails, and each step's time is printed.
 ci: tools-check
-	failed=""; \
-	if [ -z "$(CI_FLOW)" ]; then echo "ci: no layout targets in CI_FLOW"; failed=" flow"; fi; \
-	for step in bench synth "$(CI_FLOW)" layout-check early floorplan-check equiv $(CI_ECO_STEPS); do \
-	  [ -n "$$step" ] || continue; \
-	  echo "ci: $$step"; \
-	  $(MAKE) -k $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	rm -rf build/ci; mkdir -p build/ci; \
+	if [ -z "$(CI_FLOW)" ]; then echo "ci: no layout targets in CI_FLOW"; echo flow >> build/ci/failed; fi; \
+	start=$$(date +%s); \
+	step() { local lane=$$1 s=$$(date +%s) log; shift; \
+	  log=build/ci/$$lane.$$(echo "$$1" | cut -d' ' -f1 | tr '/' '_').log; \
+	  if $(MAKE) -k $$1 > $$log 2>&1; then \
+	    echo "ci: $$lane: $$1: passed in $$(( $$(date +%s) - s )) s"; \
+	  else \
+	    echo "ci: $$lane: $$1: FAILED in $$(( $$(date +%s) - s )) s, log $$log:"; tail -30 $$log; \
+	    echo "$$1" >> build/ci/failed; \
+	  fi; }; \
+	lane() { local name=$$1 s; shift; for s in "$$@"; do if [ -n "$$s" ]; then step $$name "$$s"; fi; done; }; \
+	if [ -n "$(CI_PREP)" ]; then lane prep "$(CI_PREP)"; fi; \
+	lane bench_part bench-fbc_part & \
+	lane bench_top bench-fbc_top & \
+	lane bench_eco $(CI_BENCH_ECO) & \
+	lane build synth "$(CI_FLOW)" $(CI_BUILD_ECO); \
+	if [ -s build/ci/failed ]; then \
+	  lane checks layout-check early floorplan-check $(CI_CHECKS_ECO); \
+	  lane proofs equiv $(CI_PROOFS_ECO); \
+	  lane proofs_eco2 $(CI_PROOFS_ECO2); \
+	else \
+	  lane checks layout-check early floorplan-check $(CI_CHECKS_ECO) & \
+	  lane proofs equiv $(CI_PROOFS_ECO) & \
+	  lane proofs_eco2 $(CI_PROOFS_ECO2) & \
+	fi; \
+	wait; \
+	echo "ci: all lanes ended in $$(( $$(date +%s) - start )) s"; \
+	if [ -s build/ci/failed ]; then echo "ci: failed: $$(tr '\n' ' ' < build/ci/failed)"; exit 1; fi; \
 	echo "ci: passed"
 
 # The released levels are rebuilt first, then each ECO on its released

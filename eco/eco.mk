@@ -165,7 +165,11 @@ layout-check-eco1:
 	done; \
 	exit $$failed
 
-CI_ECO_STEPS := bench-fbc_top_eco1 layout-check-eco1 equiv-fbc_top_eco1
+# The patched RTL is read by the ECO's bench and by its synthesis.
+CI_PREP        += $(ECO1_SRC)/stamp
+CI_BENCH_ECO   += bench-fbc_top_eco1
+CI_CHECKS_ECO  += layout-check-eco1
+CI_PROOFS_ECO  += equiv-fbc_top_eco1
 
 .PHONY: layout-check-eco1
 

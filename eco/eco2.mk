@@ -238,7 +238,10 @@ ECO_CHECKS += equiv-eco2
 # Continuous integration of the ECO
 # ------------------------------------------------------------------------------
 
-CI_ECO_STEPS += fbc_part-eco2 equiv-fbc_part_eco2 equiv-netlists-test
+# The netlist proofs' bad inputs read the ECO 1 top's final layout, which the
+# build lane makes.
+CI_BUILD_ECO   += fbc_part-eco2 $(ECO1_LAYOUT)/7_final.odb
+CI_PROOFS_ECO2 += equiv-fbc_part_eco2 equiv-netlists-test
 
 # ------------------------------------------------------------------------------
 # Spare cell cover and map
@@ -288,7 +291,7 @@ eco2-grid-check: $(ECO2_PART)/7_final.odb $(ECO2_TOP)/7_final.odb
 grid-compare-test: $(ECO2_PART)/7_final.odb
 	sh tests/grid_compare/via_removed.sh build/checks/bad_inputs/grid_compare
 
-CI_ECO_STEPS += grid-compare-test
+CI_CHECKS_ECO  += grid-compare-test
 
 .PHONY: eco2-grid-check grid-compare-test
 
