@@ -933,11 +933,11 @@ place. The sign-off configurations keep the released outline, pins, ports,
 placement, clock tree and logic ([frozen]), with the spare flops alone
 excepted from the clock tree and logic items, because they are new
 registers that join no tree. The goals were set from the plan before the
-first run. The following table gives the frozen figures (development
-sign-off runs 51 and 52 on the layouts of commit 128df97). Run 51 gave
-SIGNOFF PASS; run 52 passed its frozen and goals checks but failed DRC, LVS
-and the level check for causes outside the layout (run record on ECO 2,
-section 7), so the ECO 2 top is not yet signed off.
+first run. The following table gives the frozen figures of the release
+1.3 run (sign-off runs 69 and 72, on the same layouts byte for byte as the
+development runs 51 and 52, which gave the same figures). Both levels gave
+SIGNOFF PASS there and with ``--release`` (runs 74 and 77; record on
+release 1.3).
 
 ================ ==================== ======== ==================== ========
 Figure           Partition goal       Measured Top goal             Measured
@@ -952,8 +952,8 @@ nets_rerouted    at most 336          271      at most 184          144
 The sign-off command counts neither filler nor decoupling cells, so the
 cells added are the spare cells alone. The following table gives the
 figures before (release 1.2) and after ECO 2. Sign-off figures are the
-runs' (release 1.2 runs 43 and 45, ECO 2 runs 51 and 52); own figures are
-the own checks on each build.
+runs' (release 1.2 runs 43 and 45, release 1.3 runs 69 and 72); own figures
+are the own checks on each release run's build.
 
 ================================= ================= =================
 Figure                            Release 1.2       ECO 2
@@ -961,8 +961,9 @@ Figure                            Release 1.2       ECO 2
 Setup, slow, partition / top      +0.796 / +0.906   +0.794 / +0.906
 Hold, fast, partition / top       +0.085 / +0.124   +0.085 / +0.124
 Flat setup / hold (own)           +0.796 / +0.095   +0.785 / +0.095
-Power, partition / chip (mW)      33.30 / 152.05    33.32 / 152.12 (1)
+Power, partition / chip (mW)      33.30 / 152.05    33.32 / 152.12
 Static drop, func / shift, 1.25x  1.530% / 0.637%   1.531% / 0.642%
+Sign-off drop, partition / top    0.087% / 0.536%   0.203% / 0.538%
 Current density, worst (own)      26.51%            26.55%
 Hold buffers, partition / top     0.367% / 0.602%   0.367% / 0.602%
 Clock insertion / skew (slow)     2.616 / 0.589 ns  2.616 / 0.589 ns
@@ -970,8 +971,11 @@ Stagger distance                  7.656 ns          7.656 ns
 Utilization, partition, own / all 64.90% / 64.90%   64.90% / 84.71%
 ================================= ================= =================
 
-(1) Run 52's 18.85 mW of the top's own cells plus four times run 51's
-partition; run 52 itself counted the partitions as 0 (section 12.4's runs).
+The chip's power is run 72's figure, which counts each partition with its
+own run's 33.32 mW.
+The partition's sign-off drop rose because the sign-off solver reads
+current through the decoupling cells' Metal1 pin fingers; the grid is
+unchanged shape for shape (run record on ECO 2, section 6).
 
 Flat setup slack fell by 11 ps and the partition's own by 2 ps. The
 router rerouted 271 released nets of the partition round the tie wires,

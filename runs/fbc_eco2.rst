@@ -303,16 +303,17 @@ inputs among its steps, and passed in 34 minutes 12 seconds (beside run
 8 Not done
 ==========
 
-- The release run of release 1.3 from a clean checkout: ``make signoff``
-  with all five configurations and every own check, ``make handoff`` and
-  ``signoff run --release`` on each configuration; the record on release
-  1.3 gives it. The ECO 2 top had no whole passing sign-off run before it:
-  run 52 failed, runs 50 and 54 were cut, and runs 55 and 56 together
-  passed every check but mutants, in two runs.
+- The release run of release 1.3 was not part of this record. It was made
+  later (runs 68 to 77, commit 9187613, record on release 1.3) and gave
+  SIGNOFF PASS on all five configurations; run 72 is the ECO 2 top's first
+  whole passing run. Before it the ECO 2 top had none: run 52 failed, runs
+  50 and 54 were cut, and runs 55 and 56 together passed every check but
+  mutants, in two runs.
 - ``make own-checks-test`` on the build at commit 128df97 caught 12 of its
   15 bad inputs; the three current density cases need the release sign-off
   runs' power tables, which that build did not have, so they did not run
-  there. They ran in the release 1.2 run.
+  there. They ran in the release 1.2 run, and all 15 were caught in the
+  release 1.3 run.
 - The decap test of section 1 was made on the partition only, not on the
   top. The top's ECO 2 layout did not pass the sign-off DRC check in run 52:
   that check failed when a deck process was killed (section 7). Until run

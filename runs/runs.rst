@@ -70,6 +70,26 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 55  ECO 2 top  6    partial    +0.906   0.0   +0.124 n/a      n/a   251,668
 56  ECO 2 top  6    DRC only   n/a      n/a   n/a    n/a      0     n/a
 57  fbc_part   6    drop only  n/a      n/a   n/a    n/a      n/a   n/a
+58  fbc_part   6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+59  ECO 2 part 6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+60  fbc_top    6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+61  ECO 1 top  6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+62  ECO 2 top  6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+63  fbc_part   6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+64  ECO 2 part 6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+65  fbc_top    6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+66  ECO 1 top  6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+67  ECO 2 top  6    cut        n/a      n/a   n/a    n/a      n/a   n/a
+68  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+69  ECO 2 part 6    sign-off   +0.794   0.0   +0.085 n/a      0     434,166
+70  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+71  ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
+72  ECO 2 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     251,668
+73  fbc_part   6    release    +0.796   0.0   +0.085 0        0     426,088
+74  ECO 2 part 6    release    +0.794   0.0   +0.085 n/a      0     434,166
+75  fbc_top    6    release    +2.049   0.0   +0.124 0        0     244,677
+76  ECO 1 top  6    release    +0.906   0.0   +0.124 n/a      0     247,245
+77  ECO 2 top  6    release    +0.906   0.0   +0.124 n/a      0     251,668
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -86,6 +106,10 @@ runs/signoff.csv; run 56 judged its DRC alone and passed it in 14 minutes,
 with the partition a black box passed in run 53. Run 57 read the released
 partition's power and drop again, for the comparison of the sign-off drop in
 the run record on ECO 2, section 6.
+
+Runs 58 to 67 were the first release run of release 1.3, on commit dfcb4a8;
+they ended, or had not yet started, when their machine was shut down, and
+no result of them was kept. Runs 68 to 77 are the release run of release 1.3 (section 15).
 
 Runs 8 and 9 synthesized the RTL after its last changes to the register port,
 the schedule SRAM wrapper and the partition's ports, and are the netlists in
@@ -366,3 +390,18 @@ SIGNOFF PASS on the partition (run 43), the release 1.0 top (run 44) and the
 ECO 1 top (run 45), with every own check passing, the new current density
 check among them. ``signoff run --release`` on the same build gave SIGNOFF
 PASS on all three (runs 46 to 48).
+
+15 Release 1.3
+==============
+
+Runs 68 to 77 are the release run of commit 9187613, which the record on
+release 1.3 gives in full. ``make signoff`` from a clean checkout rebuilt
+releases 1.0 and 1.1 and both ECO 2 layouts, every routed DEF equal to the
+earlier builds' byte for byte, and gave SIGNOFF PASS on the partition (run
+68), the ECO 2 partition (run 69), the release 1.0 top (run 70), the ECO 1
+top (run 71) and the ECO 2 top (run 72), with every own check passing on all
+three tops, the grid comparison among them. ``signoff run --release`` from
+a second clean checkout of the same commit gave SIGNOFF PASS on all five
+(runs 73 to 77). Runs 69 and 72 judged the same layouts as runs 51 and 52
+and gave the same figures; run 72 is the first whole passing run of the
+ECO 2 top.
