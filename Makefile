@@ -42,6 +42,9 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 # up to 7.5 GB in run 52, against 14 min and at most 1.33 GB in run 56, both
 # on the ECO 2 top). With three runs side by side (runs 55 to 57), the largest
 # process was 2.3 GB and the machine used at most 10.1 GB of its 47.
+# In the release 1.3 run (runs 68 to 77: make signoff beside a second
+# checkout's release runs) make signoff took 82 minutes, the largest process
+# was 3.8 GB and the machine used at most 18.3 GB.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_WHOLE = signoff run -j $(SIGNOFF_THREADS)
 SIGNOFF_SIDE_fbc_part      := 5
