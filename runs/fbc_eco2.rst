@@ -234,9 +234,14 @@ release's, and the decoupling cells' own rails abut along it. The own drop
 check, which judges the block (integration notes, section 6.1) and adds the
 top's and the partition's drops at 1.25 times the power, moved by 0.001%;
 its partition figures were not compared node by node. The rise is therefore the sign-off solver's reading of the decoupling cells'
-pins, not a change of the grid, and the ECO script stands. No solver run
-with those decoupling cells taken out was made to confirm it. The figure
-stays far under the partition's 0.3% share.
+pins, not a change of the grid, and the ECO script stands. Run 78
+confirmed it: the same ECO 2 partition DEF with its 17,138 decoupling cells
+taken out (checks/strip_decaps.py, in a scratch copy of the build of commit
+6c1e9fd, ``signoff run -j 8 signoff/fbc_part_eco2.toml --only power,ir``)
+read 0.0869% (VDD, 1.04 mV at clkbuf_leaf_222_clk, the release's worst
+point) and 0.0803% (VSS), the release's figures, with the spare cells still
+in; its power was 33.307 mW. The figure with the decoupling cells stays far
+under the partition's 0.3% share.
 
 7 Runs that failed or were cut
 ==============================

@@ -218,7 +218,8 @@ one database unit.
 
 Nothing failed in this release run. Runs 58 to 67, the first attempt, were
 cut by the shutdown of their machine and left no result. The ``--release``
-runs did not run the kit's extra DRC rules, which runs 68 to 72 ran. No
-run confirmed the cause of the partition's sign-off drop rise by removing
-the decoupling cells (run record on ECO 2, section 6). What stays open is
+runs did not run the kit's extra DRC rules, which runs 68 to 72 ran. After
+the release run, run 78 confirmed the cause of the partition's sign-off
+drop rise: without its decoupling cells the ECO 2 partition read the
+release's 0.087% again (run record on ECO 2, section 6). What stays open is
 listed in the integration notes, section 12.

@@ -90,6 +90,7 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 75  fbc_top    6    release    +2.049   0.0   +0.124 0        0     244,677
 76  ECO 1 top  6    release    +0.906   0.0   +0.124 n/a      0     247,245
 77  ECO 2 top  6    release    +0.906   0.0   +0.124 n/a      0     251,668
+78  ECO 2 part 6    drop only  n/a      n/a   n/a    n/a      n/a   n/a
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -405,3 +406,8 @@ a second clean checkout of the same commit gave SIGNOFF PASS on all five
 (runs 73 to 77). Runs 69 and 72 judged the same layouts as runs 51 and 52
 and gave the same figures; run 72 is the first whole passing run of the
 ECO 2 top.
+
+Run 78 judged the ECO 2 partition's power and drop alone, on a scratch copy
+of its DEF with the decoupling cells taken out (checks/strip_decaps.py),
+and read the release's 0.087%, which confirms the cause of the drop rise
+that the run record on ECO 2 gives in section 6.
