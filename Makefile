@@ -31,6 +31,7 @@ TOP_FILES  := $(call design_files,fbc_top)
 
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
