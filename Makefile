@@ -11,8 +11,8 @@ LEVELS := fbc_part fbc_top
 # A dry run (-n), a question (-q) or a touch (-t) still runs every recipe line
 # that calls $(MAKE), and here those lines start layout, sign-off and check
 # runs. Such a run of a goal whose recipe calls $(MAKE) is refused.
-RECURSIVE_GOALS := signoff ci handoff own-checks eco1-own-checks eco2-own-checks \
-  eco1-gate-sims eco2-gate-sims eco2-decap-table eco2-current-derate eco1-current-picture
+RECURSIVE_GOALS := signoff ci handoff own-checks eco1-own-checks eco2-own-checks eco3-own-checks \
+  eco1-gate-sims eco2-gate-sims eco3-gate-sims eco2-decap-table eco2-current-derate eco1-current-picture
 DRY_FLAGS := $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))$(findstring q,$(filter-out -%,$(firstword $(MAKEFLAGS))))$(findstring t,$(filter-out -%,$(firstword $(MAKEFLAGS))))
 ifneq (,$(DRY_FLAGS))
 ifneq (,$(filter $(RECURSIVE_GOALS),$(MAKECMDGOALS)))
@@ -32,6 +32,7 @@ TOP_FILES  := $(call design_files,fbc_top)
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
+-include eco/eco3_checks.mk
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
@@ -48,11 +49,13 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 # was 3.8 GB and the machine used at most 18.3 GB.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_WHOLE = signoff run -j $(SIGNOFF_THREADS)
-SIGNOFF_SIDE_fbc_part      := 5
+SIGNOFF_SIDE_fbc_part      := 4
 SIGNOFF_SIDE_fbc_top       := 3
 SIGNOFF_SIDE_fbc_top_eco1  := 3
-SIGNOFF_SIDE_fbc_part_eco2 := 8
-SIGNOFF_SIDE_fbc_top_eco2  := 5
+SIGNOFF_SIDE_fbc_part_eco2 := 5
+SIGNOFF_SIDE_fbc_top_eco2  := 4
+SIGNOFF_SIDE_fbc_part_eco3 := 5
+SIGNOFF_SIDE_fbc_top_eco3  := 4
 
 .PHONY: all synth lint bench early equiv layout-check cases ci signoff
 
@@ -206,6 +209,8 @@ CI_BUILD_ECO    ?=
 CI_CHECKS_ECO   ?=
 CI_PROOFS_ECO   ?=
 CI_PROOFS_ECO2  ?=
+CI_BENCH_ECO3   ?=
+CI_PROOFS_ECO3  ?=
 
 # Every step runs, so that one failure still shows the others' results. Each
 # step's output goes to build/ci/LANE.STEP.log, its tail is printed if it
@@ -227,15 +232,18 @@ ci: tools-check
 	lane bench_part bench-fbc_part & \
 	lane bench_top bench-fbc_top & \
 	lane bench_eco $(CI_BENCH_ECO) & \
+	lane bench_eco3 $(CI_BENCH_ECO3) & \
 	lane build synth "$(CI_FLOW)" $(CI_BUILD_ECO); \
 	if [ -s build/ci/failed ]; then \
 	  lane checks layout-check early floorplan-check $(CI_CHECKS_ECO); \
 	  lane proofs equiv $(CI_PROOFS_ECO); \
 	  lane proofs_eco2 $(CI_PROOFS_ECO2); \
+	  lane proofs_eco3 $(CI_PROOFS_ECO3); \
 	else \
 	  lane checks layout-check early floorplan-check $(CI_CHECKS_ECO) & \
 	  lane proofs equiv $(CI_PROOFS_ECO) & \
 	  lane proofs_eco2 $(CI_PROOFS_ECO2) & \
+	  lane proofs_eco3 $(CI_PROOFS_ECO3) & \
 	fi; \
 	wait; \
 	echo "ci: all lanes ended in $$(( $$(date +%s) - start )) s"; \
@@ -255,19 +263,22 @@ signoff:
 	$(MAKE) $(SIGNOFF_FLOW) fbc_part-handoff
 	$(MAKE) $(ECO_FLOW)
 	mkdir -p build/signoff
-	test "$(ECO_CONFIGS)" = "fbc_top_eco1 fbc_part_eco2 fbc_top_eco2" \
-	  || { echo "signoff: the order below is written for fbc_top_eco1 fbc_part_eco2 fbc_top_eco2"; exit 1; }
+	test "$(ECO_CONFIGS)" = "fbc_top_eco1 fbc_part_eco2 fbc_top_eco2 fbc_part_eco3 fbc_top_eco3" \
+	  || { echo "signoff: the order below is written for fbc_top_eco1 fbc_part_eco2 fbc_top_eco2 fbc_part_eco3 fbc_top_eco3"; exit 1; }
 	failed=""; \
 	run() { rm -f build/signoff/$$1.status; \
 	  signoff run -j $$2 signoff/$$1.toml > build/signoff/$$1.log 2>&1; \
 	  echo $$? > build/signoff/$$1.status; }; \
 	run fbc_part $(SIGNOFF_SIDE_fbc_part) & part=$$!; \
 	run fbc_part_eco2 $(SIGNOFF_SIDE_fbc_part_eco2) & part_eco2=$$!; \
+	run fbc_part_eco3 $(SIGNOFF_SIDE_fbc_part_eco3) & part_eco3=$$!; \
 	wait $$part; \
 	run fbc_top $(SIGNOFF_SIDE_fbc_top) & \
 	run fbc_top_eco1 $(SIGNOFF_SIDE_fbc_top_eco1) & \
 	wait $$part_eco2; \
 	run fbc_top_eco2 $(SIGNOFF_SIDE_fbc_top_eco2) & \
+	wait $$part_eco3; \
+	run fbc_top_eco3 $(SIGNOFF_SIDE_fbc_top_eco3) & \
 	wait; \
 	for config in fbc_part fbc_top $(ECO_CONFIGS); do \
 	  tail -1 build/signoff/$$config.log; \

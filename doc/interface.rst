@@ -205,7 +205,7 @@ Address     Name          Type  Reset        Fields
 0x01FF                                       [0] direction, [13:8] beam
 =========== ============= ===== ============ ================================
 
-TT in ID is the value of TAPS, and RR is the revision (section 4.1).
+TT in ID is the value of TAPS, and RR is the revision (sections 4.1 and 4.2).
 TIMER_RUN is set from the frame mark until TIMER_EN is cleared, and TIMER_STATE reads zero while the timer does not run. The timer uses SLOT_LEN, GUARD_LEN and
 LOAD_LEAD clamped to at least 512, 24 and 16, and a SCHED_LEN of 0 or above
 256 as 256. The registers read back as written. The MBIST fail flags are
@@ -230,6 +230,14 @@ it rises in the cycle in which that sample's ``tx_valid`` is high at the
 port. Writing 1 to bit 12+k clears ``TX_SAT[k]``, writing 0 leaves it, and
 core reset clears every flag. REVISION reads 1.
 
+4.2 Changes of ECO 3 (release 1.4)
+----------------------------------
+
+ECO 3 added the partition's STATUS.ERR_SAT flag (section 5.1) and set
+REVISION to 2, so ID reads 0xFBC102TT (0xFBC10206 with six taps). No other
+register changed. In releases 1.0 to 1.3 partition STATUS bit 5 reads zero
+and ignores writes.
+
 5 Partition registers
 =====================
 
@@ -242,7 +250,8 @@ Address     Name          Type  Reset        Fields
 0x001       DELAY         RW    64           [8:0] bulk delay D in samples
 0x002       STATUS        W1C   0            [0] RX_OVERRUN,
                                              [1] REF_OVERRUN, [2] BEAM_ERR,
-                                             [3] SWITCH_ERR, [4] REF_LATE
+                                             [3] SWITCH_ERR, [4] REF_LATE,
+                                             [5] ERR_SAT
 0x003       BANKS         RO    0            [0] active loaded,
                                              [1] active direction,
                                              [13:8] active beam,
@@ -266,6 +275,24 @@ set. ``err_i`` and ``err_q`` hold their last value between strobes, and
 (specification, section 5.2). SWAP_CYCLES counts from the cycle in which
 ``tdd_switch`` is in the partition's input register to the cycle of the last
 write-back write, both included, or to the flip when nothing is written back.
+
+5.1 Error saturation flag
+-------------------------
+
+``STATUS.ERR_SAT`` (bit 5, from release 1.4) is set when the canceller clips
+the I or the Q part of the error of a ticked sample, that is, when
+``rx - est`` lies outside -2048 to 2047 and the error register takes 2047 or
+-2048 (specification, section 5.4). A difference of exactly 2047 or -2048
+does not set it. During memory BIST the estimate is zero, so no sample can
+set it. The flag is set at the clock edge at which the clipped error enters
+the partition error register (cycle 3 of the specification's latency
+table), four edges before that sample enters the TX port register, and
+``err_valid`` is high in the same cycle. Writing 1 to bit 5 clears it,
+writing 0 leaves it, a clip in the cycle of the clearing write keeps it set,
+and core reset clears it. The register port's reset alone leaves it. The
+host reads it at the top's address of partition p's STATUS (cfg 0x002, page
+p+1), so a set flag tells that the cancellation of stream p has been lost
+for at least one sample.
 
 6 Requests that meet
 ====================
@@ -324,6 +351,11 @@ address or resource.
 | the edge at which a STATUS write |                                          |
 | that clears TX_SAT[k] takes      |                                          |
 | effect                           |                                          |
++----------------------------------+------------------------------------------+
+| The canceller clips the error of | ERR_SAT stays set (added by ECO 3,       |
+| a sample at the edge at which a  | release 1.4).                            |
+| partition STATUS write that      |                                          |
+| clears ERR_SAT takes effect      |                                          |
 +----------------------------------+------------------------------------------+
 | SRAM window access during memory | Reads return zero and writes are         |
 | BIST                             | dropped; the access is acknowledged.     |

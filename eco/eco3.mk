@@ -159,3 +159,177 @@ $(ECO3_TOP)/7_final.odb: $(ECO3_PART)/7_final.gds
 fbc_top-eco3: $(ECO3_TOP)/7_final.odb $(ECO3_TOP)/7_final.gds $(ECO3_TOP)/scan_chains.txt
 
 .PHONY: fbc_part-eco3 fbc_top-eco3 eco3-part-abstract
+
+# ------------------------------------------------------------------------------
+# Top views, one corner or mode a session
+# ------------------------------------------------------------------------------
+
+ECO3_VIEW_RUN = @mkdir -p $(ECO3_TOP)/logs $(ECO3_TOP)/views; \
+  FLOW_LEVEL=fbc_top FLOW_BUILD_DIR=$(ECO3_TOP) $(ECO3_TOP_VARS)
+
+$(ECO3_TOP)/views/fbc_top_%.lib: flow/fbc_top/views.tcl flow/common/corner_rc.tcl constraints/fbc_top.func.sdc \
+                                 $(ECO3_TOP)/7_final.odb $(ECO3_PART)/7_final.odb $(ECO3_PART)/views/fbc_part_%.lib
+	$(ECO3_VIEW_RUN) VIEW_KIND=model VIEW_CORNER=$* $(PNR_RUN) $< > $(ECO3_TOP)/logs/views_$*.log 2>&1 \
+	  || { tail -40 $(ECO3_TOP)/logs/views_$*.log; exit 1; }
+	@grep "^views:" $(ECO3_TOP)/logs/views_$*.log
+
+$(ECO3_TOP)/views/fbc_top_%.spef: $(ECO3_TOP)/views/fbc_top_%.lib ;
+
+$(ECO3_TOP)/views/fbc_top.lef: flow/fbc_top/views.tcl $(ECO3_TOP)/7_final.odb
+	$(ECO3_VIEW_RUN) VIEW_KIND=abstract $(PNR_RUN) $< > $(ECO3_TOP)/logs/views_abstract.log 2>&1 \
+	  || { tail -40 $(ECO3_TOP)/logs/views_abstract.log; exit 1; }
+	@grep "^views:" $(ECO3_TOP)/logs/views_abstract.log
+
+$(ECO3_TOP)/views/fbc_top.%.sdc: flow/fbc_top/views.tcl constraints/fbc_top.%.sdc $(ECO3_PART_VIEWS) \
+                                 $(foreach corner,$(VIEW_CORNERS),$(ECO3_TOP)/views/fbc_top_$(corner).lib)
+	$(ECO3_VIEW_RUN) VIEW_KIND=sdc VIEW_MODE=$* $(PNR_RUN) $< > $(ECO3_TOP)/logs/views_$*_sdc.log 2>&1 \
+	  || { tail -40 $(ECO3_TOP)/logs/views_$*_sdc.log; exit 1; }
+	@grep "^views:" $(ECO3_TOP)/logs/views_$*_sdc.log
+
+# ------------------------------------------------------------------------------
+# Hand-off sets of release 1.4
+# ------------------------------------------------------------------------------
+
+# $(call eco3_handoff,LEVEL,DIR,TITLE): one level's set from its ECO 3 folder
+define eco3_handoff
+handoff-$(1)_eco3: $(2)/7_final.gds $(2)/7_final.v $(2)/views/$(1).lef \
+                   $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib) \
+                   $(foreach mode,$(VIEW_MODES),$(2)/views/$(1).$(mode).sdc)
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	{ echo "$(3) hand-off views, release 1.4 (ECO 3)"; \
+	  echo; \
+	  echo "Commit:  $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD || echo ', with changes')"; \
+	  echo "Run:     $(HANDOFF_RUN), make handoff on $$$$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "Layout:  $(2)/7_final.odb of $$$$(date -u -r $(2)/7_final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; \
+	  printf '%-22s %-9s %-12s %s\n' File View Corner/mode Source; \
+	} > $(HANDOFF_DIR)/$(1)/MANIFEST
+	$$(call handoff_file,$(1),$(1).gds,layout,-,$(2)/7_final.gds)
+	$$(call handoff_file,$(1),$(1).lef,abstract,-,$(2)/views/$(1).lef)
+	$$(call handoff_file,$(1),$(1).v,netlist,-,$(2)/7_final.v)
+	$$(foreach corner,$(VIEW_CORNERS),$$(call handoff_file,$(1),$(1)_$$(corner).lib,timing,$$(corner),$(2)/views/$(1)_$$(corner).lib))
+	$$(foreach corner,$(VIEW_CORNERS),$$(call handoff_file,$(1),$(1)_$$(corner).spef,wires,$$(corner),$(2)/views/$(1)_$$(corner).spef))
+	$$(foreach mode,$(VIEW_MODES),$$(call handoff_file,$(1),$(1).$$(mode).sdc,modes,$$(mode),$(2)/views/$(1).$$(mode).sdc))
+	cd $(HANDOFF_DIR)/$(1) && sha256sum $$$$(ls | grep -v '^SHA256SUMS$$$$') > SHA256SUMS
+	ls -l $(HANDOFF_DIR)/$(1)
+
+.PHONY: handoff-$(1)_eco3
+endef
+
+$(eval $(call eco3_handoff,fbc_part,$(ECO3_PART),Partition))
+$(eval $(call eco3_handoff,fbc_top,$(ECO3_TOP),Top))
+
+HANDOFF_PART := handoff-fbc_part_eco3
+HANDOFF_TOP  := handoff-fbc_top_eco3
+
+# ------------------------------------------------------------------------------
+# Proofs against the patched RTL, benches and final-netlist simulations
+# ------------------------------------------------------------------------------
+
+equiv-fbc_part_eco3: $(ECO3_DIR)/part/synth/fbc_part.v $(ECO3_PART)/7_final.odb
+	EQUIV_DESIGN=eco/eco3/design_part.json EQUIV_BUILD=$(ECO3_DIR)/part $(EQUIV_RUN) fbc_part $(ECO3_PART)/7_final.v
+
+equiv-fbc_top_eco3: $(ECO3_DIR)/top/synth/fbc_top.v $(ECO3_TOP)/7_final.odb
+	EQUIV_DESIGN=eco/eco3/design_top.json EQUIV_BUILD=$(ECO3_DIR)/top $(EQUIV_RUN) fbc_top $(ECO3_TOP)/7_final.v
+
+bench-fbc_top_eco3: $(ECO3_SRC)/stamp
+	$(SIGNOFF_RUN) signoff/fbc_top_eco3.toml --only lock,design,bench,coverage,mutants --out build/signoff/fbc_top_eco3.bench
+
+eco3-gate-sims:
+	GATE_REVISION=2 $(MAKE) --no-print-directory gate-sims GATE_TOP=$(ECO3_TOP)/7_final.v GATE_PART=$(ECO3_PART)/7_final.v
+
+.PHONY: equiv-fbc_part_eco3 equiv-fbc_top_eco3 bench-fbc_top_eco3 eco3-gate-sims
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# As for ECO 2: the region check reads the released placed designs, and the
+# ECO's final layouts for the channels.
+ECO3_OWN = OWN_DIR=build/own_checks_eco3 OWN_TOP=$(ECO3_TOP)/7_final OWN_PART=$(ECO3_PART)/7_final \
+  OWN_VIEWS=$(ECO3_PART)/views OWN_SPEF_fbc_part=$(ECO3_PART)/views/fbc_part_slow.spef \
+  OWN_POWER_TABLE_fbc_part=build/signoff/fbc_part_eco3/power/instances.tsv \
+  OWN_POWER_TABLE_fbc_top=build/signoff/fbc_top_eco3/power/instances.tsv \
+  OWN_PLACED_fbc_part=build/fbc_part/4_place.def OWN_PLACED_fbc_top=build/fbc_top/4_place.def \
+  OWN_FINAL_fbc_part=$(ECO3_PART)/7_final.def OWN_FINAL_fbc_top=$(ECO3_TOP)/7_final.def
+
+eco3-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO3_OWN)
+	$(MAKE) --no-print-directory eco3-grid-check
+
+# Every VDD and VSS wire, via and pin shape must equal the ECO 2 layout's.
+eco3-grid-check: $(ECO3_PART)/7_final.odb $(ECO3_TOP)/7_final.odb
+	@mkdir -p build/checks/grid_eco3
+	python3 checks/grid_compare.py fbc_part $(ECO2_PART)/7_final.def $(ECO3_PART)/7_final.def \
+	  > build/checks/grid_eco3/fbc_part.txt || { cat build/checks/grid_eco3/fbc_part.txt; exit 1; }
+	cat build/checks/grid_eco3/fbc_part.txt
+	python3 checks/grid_compare.py fbc_top $(ECO2_TOP)/7_final.def $(ECO3_TOP)/7_final.def \
+	  > build/checks/grid_eco3/fbc_top.txt || { cat build/checks/grid_eco3/fbc_top.txt; exit 1; }
+	cat build/checks/grid_eco3/fbc_top.txt
+
+# The held routing of each level must end with no violation.
+layout-check-eco3: $(ECO3_PART)/6_held_routed.def $(ECO3_TOP)/6_held_routed.def
+	failed=0; \
+	for dir in $(ECO3_PART) $(ECO3_TOP); do \
+	  drc=$$dir/reports/eco3_route.drc.rpt; \
+	  [ -f $$drc ] || { echo "layout-check-eco3: $$drc is missing"; failed=1; continue; }; \
+	  violations=$$(grep -c "^violation type:" $$drc || true); \
+	  echo "layout-check-eco3: $$dir, $$violations router violations"; \
+	  [ "$$violations" -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+.PHONY: eco3-own-checks eco3-grid-check layout-check-eco3
+
+# ------------------------------------------------------------------------------
+# Every ECO, for make signoff, and continuous integration
+# ------------------------------------------------------------------------------
+
+ECO_BUILDS  += $(ECO3_DIR) $(ECO3_PART) $(ECO3_TOP)
+ECO_FLOW    += eco3-synth fbc_part-eco3 fbc_top-eco3
+ECO_CONFIGS += fbc_part_eco3 fbc_top_eco3
+ECO_CHECKS  += eco3-own-checks eco3-gate-sims equiv-fbc_part_eco3 equiv-fbc_top_eco3 layout-check-eco3
+
+CI_PREP       += $(ECO3_SRC)/stamp
+CI_BENCH_ECO3 += bench-fbc_top_eco3
+CI_BUILD_ECO  += eco3-synth fbc_part-eco3 fbc_top-eco3
+CI_CHECKS_ECO += layout-check-eco3 eco3-grid-check
+CI_PROOFS_ECO3 += equiv-fbc_part_eco3 equiv-fbc_top_eco3
+
+# The README's picture of release 1.4
+fbc_top-eco3-picture: flow/fbc_top/gds_picture.py $(ECO3_TOP)/7_final.gds
+	mkdir -p $(ECO3_TOP)/pictures
+	$(PYTHON_EXE) $< $(ECO3_TOP)/7_final.gds $(ECO3_TOP)/pictures/fbc_top_gds.png 1200
+
+.PHONY: fbc_top-eco3-picture
+
+# ------------------------------------------------------------------------------
+# Spares of the fix with their reach and slack, for the run record
+# ------------------------------------------------------------------------------
+
+# Slack of every pin of the used spares and of the existing pins that the
+# plan names, before (ECO 2) and after, at the slow and fast corners, one
+# corner a session
+eco3-table: $(ECO3_PART)/7_final.odb $(ECO3_TOP)/7_final.odb
+	@mkdir -p build/checks/eco3
+	set -e; for level in fbc_part fbc_top; do \
+	  new=build/$${level}_eco3; old=build/$${level}_eco2; vars=""; \
+	  [ $$level = fbc_top ] && vars="$(ECO3_TOP_VARS)"; \
+	  python3 checks/eco3_table.py pins --plan eco/eco3/fix_$$level.tsv --netlist $$new/7_final.v \
+	    --out build/checks/eco3/$$level.pins; \
+	  for stage in old new; do for corner in slow fast; do \
+	    dir=$$old; [ $$stage = new ] && dir=$$new; \
+	    env $$vars FLOW_LEVEL=$$level SLACK_CORNER=$$corner SLACK_DB=$$dir/7_final.odb \
+	      SLACK_SPEF=$$dir/reports/7_final_$$corner.spef SLACK_PINS=build/checks/eco3/$$level.pins \
+	      SLACK_OUT=build/checks/eco3/$$level.$$stage.$$corner.tsv $(PNR_RUN) checks/eco3_slack.tcl \
+	      > build/checks/eco3/$$level.$$stage.$$corner.log 2>&1 \
+	      || { tail -20 build/checks/eco3/$$level.$$stage.$$corner.log; exit 1; }; \
+	  done; done; \
+	  python3 checks/eco3_table.py table --plan eco/eco3/fix_$$level.tsv --netlist $$new/7_final.v \
+	    --def $$new/7_final.def --before-slow build/checks/eco3/$$level.old.slow.tsv \
+	    --before-fast build/checks/eco3/$$level.old.fast.tsv --after-slow build/checks/eco3/$$level.new.slow.tsv \
+	    --after-fast build/checks/eco3/$$level.new.fast.tsv | tee build/checks/eco3/$$level.txt; \
+	done
+
+.PHONY: eco3-table

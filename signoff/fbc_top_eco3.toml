@@ -22,13 +22,15 @@ gds   = "build/fbc_top_eco3/7_final.gds"
 # ------------------------------------------------------------------------------
 
 # Every cell, fill and decoupling cell included, stays as placed, so the fix
-# changes only wires and vias, and those only on the layers below. The fix
-# routed its nets on Metal1 to Metal3 (run record on ECO 3). The top's fix
+# changes only wires and vias. The command holds the layers that "layers"
+# names, so the list names every routing and via layer outside the fix's
+# mask set: the fix routed its nets on Metal1 to Metal3 alone (run record on
+# ECO 3), and Metal1, Via1, Metal2, Via2 and Metal3 may change. The top's fix
 # uses no flop.
 [frozen]
 start  = "build/fbc_top_eco2/7_final.def"
 keep   = ["base_layers", "placement", "outline", "pins", "ports", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "ECO 3 rewires placed spare cells of ECO 2 so that ID.REVISION reads 2; no cell is added, removed, moved or resized, and only the routing layers that the fix's nets use change"
 
 # ------------------------------------------------------------------------------
