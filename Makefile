@@ -32,7 +32,7 @@ TOP_FILES  := $(call design_files,fbc_top)
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
--include eco/eco3_checks.mk
+include eco/eco3_checks.mk
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
 

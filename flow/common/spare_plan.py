@@ -783,6 +783,61 @@ def write_sites(path, command, plan, placements):
 
 
 # ------------------------------------------------------------------------------
+# Spare cells that fixes have used
+# ------------------------------------------------------------------------------
+
+def read_used(paths):
+    used = set()
+    for path in map(Path, paths):
+        if not path.exists():
+            fail(f"{path} is missing")
+        named = 0
+        for line in path.read_text().splitlines():
+            if not line.strip() or line.startswith("#") or line.startswith("instance\t"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 3 or not all(field.strip() for field in fields):
+                fail(f"{path}: unparsed line {line!r}")
+            if fields[0].startswith(SPARE):
+                used.add(fields[0])
+                named += 1
+        if not named:
+            fail(f"{path} connects no spare cell")
+    return used
+
+
+def type_cover(regions, placements, used, masters, offsets):
+    # Each cell type on its own, from the nearest spare of that type still
+    # unused. A pocket's limit stays as far above each type's reach as it is
+    # above the gate reach.
+    faults = 0
+    print("spare plan: cover by cell type, from the nearest unused spare of each type")
+    for master in masters:
+        cells = [(instance, cx, cy) for placed in placements for kind, instance, x1, y1, cx, cy in placed
+                 if kind == master]
+        unused = [cell for cell in cells if cell[0] not in used]
+        short = master.replace("sg13g2_", "")
+        if not unused:
+            print(f"spare plan: FAIL no {short} of the {len(cells)} is left unused")
+            faults += 1
+            continue
+        for region, region_rows, limit in regions:
+            if not region_rows:
+                continue
+            type_limit = limit - offsets[master]
+            distance, where, index = worst_distance(region_rows, [[(cx, cy, 0.0)] for name, cx, cy in unused],
+                                                    type_limit)
+            print(f"spare plan:   {short:<10} {len(unused):3d} of {len(cells):3d} left, {region}: farthest point "
+                  f"({where[0]:.1f}, {where[1]:.1f}) is {distance:.1f} um from {unused[index][0]}, "
+                  f"against {type_limit:.0f} um")
+            if distance > type_limit + 1e-6:
+                print(f"spare plan: FAIL point ({where[0]:.1f}, {where[1]:.1f}) of the {region} is out of reach "
+                      f"of every unused {short}")
+                faults += 1
+    return faults
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -797,7 +852,11 @@ def main():
     parser.add_argument("--check", help="judge this plan instead of making one")
     parser.add_argument("--drop", action="append", default=[], help="with --check, leave out this cluster")
     parser.add_argument("--placed", help="with --check, judge the spare sites of this file (eco_sites.py's)")
+    parser.add_argument("--used", action="append", default=[],
+                        help="with --check, leave out the spare cells that this fix plan connects")
     options = parser.parse_args()
+    if options.used and not options.check:
+        fail("--used needs --check")
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
     sram_dir = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
@@ -912,6 +971,23 @@ def main():
               f"area, {len(outside)} outside it {' '.join(outside[:5])}")
         if outside:
             faults += 1
+        if options.used:
+            # A cluster that lost a cell is no longer whole and leaves the
+            # cluster cover, while its other cells still count for their type.
+            used = read_used(options.used)
+            known = {instance for placed in placements for master, instance, *rest in placed}
+            unknown = sorted(used - known)
+            if unknown:
+                print(f"spare plan: FAIL the fix plans connect spare cells that no cluster holds: "
+                      f"{' '.join(unknown[:5])}")
+                faults += 1
+            lost = sorted({instance.split("_")[1] for instance in used & known})
+            every = placements
+            placements = [[] if name in lost else placed for (name, x, y, why), placed in zip(plan, placements)]
+            print(f"spare plan: {len(used & known)} spare cells used by the fix plans, in {len(lost)} clusters "
+                  f"({' '.join(lost)}), {sum(1 for placed in placements if placed)} whole clusters left")
+    elif options.used:
+        fail(f"{options.def_file} holds no spare cell, --used is for a layout with them")
     else:
         placements = [fill.pack(cluster, x, y, commit=True) for name, x, y, why in plan]
         crowded = [name for (name, x, y, why), placed in zip(plan, placements) if not placed]
@@ -952,13 +1028,23 @@ def main():
     if spreads:
         print(f"spare plan: farthest cell from its centre: {min(spreads):.1f} to {max(spreads):.1f} um, "
               f"median {sorted(spreads)[len(spreads) // 2]:.1f} um")
-    if not judged:
+    if not judged and not options.used:
         fail("no cluster to judge")
     clusters = [judged_cells(placed, offsets) for item, placed in judged]
     for region, region_rows, limit in regions:
         if not region_rows:
             print(f"spare plan: FAIL the {region} holds no logic row")
             faults += 1
+            continue
+        if options.used:
+            # Whole clusters are shown only, the cover by type decides.
+            if not judged:
+                print(f"spare plan: whole-cluster coverage of the {region}: no whole cluster is left")
+                continue
+            cost, where, index = worst_distance(region_rows, clusters, limit)
+            print(f"spare plan: whole-cluster coverage of the {region}: farthest point ({where[0]:.1f}, "
+                  f"{where[1]:.1f}) is {cost:.1f} um from {judged[index][0][0]}, its best whole cluster, "
+                  f"against {limit:.0f} um" + (", out of reach" if cost > limit + 1e-6 else ""))
             continue
         cost, where, index = worst_distance(region_rows, clusters, limit)
         name = judged[index][0][0]
@@ -967,6 +1053,8 @@ def main():
         if cost > limit + 1e-6:
             print(f"spare plan: FAIL point ({where[0]:.1f}, {where[1]:.1f}) of the {region} is out of reach")
             faults += 1
+    if options.used:
+        faults += type_cover(regions, every, used, timed, offsets)
     print(f"spare plan: {options.level}, {faults} fault(s)")
     return 1 if faults else 0
 
