@@ -62,13 +62,11 @@
       "+test=regs +cases=build/eco3/src/tests/cases",
       "+test=resets +cases=build/eco3/src/tests/cases",
       "+test=mbist +cases=build/eco3/src/tests/cases",
-      "+test=first_swap +cases=build/eco3/src/tests/cases",
-      "+test=guard_fill +cases=build/eco3/src/tests/cases",
-      "+test=delay_change +cases=build/eco3/src/tests/cases",
+      "+test=first_swap +then=delay_change +cases=build/eco3/src/tests/cases",
+      "+test=err_sat +then=guard_fill +cases=build/eco3/src/tests/cases",
       "+test=mirror +cases=build/eco3/src/tests/cases",
       "+test=capture +cases=build/eco3/src/tests/cases",
-      "+test=saturation +cases=build/eco3/src/tests/cases",
-      "+test=err_sat +cases=build/eco3/src/tests/cases"
+      "+test=saturation +cases=build/eco3/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

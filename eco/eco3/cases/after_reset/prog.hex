@@ -1,0 +1,938 @@
+20000100000000000000000000000400
+20000101000000000000000000000401
+200018180000000000000000056CE6B9
+200018190000000000000000FF23FA65
+2000181A0000000000000000FA29014F
+2000181B0000000000000000FB2504FA
+2000181C0000000000000000048701AC
+2000181D0000000000000000FF77008D
+200028180000000000000000F8000896
+200028190000000000000000FC0F0862
+2000281A00000000000000000505FD5A
+2000281B0000000000000000030F057C
+2000281C0000000000000000059AF8F6
+2000281D0000000000000000FF7FFF15
+2000381800000000000000000EC20850
+200038190000000000000000FA61044B
+2000381A000000000000000003A30B9D
+2000381B000000000000000005E7F8EF
+2000381C0000000000000000087A02B5
+2000381D000000000000000000FCF850
+200048180000000000000000025D1346
+2000481900000000000000000D37F96E
+2000481A00000000000000000168013D
+2000481B0000000000000000F82CFD73
+2000481C0000000000000000FCAC055B
+2000481D000000000000000004CF00EB
+20001A180000000000000000FED4ED9E
+20001A190000000000000000FC400CCA
+20001A1A00000000000000000778FDDA
+20001A1B00000000000000000A3EF632
+20001A1C0000000000000000FF870409
+20001A1D0000000000000000FC03F993
+20002A180000000000000000EC14F971
+20002A190000000000000000FA8E0D41
+20002A1A0000000000000000059FF5BF
+20002A1B0000000000000000FDDE0045
+20002A1C0000000000000000004D0158
+20002A1D0000000000000000FDC70701
+20003A1800000000000000000B9212CB
+20003A190000000000000000FC52F03C
+20003A1A000000000000000007CDEFA7
+20003A1B00000000000000000421F9CA
+20003A1C00000000000000000827FC9E
+20003A1D0000000000000000014FFDCA
+20004A18000000000000000008510C97
+20004A190000000000000000FF020347
+20004A1A00000000000000000732F387
+20004A1B0000000000000000F56A0842
+20004A1C0000000000000000FDF605C8
+20004A1D0000000000000000FED9F9E4
+3000000000000000FBC10206FFFFFFFF
+300000010000000000000000FFFFFFFF
+300000020000000000000000FFFFFEFF
+300000030000000000007800FFFFFFFF
+300000040000000000000400FFFFFFFF
+300000050000000000000040FFFFFFFF
+300000060000000000000014FFFFFFFF
+300000080000000000001000FFFFFFFF
+300000090000000000001000FFFFFFFF
+3000000A0000000000001000FFFFFFFF
+3000000B0000000000001000FFFFFFFF
+300000100000000000000000FFFFFFFF
+300010000000000000000C00FFFFFFFF
+300010010000000000000040FFFFFFFF
+300010020000000000000000FFFFFFFF
+300010030000000000000000FFFFFFFF
+300010050000000000000906FFFFFFFF
+300020000000000000000C00FFFFFFFF
+300020010000000000000040FFFFFFFF
+300020020000000000000000FFFFFFFF
+300020030000000000000000FFFFFFFF
+300020050000000000000906FFFFFFFF
+300030000000000000000C00FFFFFFFF
+300030010000000000000040FFFFFFFF
+300030020000000000000000FFFFFFFF
+300030030000000000000000FFFFFFFF
+300030050000000000000906FFFFFFFF
+300040000000000000000C00FFFFFFFF
+300040010000000000000040FFFFFFFF
+300040020000000000000000FFFFFFFF
+300040030000000000000000FFFFFFFF
+300040050000000000000906FFFFFFFF
+20000100000000000000000000000400
+20000101000000000000000000000401
+20000003000000000000000000000200
+20000004000000000000000000000020
+20000005000000000000000000000040
+20000006000000000000000000000002
+2000100100000000000000000000000C
+20001000000000000000000000000801
+20000008000000000000000000001000
+2000200100000000000000000000000C
+20002000000000000000000000000801
+20000009000000000000000000001000
+2000300100000000000000000000000C
+20003000000000000000000000000801
+2000000A000000000000000000001000
+2000400100000000000000000000000C
+20004000000000000000000000000801
+2000000B000000000000000000001000
+20000001000000000000000000000001
+1001000F0DA0A002EFD805202D060032
+1001000FFED057FE3015FC9F9CF8AF42
+1001001FF5FF6FFDA049FFEFF8FCDF94
+1001000FFD1033FECFEA000FBDFD8FEA
+1001000FFBD0A5FE1FBCFD4F4CFF3FE9
+1001000FFDB00601FF2FFD4FE6FD801E
+1001000F00CFC201C00FFC701EF92FFC
+1001000F020026FCA06DFF0FC8FAD074
+1001000FFCAFEE021015FE6FB202707C
+1001000FFDBFFCFAB035FA9FF2EF0094
+1001000FF8EFDEFF7FCDFFBFC303BFD4
+1001000FF76FBFF1103804F0F2060FC5
+1001000FFE604AFE2003FB5FE7FF8045
+1001000FFF0F77FFCF5CFDDFD0009FD9
+1001000F08404F06600502F04FF88FFF
+1001000F015FBA00F071FE903F021049
+1001000F09FF41FB6F0CFB3056FC6FC5
+1001000FFC2FA7F54FE4EF1000FBFF13
+1001000FF9A0BEF9006BF7E013000F78
+1001000F059F89F68003FB000900FFF4
+1001000FFB403E00E03A04700DFDDFB5
+1001000F01CFF906203B008FD005E0A4
+1001000F003FFA0B80B9FAD0A91590A9
+1001000F02C05B02CF9C03F006FE8FE5
+1001000F09CF6B093FF700E061009080
+1001000F09104A02F07DF89F3AF6B032
+1001000F0F904C002010FD2F6A01FFBF
+1001000FFAC0410B001A06C09AFE3FE9
+1001000FFFBFDDFE508602DF68FAEFA5
+1001000F011FDFF03053FCCF95014F6B
+1001000FF51FE2089FF90A30A2FF806D
+1001000F01F086FCF03105800EFAC09E
+1001000FFDFFDCFD800A02CFABF88FDA
+1001000F08CFE502906BFE1FB7FFDF4E
+1001000FFD7F57043056058FBFFF5F82
+1001000F04B035FCA042039FE8F4F02C
+1001000F019F8DFF8085FFDFCD001FE7
+1001000F02EFE60240D8002F7D01D01A
+1001000FFBBF8D06F021F67065F9CFEB
+1001000FF3606C048FA5F6B05E00E00D
+1001000FF72031F90FAFF69FBBFB002E
+1001000F03704AF3F0380C201BF4F05E
+1001000F012018FC9FDB05D068FF9035
+1001000F07B05C017FF0FC6F4605DF95
+1001000FF66FC2F7EF9D031069045FD2
+1001000F005FA4FA8FC0FF6FE4094FF7
+1001000F0400510B8025FE6011F62077
+1001000F08E01BFADFD6048014FE1FF0
+1001000FFC4FDB017013F42060059064
+1001000F048F86009FA8FC9027FFBF91
+1001000FF67F5B0E2068FC3FCBFE8051
+1001000FF83FC801C007FCB060F77057
+1001000FFF0059F89F9404F018FD8FBA
+1001000FFAE00001603907403DF8F041
+1001000F053FBEFE002BFC9020FF9014
+1001000FFB101202603EFA5FAC00E075
+1001000F01B042F8FFF2FA509BFFF034
+1001000F02D01A045FD2FD3FD7FB7007
+1001000FFE2FC307B0340A504101D008
+1001000F02CFDD046FF605CF93054FC0
+1001000F03DF58012F60FE9FB001200C
+1001000F057F1709AFDE013022080F92
+1001000FFA5F95FF105BFAEF7C0540EA
+1001000FF8B04AFFF0120A207FF43045
+1001000FFF1F5AFB5FEA029F4AF7F03C
+1001000FFC8F91037084FE1FBAFCBFBD
+1001000F0C2031FA2001075F970A2FCB
+1001000F06CFBDFF601AF61F93F5EF83
+1001000F0390040A502A069071FA1064
+1001000FFD2F9D00605E022F86040045
+1001000F001FECFF1F49FD70B4FE1014
+1001000F08207C0A60F70A4F34F9107C
+1001000F046FE8027FB80200700B8F2F
+1001000F01CF84F9906DF9DF9E0F0FD6
+1001000F01BF5CF83042FDCFE0028FF4
+1001000FF6C05306C074F86125FEFFEF
+1001000F0D4FB7054042FFBFE6FC1FF2
+1001000F0230CA0B1F5D019018FF1062
+1001000FF9CFCA02CFEF04A04E009FF2
+1001000F054053F9E02F05303BFF4026
+1001000F07D00DF92FF30D200302E0A9
+1001000FFEFFA601CF9904DF89001066
+1001000FFDE05EFF10D0FEAF9902AFB4
+1001000FFEF00AFA7063047030F3AF97
+1001000FFC8046FF6FAAFFAFEAFD9056
+1001000F0ACF76FE4099FFFF69FB5FA6
+1001000F091F9902CFE4FB4091F9209C
+1001000FF6904B03C040F83F7AFADF96
+1001000FF8CFA502A05E07E06C032FD5
+1001000FF9001BF3004D0460050260D8
+1001000F058FE8FCFFFC01410E0350AB
+1001000FFAF067FD700002A017FC30DE
+1001000F074F1E05301F061089FBDFF6
+1001000F051FD107806BFAEF9C0A0091
+1001000FFECFCE09EF7BFA4FE5046FCE
+1001000FFA6086012FF014CF31046017
+1001000F0FC0BC0370A006E0CA09FFA0
+1001000F108FC1FC0060000FEBF94F52
+1001000F0D70CCFF5FE3F96F52FC700E
+1001000FFCFF6503BF92F4303BFBFF82
+1001000FF7A02809401505800FF3A022
+1001000F071012F900B9041FCD02904B
+1001000F02AFB5FF2FF5FDE022011F95
+1001000FFD202A054FF000202D08F03E
+1001000F09300E08106F05AFFEFC3FB4
+1001000F00EF88FCCF9C04D04FFB600E
+1001000FF20023F9FFB9F04024047F69
+1001000FF16017FEDF5905AF8D02AFA0
+1001000F07FFB1FDDFBBF9D0870A3F9F
+1001000F060065F95064FFEF8703DFEF
+1001000F156FBD03202FF8201BF57FA7
+1001000F01203105502505400DF96036
+1001000FFE2063078FD2F9CF96FB00F3
+1001000F0BFFC30C8FF300F03003E0B3
+1001000FFC3F61FAB082F6702700D0BB
+1001000F02F0510B30400A9FF1F22FFD
+1001000F049093007FD2F4DFA8FA40BE
+1001000FFDBF56FC2032F8A00AFCD021
+1001000F03AF4DEFEFBAFEBFA0021FC3
+1001000F079066FA7F86FEF00DFB3027
+1001000FF7D019F5C0A0FCB137FEF03E
+1001000FFB201EFF608A07CFA502AF16
+1001000F05B0DFFD2F41016025F5CFE8
+1001000F03A014FC0071036FB0FE501B
+1001000FFE8FC603F021FFD09C059FFA
+1001000F025FE3FEE075067FF804AF92
+1001000FFAAFBD083FE6FE5FDA07C008
+1001000FF93051FB203D024FFFFA7FFA
+1001000F04BFD1037001FF1025FCB028
+1001000F07506EFE500200806AFD3F9A
+1001000F093044FB1047098095FBEFAE
+1001000F046FF7045080F3C0E1F86F3C
+1001000FF5AFBB0050A8F59FAA0E4FE4
+1001000FFFBF40FF1FF1067141F9DFDF
+1001000FFAC017FAC04A06001DFD9026
+1001000FFCF02603B0C0005FC0FF2F90
+1001000FF9201907108BFFC061033020
+1001000F01002EF80FDAF59F7C09601A
+1001000FFAFF95014F68FC607604705E
+1001000F033F850BD04B00B072053FA0
+1001000F08C01AFCEFE1072FB4F4907A
+1001000F09A0D6FEE015FA005203A026
+1001000F01D02F162063F8F011077074
+1001000FF9A125FCCFB8FF7F9EFAD07F
+1001000FF7EF8AFE2019FF2042004003
+1001000F02C087FB602C011037FA9FAF
+1001000F01CF86016F95FF7FE3090F75
+1001000F035FECFB500BFFE126FE8FF7
+1001000FFFE0C20700E00B2026033FFE
+1001000F0E9018FF1039F9C06EF5CF9F
+1001000FFEEFFFF86FC703C087F57052
+1001000FFF4024FF6FAF05900C0A7031
+1001000FFA3FF6F46001FA703F0F0FC2
+1001000F0D8F77027F79F5400DFD8FBC
+1001000F02D084FCBFA806C0070B3F6A
+1001000FF9C001018F24045FC6FD8FC2
+1001000FFC501A036FD0FB0FF3FFBF6F
+1001000F0340180A1F97F4DFB9FC4FCF
+1001000F05EFDD028013FEB07D0290AF
+1001000FFB70A7006FE5FEDFF4FF0FD9
+1001000FFA30A405C05107BF9A0B6068
+1001000F0D2F34FA5F4B05905E017FF1
+1001000FFBF05D050F90F50F08F7B031
+1001000FF6AF6BFBE019FFB016030FB5
+1001000FFE5058FC9FE5FA9FE8012FE0
+1001000F0BDFC6FA704AF600ACFE2001
+1001000F0CAF53FFD009014FC7FFCFF6
+1001000F089FA1F8C04CF7AFAAFD4061
+1001000FF770810B3FC3FA9043FF0009
+1001000FFD709CF87035F5EFDC066017
+1001000F0A1FBDFFBFA4FBDF8206EFCA
+1001000F080FD2015FBCF420DF08CFDA
+1001000FFDEFCBFC1FEF04403EFF8FB0
+1001000F08A0CDFCA0CE013130019059
+1001000FFBA08601C010083F58F93032
+1001000FFFAFCB01DF8F061F9108FFBE
+1001000FFE3022028F29FDB005025075
+1001000F006EBCFB0F6F03BFEE09DFB9
+1001000F07F011FB4FE704FFD5FDBFD1
+1001000F032F47089081FE406C06BFFC
+1001000F0ADFDE021FE3F83F5B0350A5
+1001000FF9EFE6038079FA2079047028
+1001000FFD6028F65018016FDBFB507B
+1001000FF910C50F5FE3FE90270A8FA8
+1001000FFA6F86000F8B0ADF40026FE4
+1001000FF43FE3027FC4FFDFE9FA8FF0
+1001000FF0102D03AF34068FFF066F4C
+1001000F00C01604501005DF8006DF5F
+1001000FEE5084F64FFEFA2F9C07EFB2
+1001000F02502BF60FF6F8C03FF6401A
+1001000F01E11FF4DFFAF8DF9C045FD1
+1001000F044010FCA03E07000602AF81
+1001000F02C01903002C013014093078
+1001000FF4AFCC00AFCD05BFC207FF84
+1001000F02C035057FB0FE9015F98F4C
+1001000F01AFD104EF9207B03DFA900B
+1001000F062F96025F9D04604F0ADFF6
+1001000F062FBE076015F4C042F7800C
+1001000FF9D0A60EEFF903F005FF7FB3
+1001000FFD00AAFC80CC00506DFDC093
+1001000FF47FD8019FFD03CFD7FC4003
+1001000FFE4FB8FC00BF02DF9D01B094
+1001000FF23FBB090FF6FDC00301004E
+1001000FFFC085FA2F01FFBFDAFD201F
+1001000F01FF1AF7D01105EFB0061F59
+1001000FF3AFF7F8503CFB50A5FE0F5D
+1001000F00403A000FD9059F7FF6605F
+1001000FFEA06F04405DFE6F84083042
+1001000F00EF8CFEF052F4A023FDF01D
+1001000FFFFFBEFE3FC5FC1FFFFB9FF0
+1001000FFA8F9401FF13F22EF1FBCFB1
+1001000FF6307309500C06900004000A
+1001000F04302305904503B060FDE069
+1001000FFC5FF505EF5F03F04C052021
+1001000F007FDAF9700A04DF9B05AFEE
+1001000F00AFB4F76064086F4EFC9088
+1001000FFAAFD8F92F74FFDFC8FA8050
+1001000F057FCF086FE6007FD3F65FC4
+1001000FF8AFACFD6022FDAFBC02B022
+1001000F059FE4085072094F5E01D094
+1001000F017002F81F63FE2FB9093FCF
+1001000FFB6F3302802505CFFE0EF033
+1001000FFF4FB5082034F7909D05807E
+1001000FFF1FA1F1AFF2FF8044007F26
+1001000FF9C04D01A024FCCF93014FD0
+1001000FF91FF20A6F8D0DBFC7ED2FE8
+1001000FF90048F70022011F7906CFED
+1001000F089FB5FD9064F0AFE5063F41
+1001000F08FFF4FE608AFCDFDAFA5004
+1001000F0270FC015064FD7F92FC6090
+1001000FFE4F9AFAE044FB9034077F9D
+1001000FFF3F87FFD061001025FF2F97
+1001000F08DF7601D0B0FE202F050F56
+1001000F0D9017F3F013013FD2035FC4
+1001000F018017F7DF2F0080350B201A
+1001000FFBF0C9FC102BF8C06F011FC7
+1001000FFC2054FACF9800E00CFE8003
+1001000FFD1046023040013F7803203C
+1001000F07BFE80F3022F5E08CFE204E
+1001000F09C00BFD6FDC03E037036036
+1001000FFC0FF8FF201F04A02B026008
+1001000FFEEFFF028F59085FC9F6EFE3
+1001000FF52054084F32FBF03D01E0EC
+1001000F02CFF6F89037FF604E024006
+1001000F04FF67F8D04F02A01E0CFFC9
+1001000F065023037FA80A6FE4FD70CD
+1001000F02A03503C0E1FF8018F74F9A
+1001000F0A7037F9F027FC4FFAFA5F32
+1001000F0450C7F98F3F01AFD0FC504D
+1001000FFFEFC6FEEF81031005F9E03F
+1001000F00302B0D3083F20FD905200B
+1001000F070042041F530BBFAAFBC04A
+1001000F03DFE6FC4FE3F46004019F76
+1001000FF7F00802E0ABFBB060F32068
+1001000FFFB04E0BAFBE01AF58F9A05F
+1001000FFDA012049F68F7102F013000
+1001000F03B02DFE9030FA707503408E
+1001000FF9DFFFFA1F9502F04C06005A
+1001000FFDE020099FD7086FC4FC9067
+1001000FF92FC3FFEFE5F20FBBFCFFB5
+1001000F02B00B074037FB3F8D017037
+1001000F04C07F00E07503702CF71FA3
+1001000FF96F9B024FA3F0AFA6FBEFDB
+1001000FFAE007F63F6FFEFFF6067F9E
+1001000F012084FD204BF7EFDA044003
+1001000F016F5D034078F8B008F83038
+1001000F01104F00A018052027F7CFF1
+1001000F063024F47107F9AFA7071FCF
+1001000F027FB60A601DF4E002FE4FEB
+1001000FFD6FF9F96F9AF99FB1021FD8
+1001000FFDF101FABFAA02600E0C8F76
+1001000F07808CF8403D0A3FF0F1DF73
+1001000F00006A08BFC7F84FCF03400F
+1001000FF14FE1FC801EFA6FE4FCDFEC
+1001000FFF7FD2000F50FDF092FCE0A7
+1001000FF3DF5DFE8091F7AF4EFBC051
+1001000FFC60680C600B049FFEF98032
+1001000FFAA0390B102AFB2064004FB6
+1001000FF15FC8FA30BFFF602FF95FB3
+1001000F05A01FFD3FCCFB8FEEFCDFFE
+1001000FF76FD402CFBA0A2F46FF8066
+1001000F033FD1008039009FCB034FE3
+1001000FF6C0270A3F8CFB4003FF4FE4
+1001000FFDBFF9FA2009FE9FC7FFC020
+1001000F0780B0F62F64F59FC5FABFD1
+1001000F066030FAB024FB8001F7BF31
+1001000FFEA011FDE02805D02902BF15
+1001000FFB2FC2FF50230DFFF6FE6040
+1001000F06B04706D0380D4FFD049FD7
+1001000FFFAFC10CC048033069098000
+1001000FFB7030029FC9FA902000C00D
+1001000FFBB004FC1031F3C00F016FD8
+1001000F06502301E07902107AFDD02E
+1001000FFF4038FE007CFBCFF5039FFB
+1001000F07C03E13C01B06F008F3C038
+1001000FFDC07DFE00C8FC3FA2FAF032
+1001000F022FC607A17D03103CF6AFF6
+1001000F06D083FFAF75037FAC022027
+1001000F06EF80FF0F69FBAF9FFD2062
+1001000FFF5F8E00302CFE8FE0098F83
+1001000F0B1FD5F9B00508A08B0D9F2D
+1001000F05F07EFB2F89F96FEB000000
+1001000FF27FE6078F95FAC062F9FFE1
+1001000F01EFA0F86FCCFCAFE3012F86
+1001000FFBE006018FA00580D4007072
+1001000FFAE04AFF0FD8FAD04DFD7F9A
+1001000F04A029029038FD8FAF01AFB1
+1001000F0FB0540A1FDF03C040FFDFAF
+1001000F05E06902EFDDF69FC2FD2FEE
+1001000FFBC078F3E03305A022F63F03
+1001000F069013ECC02BFD0FF001C0AF
+1001000F011061FCB0BAF25006FAC054
+1001000F039096032058031FEEFB4016
+1001000F0ABF36FB0FD2FC3F0CFAA052
+1001000FF54FDC056FE4F4AFC3039017
+1001000F02C0510A2079F93FEA044FDF
+1001000FF7501005A07EFF6FBEF8BF6E
+1001000F005050FF8051009007FF3075
+1001000F02CF6CFF706FF95078078FF2
+1001000F066070009F8CFE203900BFC6
+1001000FFD0F8A0D6FCB032023F2CFBD
+1001000FFE8FAB023FBCFD3FF5F6F02B
+1001000F0A804C01E01BFBAFB3FEB04F
+1001000FF6808BF5D00805CFB0019FC4
+1001000FF1AFE4FA603202DFB307FF88
+1001000FF6D01204AF300DFFB8FD7FE7
+1001000FFE5009FA10BBFF1F56FEF035
+1001000F04D07BF4FFC90070910BEFF2
+1001000FF9C0A7FAEFA6FC1FEEF680A1
+1001000F056FF0FE2FF0034F4704AF6A
+1001000F01FFDC01AF8AFF70AC03AF00
+1001000F03F064FD805A059060FF5033
+1001000F023FD510906AFE301B0BBFEC
+1001000F023FD102B07BFC009302C035
+1001000FFC0FF80320570ADF970A301A
+1001000F00B07300A04A02C046EA2FD3
+1001000FFB6FFA03CFDE06C039FFFFE3
+1001000F01806F04801208DFD2078F8B
+1001000F021FB3F8D001041FC5024016
+1001000FF8AFF0FFB0300C9FAC006F75
+1001000FF9F0B5098FB0F500E5092007
+1001000F019FCCFEAFD6069FF7F6401D
+1001000FFC6FBFF78FA0FCDFBF05B048
+1001000FFDE034FD2FEC06804FFE8011
+1001000F05102C01DF92F7B0150F101A
+1001000FFDE0CA08A04FF73F9E09FF99
+1001000FF8EFDE019F27FEC00BFA3FB6
+1001000F0D2FE1001FE1F750AEF8409C
+1001000FFE7110FEE01706704E05CFE6
+1001000F01EFE501C0C9FE9067FA90A2
+1001000F0A5073EDCFF4FB9FFDFA005A
+1001000FF5EFB9FD2F98FAE072010F97
+1001000F01C0C90680C101F00CFDF072
+1001000F099058FB204F002025F42F2E
+1001000FF7302F06501EFE005800E01F
+1001000F06E0BCFC801C021FE2FA3FBC
+1001000F00EFF109D037F6AF81F9C017
+1001000FFCEFBA06C000F3902D0FC00B
+1001000F0ABFBCFE301902DFE500D09B
+1001000FFE40830B20000CDFE9002FF9
+1001000FF6F0A4095048F7CFB9063006
+1001000F051046F3401C023FC700B067
+1001000FFE00D3071057F73FB402501C
+1001000FFE7F63FCB00A0C60AF02CFBA
+1001000F0A0FD7067FE7075FD2FB6061
+1001000F05A139F410ECFD2F6BFBA003
+1001000F009F1AFB4060FEF026FD4F1E
+1001000FF89FF2FE4FE903903CF19019
+1001000F0CC056034FE0045051019FE0
+1001000F0D6FBB0DBFDD049042080001
+1001000F059F98F46F3E025FE8F6200B
+1001000FFCC00906CF2FF96FDD02BF6A
+1001000FF84FC4F9CFF4046FBEF8AFB0
+1001000F0F6061FB7FCC034F6A01FF3D
+1001000F004063074FC300EF7002B07B
+1001000F083FF1FFAFC101303CFC90A5
+1001000FFED025FD8068FC4069FA2053
+1001000FFD407CFB4FD1FE6F6000902A
+1001000FF7BFEBFC1F48FD608702000B
+1001000F058020026FFDFC7FF70810B2
+1001000F08DFD403B03306609AFEFFED
+1001000FF27FB8FE902BFF7086FB4FFA
+1001000F00E05BFBE03D0390F201B021
+1001000FF97093059016FD7FB9FDAF70
+1001000F02AFE50200BF0AA0ADF9D041
+1001000F0A203FF69007F7FFD6006FCB
+1001000FFE4FFE0A4095063F74F45F63
+1001000FFCF057F4E028F50F5EF8EF4C
+1001000FFB504604002B00300D05D017
+1001000FFD6000F90FDBFF3FC005BF9D
+1001000F05AFC104201B00D0BD026FC3
+1001000F08B0A601B048010F6A052F5C
+1001000F08803701A02FFBB053006FF8
+1001000FF8B0060090C1FE8FA600608A
+1001000FFC3092009FD101F001FD505F
+1001000FFC0099066020073FE111505C
+1001000F060015FF0034FC912CF86023
+1001000FFDBFBA04AFFCF7EECA085FB5
+1001000FFB7F8207DFA9F9404FF95F60
+1001000F03901DFCDF96FDB0510C402D
+1001000F04B00AF9FFF6010FA5F3A079
+1001000F09E001F8DF7DF8CF7A02CFC5
+1001000F05A05AFA9045F83F49006FEA
+1001000F02800C03CFE5058F61F57FE9
+1001000F0050AFFA3F8CFB500AFFBF76
+1001000FF0EFAFFB1FBDF9406B072FE5
+1001000F0060A0037FF5F47F890C201B
+1001000F04D01902AFF208F02105F001
+1001000FFD905BFEA02AFBF08603D047
+1001000FF7FFE0079F8AF57FBFFD9067
+1001000F046080FA004305F02902D028
+1001000F026066F770A803102D015051
+1001000FFA9FC10330B30AB099F2BF50
+1001000FFF3FD9FF5F75022FBFF95053
+1001000FFC7FEEF8EFF0028FD7044FD7
+1001000FF5603DFC9036F5FFC309B11A
+1001000FFC1011004FB6F7003F053004
+1001000F08501BFA808CFFF0BFFBAFF5
+1001000FFF7046015026F8706B00F04F
+1001000F0BBFAA00D08502F046029022
+1001000F02DFDA023F70FD4FA8036FCE
+1001000F067FD10A703302F01E086FED
+1001000FFA5067FDB052F8A00DF6FFE7
+1001000FF70FFDFC502002A03D05CF70
+1001000F062031061FD9FF7F73F4209A
+1001000F04FFA6013FC5F7FFD5F51FC6
+1001000F014FD00B50A900F01CFD1FC3
+1001000FEF7095FA4FB8086FF0F90084
+1001000FF8E02B01B08F01D099F62095
+1001000FFA2F9A01EFE805406DFBA044
+1001000FFCD0CC0F00420340BDFCBF1A
+1001000FF9CFFB0B30220AA0B505DFE3
+1001000FFC8F8FFEC02F05E062FF8FAB
+1001000F028FFDFA90BDF8108B0A3FC3
+1001000F06906E053073027FA005AFDB
+1001000F028010FF8FCB01BFE0FC20C2
+1001000FFACFC7084036FB202707B029
+1001000FFFFFD8040FF2F9001AFCEFEB
+1001000F003FCD038FD9FF6FFA07801C
+1001000FFE9031094F7505E087FDAF8F
+1001000F00AF94FAFFA1FD8FF0068F68
+1001000F09CFA6F9AFC5FF4079022FB2
+1001000FF8B098FC2FC0011F4B02006C
+1001000F05D00C09001901906B019FB2
+1001000FF57FF6F23049048FE70A7F45
+1001000FFE9014FA4FD101FFF1021FEF
+1001000FFBFF8C0ABF4E04B074FD706D
+1001000FFCC051FDD08C08103BFAEFCA
+1001000F0A1023F5502CFAEFF0036FD6
+1001000FFDBF15FFE057F97FE604000E
+1001000F00E04504F06402E06904F074
+1001000FFF0037FA903805DFB509701E
+1001000F05BFECFA0FC3F24038F90FC0
+1001000F016F9DFD3FE5F9A05800A05E
+1001000FF8FFAAF9A04BFA601C0390B7
+1001000FFCC0C6FECFD9026FC50C0FF7
+1001000FFBD00D07EF4F069FA204B089
+1001000FFEE04EF41F1EF7F0BC03D07D
+1001000F033053FF810004B0AC037FE9
+1001000FFC9054FF2FDA048FF5FD9F6E
+1001000FFF6091F45032038F92F76091
+1001000F046FBF072FEEFCFFE6F78F5A
+1001000FEFBFE106B04DF9FFA5F4CFF7
+1001000FFEB04805100504E01DFAFF51
+1001000F04800FF9B025022000FFD0DA
+1001000F023065009FA703FFF5053F61
+1001000FFCAFBE034F8B06305C016F1C
+1001000FFFCFECFFCFDEF99003F75018
+1001000F07F01FF9F0B102004AFEC02E
+1001000FF97FC9010093ED1003035FAA
+1001000F0810F4F9807D0000790DAFDE
+1001000F034FA9FB7FB4058FB5FBD01A
+1001000FFED012FBFFE7048FD104AFB9
+1001000F01704CF73F23FCC04AF5CF9F
+1001000FFB1019075012FDFF82FF6F9C
+1001000F027F6E05C030F16F75FE5F8C
+1001000F068FA203A060FC9FE4F73F9B
+1001000F05C04A018F3B0E009C030FEA
+1001000F03001EF62FAE03F04601BFA1
+1001000FFB4FDD00A07405BF73FFF02A
+1001000F08EFAE0BE00F08102BF9AF35
+1001000FFD8025FAF053F9806FFFD06B
+1001000FF9BFBD0A9FB9055FD2FE3063
+1001000FF7EFE3051056FA509903A0C0
+1001000FFB30900280CFFE8FC8F56077
+1001000F08BFC208BFAB12105203A011
+1001000FFAD0190B7F8BFCD0D9FB909F
+1001000F024F82F3C05003508C097064
+1001000FFEA0C9058FF4FEC066FF3029
+1001000FF2B05FFCA0050A700BFA2082
+1001000F02504301AF80F3FFF5F92073
+1001000FFBAF9EFAFF5EE910660830DC
+1001000F02706EFA5F8EF1F0210AF0D9
+1001000F01DFCEFD90120A4035FDE003
+1001000FF49FD002C030088F76FEFFB8
+1001000F02902BFB1F9300D02B0EAFEB
+1001000F06CFA1FCFFFF06AF76010FDF
+1001000F0AAF5A031032054027FA808B
+1001000F02003507B024FF908309BFDA
+1001000F017F9F0290700560060BFFB3
+1001000FFA2FBDF86F5B06FFF3F84FC2
+1001000F0430910170060F6F8201DFBE
+1001000FF9507BEE1072F9EFA508DF8A
+1001000FFAF0C60C003AFD901E012030
+1001000FF29032FD8FA602202D09CF66
+1001000FFBCFE702800AFD1F6B0B608E
+1001000F06201BF7FFF50AD03CFA9067
+1001000F02808800EFC0FE304F05F001
+1001000F00C0410A60280F4F3AFEBFC5
+1001000F038FE1FFE066FDA05BFC3F87
+1001000FF960F3067FE5F8B052045FF9
+1001000FFA101CFEF0350680310A700A
+1001000FF630350230EE07608D0590FD
+1001000F03A08CFD503B00A0780D80E4
+1001000F02EF7EFEF01303E04504005C
+1001000FFB7069FD9FA9FF103004AF8B
+1001000FFE100BFFC038027FF1066087
+1001000FF8DFD800F04101E0010B1F19
+1001000FF9CFA5044FB3064FB1F9F031
+1001000FFB6075F7408705A04E04E07B
+1001000F042FCEFBCF68FC406902605A
+1001000FFACF8203CFBBFECF96F6BF81
+1001000F039FF80550B4047F4F05D043
+1001000FFFDF930CAF45029FAF069027
+1001000F04EF4204D0350A2F79F96FE4
+1001000F02405F02C05DF8FFC7071024
+1001000FFC9F38FE102704AF54024F4D
+1001000FF9FFFDF2B003FC502CFD903A
+1001000F023049014FA1FCA08607DF51
+1001000FFFC015FFA07000D00BFF1F4E
+1001000FFC903F020FD7FC2F5CF5AFB3
+1001000FFCBFEF019FFE03CFFCFA3F34
+1001000FFB4036FD4FBAFD603FFE2FCE
+1001000FFFD06AFE1034FCDF7FFE1FD1
+1001000FFECFAB059F47FE1F7FFDD065
+1001000FFE2FCFFA9FF6079FDBF93FDC
+1001000F003001000088FAAFC8FF6026
+1001000F03E081052FA0FFCFA203105F
+1001000FFCAFA902503D07E02801503E
+1001000F01306607BFB80D502009B005
+1001000FFE4004FDE02C0740A5F6807E
+1001000F015F7B004061067F8307EFE1
+1001000FFF109A07203C0B601403FFD6
+1001000F03600B00308C011F0E069FE7
+1001000FFDA036FBCFEBFDEFC303CFCF
+1001000F01C05DF56FBCF98F9DFD1FFC
+1001000FFF9025FCAF9FFF000AFFEFDF
+1001000FFAC05FFB9FA8FC9F9CEFCFE2
+1001000FFC9FA505906DF8A08CF4E026
+1001000FFED010FAC0A904505EFE60BD
+1001000FFE505B01002D034046F3BF79
+1001000F003061012F8CF93FC408D020
+1001000F04F06201BF3B003FA3FF9FAB
+1001000F03EFC9002077FCB020FCDFD2
+1001000F04F06CFA006E03C03900BFC3
+1001000FFDC015FBD020FAFFAD097025
+1001000FFF503300FFE1FC7FF0FC9FAE
+1001000FF9804EF42058FD4FB5F890B7
+1001000FFE7068F9AFC10D500503502E
+1001000FFE203C0990D30EBFA806200A
+1001000F09E08705FFF504702AFF3FCA
+1001000FF8C013071051FBE0A1FAF01C
+1001000F080FFD02103BF45F6E06A04C
+1001000F02D050FB0010F96FB6040FD4
+1001000F047FF800A06A0110870EEFF4
+1001000F01EFF504C041039F7BFCAFA9
+1001000FFF9FEAFCC093F83FDB02C0E1
+1001000F016085FAA06800409B068079
+1001000FF64FF901303900EFB105303B
+1001000FF93F9600C00DFD1FF3011096
+1001000F022FA5031F39FC005AFE306D
+1001000F053F77005FA00BEFCA060FE6
+1001000F0C3FA0FD901F07C012FB300B
+1001000F025F9F001004024FD4FE80B2
+1001000FF61024039023FDCF91FE6F8C
+1001000F03EFABFD8F5FF46F6002FFD2
+1001000F08901102E036F7B01F05806C
+1001000FF9D061049FEF013F88FE8075
+1001000FF72F9209F01A067FDE016057
+1001000F03508EF6CFA0011F7C07505B
+1001000FFA2F2DF94F2F004FE905FFBA
+1001000F060066F5AFDD09308D080010
+1001000FF6DFD001603AFF6FD9FC8FF5
+1001000F017089F9B00EF700760A80C2
+1001000F03408D05F037050FEE05F032
+1001000F02BFFDFF1F970A604C02408A
+1001000FFF5014FF6004019FDBFE4078
+1001000FFE60B2FFDF9502400C02B09A
+1001000FFD6FCC0A6FAFF790B3F71FDB
+1001000F02EFA402E092000020088FFA
+1001000FF23F5C049FF201802A097FC7
+1001000F05E05DF80FBFFB4FF603BF61
+1001000F0EC0C6F9FFD4F7F02E014FD8
+1001000FFA4099FF8ED902EFFDFF1F5D
+1001000FF4105C003078F9404704D01B
+1001000FFCFF67026097014FC7024015
+1001000F03FFF8FB0FBF024070F3AFF6
+1001000F035006024FCB00707B068FD1
+1001000FFE1F23028FC3FF2FF6058F27
+1001000FFC700405306F048F5000AFEA
+1001000F03DF75036031005F990FB019
+1001000FFD8FF5FB406D05309D009FF6
+1001000FFC0FD4FB2053FCE042FF300C
+1001000F082024F20077014FA8FF0051
+1001000F017F0A059F59123066FECF3E
+1001000F00405EFE009009CFD009D023
+1001000F002FC6F9AFBA07DFCDFB1089
+1001000FFF1F16FD1037F9407810D027
+1001000F084F9BFCFFF5024FCC014FD7
+1001000FF89F81FC904FFC7021F8DFEE
+1001000F008FFCF8C03CFE207E01AFFA
+1001000FFFAFDAF6CFE7FCCFEF055FAF
+1001000FFE810403D0D70A0FEC017050
+1001000F02203B02202303E04EFBF01A
+1001000FFDB09D05007700B006F58F63
+1001000FFFCFFBFA8FC7FBBFA9015032
+1001000F07303E025FB7028050F96000
+1001000F04200E03701E08BFC20AAFA4
+1001000F05B012FEAFED080FC7FEDFED
+1001000F0380A4FD2F8DF5B00F08BFBC
+1001000F026FD2017077F6A092FCFFAA
+1001000F072FC1FBF069FA2044FB4058
+1001000F0200D100CFAF0380C20BD024
+1001000F02E042FF6FBCFD9FAAF47F8D
+1001000FFE2022F89023077052FBEFC5
+1001000F01D034FE008E074008FB5021
+1001000F01908A06DF8E057082FE70A7
+1001000FFABFBC053017034FE9001032
+1001000F00000D0B406F01BFDCF84036
+1001000FFBEFDDFFBF8A023FF4039FCA
+1001000FFC6FEAFC4FAA08AEC406FF86
+1001000FFF1F6DFB20E9FB2FE3FA4093
+1001000F08F01B017FF9FA3037FD802E
+1001000F01EF86FC104404605F02AFF2
+1001000F0E006B05301A03AF6DFA1068
+1001000FFBDF96028042013FDF025FC1
+1001000F0FEFAD072EDAFBA05100800B
+1001000F0ADFFB009F99FCB05803710C
+1001000F079FBF03FFC4098FF0FF5FA9
+1001000F016F60FBFF6FF8EFD60BC01B
+1001000FFDE038F0B070F7C0A8FF1014
+1001000F08CFB3FBCFF704BFD9FC9021
+1001000F01904BF7DF94076086F93FFE
+1001000FFDDFAA007FF7FA1046F7DFC4
+1001000FFA2004F9102206CFD105F050
+1001000FFCB050055FC2039FEA058F7B
+1001000FFC402302104104AF76079FE2
+1001000F0190400DDFE804DF6710F041
+1001000FFC3040F69FC9FF9F5901CF2E
+1001000F0ED09605AFC9FC2F9BFB5033
+1001000FFA8086F370B2FFDFD2064070
+1001000FFA3096F7F007F5EFBB019F1E
+1001000F025055FFC0040180AC00303A
+1001000F04206E032039F7CFDF04805F
+1001000FFFA007FAFFE2FFD0290A404C
+1001000FF54002F42079F8605AFECFB4
+1001000FFA903B04B00CF9EFCCFEAFBB
+1001000F06CFF0FE9FCD08CF19FD5011
+1001000F080FEBF8BFC6FB1FF3023FA7
+1001000FF7FF42F5AFCAFE30CCFA2024
+1001000F01CF8C09FFA9FF8FD6F8806F
+1001000F0A4F9BFC902501D024FFBFC0
+1001000F039FD6FFCFDDFDE016FDF0B5
+1001000F007035FD505CFE6F93FA5FC5
+1001000FFC300B028031F4DF4C082FD5
+1001000F09BF80FDA07BFFBF8B0D1072
+1001000F027FC003AFBD001EBFFD9F88
+1001000FF3A003F9AFBFFCFFF60C604B
+1001000F0440620370BB0140B4FE5FE7
+1001000FFEFFC001BFE6064FF7FA7024
+1001000FFDCF8DF89FA2FFD02E03FF7D
+1001000F033F7801C004F8802C02EFBC
+1001000F01FF8902100E070F0207207D
+1001000F0B2FFBF6A00FFFF07708B151
+1001000FF6FF73FF0FFCFFC040027F6A
+1001000F05F08FFF6F8CFB9FB0090092
+1001000FFB006A028031051F8A047FC9
+1001000F02B0A205A06FFD0089FB1FAA
+1001000F033FD2FFD0DF06E01A076FF5
+1001000FFBC074FBF00401E04D090FFB
+1001000FFC0048FBAFFFFAD04E06E092
+1001000F01BF8600A049F97FCDF7AF72
+1001000FF6100BF99F7DF82FD4FC40AF
+1001000F05C05CFE5F9EF65FEA05A063
+1001000FF1F0BA0F4F74FA90A2175FB7
+1001000FFE60B801B048069065F84FFA
+1001000F081F2D01809AF69F5F01F00E
+1001000FFA8099FE301B0CDFA1FACFA8
+1001000F02B072FCDF92EF8F7803FFB2
+1001000FFD4FF8016F93FC6FFD0C407C
+1001000F02E048033F23086FBB061FCC
+1001000FF7DFE9FD9F7B09AF81F68FDE
+1001000FFADFEBF9AFFCECC032010FEC
+1001000F00DF47027001FCD035F4CFB9
+1001000FFCDFC504E0BC01EF81051F80
+1001000F000012F4104CFE9FFFFD9FD3
+1001000F015FB2F7402DFF6F9304EF8D
+1001000F042FCCFD801DF94FD7045FB0
+1001000F028F52F9EF9C017FEF01B034
+1001000FFE709A00DFDF09CFC204E064
+1001000FFF0023FCB015FA3F4C016F97
+1001000FFC4038FC8FDDFDA0C3016FDC
+1001000F04E01BFE6FEE037F38FF508C
+1001000FF82086F11F92FB4035FFC019
+1001000F051FB5F3F01A004024F65FF2
+1001000FFFAFD305FF70098FF3FCE01B
+1001000FFC0F96FB3F260BDFB402B04D
+1001000F071027052FC5F31FFEFC7FBE
+1001000F0D7FAFFC6F68FDC0B6F5AFE7
+1001000FFB3037FED03FF0905401E0E8
+1001000FF17FBD02B06B00F060FE0092
+1001000F00F021F770F3053F4808F0AD
+1001000FFB306301FF58F8DF71F9403B
+1001000F0E8004000FC0F92053FFA00C
+1001000FF9EF6FFD20050790B6FAB060
+1001000F04FFBAFB604A010058FD7029
+1001000FFD3F95FCC06E04B03AF76079
+1001000FFAAFDEFB9FEF0CA01F005FD4
+1001000FF8B01B023068024FBAFE8F9E
+1001000F09C07C03B0AAF89FA9FEF10E
+1001000F01A0CF041FF4F0F060002FCA
+1001000FF3F012091034F7EFC9FECF02
+1001000FFBBFEB031031FB70A9F88FA6
+1001000FFC1F06F3CFA4F83F64FC605B
+1001000FFDB0FFFFD040067FA8FEFEF5
+1001000F035FAE0540630390B9FF1F87
+1001000FFB4005FA4F9B059F5EFF3F3F
+1001000F076F65FD8FD7FEFFA3F6FFD6
+1001000FFBDFE3F8AFB7FB707B023FE6
+1001000F00203B00E05A05AFF2FA7F9B
+1001000FF94078FF50050A401A00D07E
+1001000F0BBF7F044F85FA3017007F6B
+1001000FFD501CFF7FE0F76FB505202B
+1001000F013FCAF95FCAFC1F90071047
+1001000F0C500EFFE0C2FEE0E40F0F6E
+1001000FFC8F6CF46FD2F4FF4308F024
+1001000FFCCFE1F47020084006FA2099
+1001000F031FFC08FFB60A0075027007
+1001000F033FFD0280850A4FE9F43F7F
+1001000FFC2079FC5FC30110FA051FF5
+1001000F06CFF604EFB506F01F018043
+1001000F000FCEF62FB4FB007E08BFD9
+1001000FFCE094FEFFDBF82030FFBF94
+1001000F06206801E048FC3FFFFB7F2A
+1001000F067F82066FFAFE0FC805B0FC
+1001000F004059034FD8FC9FDF045034
+1001000F092FB7006FB1FFF0B808E0C0
+1001000F01FFDEFFD08CFE7039F46FEA
+1001000FFFEFCF09904D0280480BEFA9
+1001000F09400C00A0A603AF790A905F
+1001000F04C03A0C107407D054048FF4
+1001000F02302FFA5FA00BEFB3062006
+1001000F078F7502AFC2FDE032FF2F4C
+1001000FFDE013F96FA1FCD0CCFE400F
+1001000F04DFB80050B8031FFAF62FCE
+1001000FFC8FDDFEDEC3FF7FEC04DFE7
+1001000F195FCEFBBFFA06CFFBFC9F18
+1001000F018FCD08EFB404601504EFED
+1001000F009FD6070FEEF6E0C9031FA6
+1001000F0720480100460A900B0C30E4
+1001000FFBE02EFA5085FFB09A0A90D6
+1001000FF29FFB05D06D050FA6FEAFE6
+1001000FF9BFBFF59FD902403AFBB00D
+1001000FFDFFCC05DFE7017F44038088
+1001000FF6FF6D05EF19F56FE300D05A
+1001000FFC3025FC3F9CF36FEF03B024
+1001000F0AEFA3041003FF7FDDFCBFF2
+1001000FF7FFE2FEF06CFC6041001050
+1001000FFD5FE6FF803EFE702CFE4FD8
+1001000FFCAFDD0CD07C000FF8048FA0
+1001000FFE1037031021FDCF600BAF23
+1001000FFA5F7AF99F30014FDDF9BFE7
+1001000FF21FB201802201605CF820A1
+1001000FFE4FE1049031F7AF8BFA8FF4
+1001000FF5C085078FC9FA5080FBE044
+1001000F0C003D00FFBBFD1FC407900D
+1001000F03B0AF07202BF81FAB067F85
+1001000F02308702AFC0FEE00003E03E
+1001000F0BE09CF9504AF93F8F004044
+1001000FFD202BFA2018FF106E08F01B
+1001000FF85FA1F61FDAF47FA8F53F84
+1001000FFE3FE00DF0A3FFFFAE05508A
+1001000FF6DFD6F6DF86FC6083FFFFC7
+1001000FF7C051FE6027FB8F91008FB1
+1001000F06BF85025FBEFE7072EF2FB1
+1001000F03A007F9AFC704202BFC20B0
+1001000FF6C0B2EC9FF8F5805905A026
+1001000F059FB8FB1F2100EEF5FBC048
+1001000F05DF8CF850B6FA400403B0C7
+1001000FF7906EF61FE8FB3FD7060F9F
+1001000F02AF0B00FFDBFF8F59FA2FFA
+1001000F026FD3FE100DFEE05FF74FD6
+1001000FFD3FAA082FDBF94FE8F43FAC
+1001000FFE303109C081029F9F009071
+1001000F01506FFBBF63FAB084FEC038
+1001000F00EFE402AFACF96FE8F64061
+1001000F049F34FB206DF93FBB00F021
+1001000FFE5FC004A061FB5016FAF008
+1001000F06FFA400304E00B008FD4FC3
+1001000FFC509FFACF71FCEF9CFC8F5D
+1001000F02FF3D037FD001C03CFD5034
+1001000F018064FD60A906901BFE3FE5
+1001000F084023FF3102FC5043FC2FF8
+40000000000000000000000000000040
+30001818000000000739E647FFFFFFFF
+3000181900000000FE67F5D7FFFFFFFF
+3000181A00000000FA4901E4FFFFFFFF
+3000181B00000000FA0E0601FFFFFFFF
+3000181C0000000002020109FFFFFFFF
+3000181D00000000FF9FFF28FFFFFFFF
+3000281800000000F7AC0808FFFFFFFF
+3000281900000000F9200A62FFFFFFFF
+3000281A000000000368FD86FFFFFFFF
+3000281B0000000002D60371FFFFFFFF
+3000281C00000000094DF820FFFFFFFF
+3000281D0000000000B2FBABFFFFFFFF
+30003818000000000FE0093FFFFFFFFF
+3000381900000000FB1E05CBFFFFFFFF
+3000381A0000000004100E8DFFFFFFFF
+3000381B0000000007D0FA91FFFFFFFF
+3000381C0000000007C70237FFFFFFFF
+3000381D0000000003E5F929FFFFFFFF
+30004818000000000405139DFFFFFFFF
+30004819000000000B34FB62FFFFFFFF
+3000481A00000000017A0092FFFFFFFF
+3000481B00000000F866FCDEFFFFFFFF
+3000481C00000000FEB80315FFFFFFFF
+3000481D0000000002B903BCFFFFFFFF
+300010020000000000000000FFFFFFFF
+300010030000000004010403FFFFFFFF
+300020020000000000000000FFFFFFFF
+300020030000000004010403FFFFFFFF
+300030020000000000000000FFFFFFFF
+300030030000000004010403FFFFFFFF
+300040020000000000000000FFFFFFFF
+300040030000000004010403FFFFFFFF
+F0000000000000000000000000000000

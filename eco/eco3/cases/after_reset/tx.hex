@@ -1,0 +1,803 @@
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3CFD7F57043056058FBFFF5F82
+3C04B035FCA042039FE8F4F02C
+3C019F8DFF8085FFDFCD001FE7
+3C02EFE60240D8002F7D01D01A
+3CFBBF8D06F021F67065F9CFEB
+3CF3606C048FA5F6B05E00E00D
+3CF72031F90FAFF69FBBFB002E
+3C03704AF3F0380C201BF4F05E
+3C012018FC9FDB05D068FF9035
+3C07B05C017FF0FC6F4605DF95
+3CF66FC2F7EF9D031069045FD2
+3C005FA4FA8FC0FF6FE4094FF7
+3C0450630B303BFD8002F5F062
+3C07601DFA1FE4041025FEFFF5
+3CFBEFF701802BF4C056069064
+3C046F8E00CFD0FD102CFF3F9B
+3CF7FF6A0DD079FD8FB5FED049
+3CFACFB7013FEBFC706AF6A048
+3C00D074F8AF74046FFEFE2FBB
+3CFA1FDF01C03804103CFBD063
+3C032FA9FF302BFDE018009027
+3CF9301403B047FC5FC700105C
+3C052036FA7FE3FA8097FF301A
+3C02E02305AFBCFBCFE8FA2003
+3CFD4FCC06203309E04200B025
+3C016FDF034FFB063FA3060FCA
+3C052F4401DF6B01AF9300701D
+3C058F1E089FDE001012085F7A
+3CFC7FA4FF106EFB1F7204A0F9
+3CF8804CFDF010098078F3C051
+3CFEAF5EFB6FCC01AF57FA202C
+3CFCEF8603708BFE0F93FD7FC7
+3C0AF024FAE008080F8A0B0FE2
+3C08DFC000502BF6AF8EF50F9B
+3C035FE70A002E06C079FA105F
+3CFDEFA000504E02CF8404403E
+3C004FDEFDEF4FFC3098FDB019
+3C06C0840AF0FA09CF47F87077
+3C02AFFA021F9C01C05C0B3F2A
+3C016F94F98063FB3FA50E2FB7
+3C036F91F8504CFEEFE101902E
+3CF7F05006107DF5911C00A013
+3C0BEFE004603DFEAFC8FDBFF4
+3C01B0CB0B5F8801BFF2FFE04E
+3CF86FE303DFF304507500AFE9
+3C04C05DFAC03708102DFEE00B
+3C08000FF71FF00C600202F0B2
+3CFF8FD301CFA304FF75FF107F
+3CFCE04DFF20AEFDAF7B03BFB4
+3CFD9030F9608E03604CF3CFB2
+3CFBE023FFBFA900DFBCFC9031
+3C0A1F820050B000EF81FA7F8B
+3C099FA303AFE9FB5074F96096
+3CF8703703E04DF95F9AFA3FB0
+3CF6EFC601407206D043027FCD
+3CF97002F150350560010250DE
+3C058FCBFB6FEC01310702E0A5
+3CF9A036FDD00A01001BFD60E7
+3C057F3106501D049095FCE01D
+3C040FCB087052FC5FAB0A50A9
+3CFF6FDC0A4FA6FAA00003FFC8
+3CFB907301202412DF4D04C006
+3C0FE0CB0260910620D60B2F97
+3C0E3FE3FBE072FFAFDCF95F37
+3C0C90C3FEFFDCFB8F58FD602A
+3CFF2F8C032FA3F60048FB8F7D
+3CF9802909402A02FFF2F3A011
+3C06B016FAA0C5017FD2033075
+3CFFCF9A00FFE0FDBFEE01AFB8
+3CFE9029059FEF01F039086070
+3C08E00A07C08604DFB1FBCFBF
+3C00CF87FBBFB2055063F9502B
+3CF22028F93FB5F1200C030F54
+3CF2D011FE1F5A02CFC1025F97
+3C035F85FE5FDFF8C07A095F8A
+3C03105AF8C08301DF9104BFCA
+3C14FFB7032025FBB020F71F9A
+3C03F02B04B00206701EF93017
+3CFF005105FFCBF70FABFC30FC
+3C099FF30CA01CFFD03A0440DC
+3CFB2F5CFBC086F7902D00C0B4
+3C03005B0B503D0B9FE8F18002
+3C03F0A100AFEAF41FB0F8D0B2
+3CFD0F4BFAA024F86FF0FDA02B
+3C051F57F08FB3016FA8032F97
+3C0AE06DFB3F5BFBA000FBE003
+3CF74009F76096FC612AFE702D
+3CFA502C00B09B07DFAF014F1A
+3C0290DBFC0F5404C014F5FFDE
+3C053006FA006B03EFC5FE8018
+3CFDEFD702E00301D09105C028
+3C01FFC9FDC06E04C000041FD1
+3CFBAFC708A00C005FC407903A
+3CF82055FA306700500EFB7FF7
+3C036FDC01700001C03DFDC037
+3C086062FFC008012049FEDF9D
+3C09D058FCB03E0A0098FD7F96
+3C03100306D065F44102F91F2D
+3CF66FA80100B7F72F970E4FF4
+3C00AF55FFF02004C125F8EFC5
+3CF9AFFCF98036042013FD900D
+3CFAB0040420BF00AFD6001F8A
+3CF9BFED07607E01704E020036
+3C012049F89FFEF45FA008F020
+3CFB7FA101DF6CFBD06E02C05A
+3C03CF8D0AD05EFFE088048FA3
+3C08200FFCAFDE062F9EF5E07F
+3C0870C2FE001DFA4057039012
+3C00102116C06FF9300408C058
+3CF930F5FC1FD402BF80FAC056
+3CFACF9FFE6035FF002EFF4000
+3C03A05DFC002FFEC018FA0FA3
+3C019F9000CF93FE4FFB0AAF76
+3C01AFEEFC0033000101FDEFE2
+3C0150A805C0F90AF037030009
+3C0EF00C007037FB0061F52F9E
+3C012FE5F90F9A040081F4B058
+3CFF301FFE2FC1059008098026
+3CF8D016F3BFFDF9A0310F4FDB
+3C0B7F5A01FF83F7E01EFEBFC6
+3C042071FBCFB8089FF9091F7A
+3CFC0FE0009F26033FDAFDCFD3
+3CFC400B044FD7F9BFFD00BF6B
+3C019FF808DFA8F44FDCFCCFB8
+3C06100E03F00500407504008B
+3CFBA083018FE3FF8FF9FDFFCC
+3CFA00C205807805FF920B607A
+3C09CF0DF93F6207103700BFE9
+3CFCA03E040F78F57EFFFA502E
+3CF6CF58FCDFFAFFC00E033FB5
+3CFF0040FF4FDFFA1FFC009FE5
+3C09EFC9FC5040F6109FFD7FF4
+3C0DDF4AFFBFFC016FDBFE0FD6
+3C07BFADF8C01DF87FACFC5051
+3CF71068091FB8FA5045FF2FF8
+3CFE70AFF78025F6BFDD05B00F
+3C0ADF9EFE7FA2FC0F8406BFF2
+3C088FDE014FB7F520EA08DFDC
+3CFD9FBFFC1009029044FF4FD0
+3C0660BAFD90BDFFE11901404D
+3CFC309A015FEC0B3F8BFA6032
+3C01DFEA016F8F05EF8F08AFAF
+3CFF6023032F27FD303502D079
+3CFECEDEFABF82044FB00A4FB9
+3C06C017FBBFE706EFC7FDFFC9
+3C02CF6908808401804607300D
+3C0CBFC901FFD4F86F730350A2
+3CFA9FDA03D07DF9E07803C02F
+3CFC7028F8400C011FC6FB1073
+3CF800990F5FD302702A08FFA1
+3CFB9F9C00BF8D0B7F3C023FDA
+3CF2FFC4020FE7FF9FD7FA800D
+3CF0204102AF38047FFF069F58
+3CFE9FDF043FFC060F5A06EF46
+3CEE605EF6BFC8FA8FDA069FB4
+3C02F040F67FD8F82039F61016
+3C00F13FF5DFFBF80FCD03FFD0
+3C030041FBA067073FF0024F8F
+3C00B02502D02303100307B098
+3CF79FDE001FE3071FA507EF97
+3C03502904FFB5FD501BF9DF5C
+3C023FC5048F95060022FA7FF4
+3C051F9E019F83022059093FD9
+3C070FAD07600AF5903BF8E00E
+3CFBF0B70DFFD601F03BFE8F95
+3CFD20C4FD10CFFE8068FD7073
+3CF6EFE4029FF3049FEDFC8FF2
+3CFD7FB1FCE0AD02FF9E02F0A7
+3CF4CFA4093FF1FED01E026050
+3CFF8081FBBF1BFEEFD8FCE015
+3C010EF3F7F017062FC1052F71
+3CF44012F91037F990BBFB9F4E
+3CFF4031FEBFCB05FFA8F5B036
+3CFF508F021047FD6F86087033
+3CFF8F91FED02AF5A00DFDA01A
+3CFF2FD6FD6FBEFDCFF2FBB001
+3CFC8F86004F19F18EEEFBEFA6
+3CF6705209302F069FF503A027
+3C04CFFD05304F017046FF9069
+3CFB5FEB063F76038056059043
+3C023FD4FA600F052FBA057FF6
+3C008FC1F6F03707FF76FC6083
+3CFB8002FABF77FEFFA3FB402C
+3C06AFB908BFFA020FD8F6CFA5
+3CF8DFDCFD2018FB3FB2049029
+3C065FC708C06E09CF5C00C0A3
+3C013003F85F6AFFCFAF085FDF
+3CFCFF190210240620020FF031
+3C00BFFA080009F970B705205B
+3C00DF9EF0EFEAFD2063000F2F
+3CF7F061014032FCCF90006FF6
+3CF96FE80A3F7C0D8FA7EC7FFD
+3CF8106DF77027015F70061FE4
+3C095FBCFE806DEFAFD8080F59
+3C08DFFDFE8077FD0FF2FBB010
+3C01A106006065FC9F99FCC07B
+3C004FB0FA804CFCB03E074FA0
+3CFDBFB1004070FDB026FE1FC2
+3C087F8101C09CFEE039048F4E
+3C0D3032F6B018002FBE01FFC9
+3C016019F6FF3001D02D090029
+3CFCD0F4FCB034F8304801FFAA
+3CFD9059FABFA601BFF2FEDFF1
+3CFDA04CFE6022FDEF6503E034
+3C074FC10F8019F560AAFFE053
+3C07B010FF6FFF05F04102201E
+3CFDEFF3FE803906404B03200B
+3CFFC01E039F640A6FE9F6EFF7
+3CF4904308AF40FB202B00F0E0
+3C033FF4F8B055FF3047029FF1
+3C038F86F8907403300C0C9F9F
+3C04702E04CFA60B9FFAFCF0B5
+3C02804104F0AB010004F7CF90
+3C0AB00DFAD01AFD700DF9BF2B
+3C0560B6F9BF33FFCFC0FCB04F
+3CFFCFAAFF3F8603701DF90050
+3CFE60120B6082F38FE003501D
+3C07303A02EF5A0B9FC7FB005B
+3C040FFEFCFFF3F51FF1018F74
+3CF67009011092F9606AF3A05C
+3C00C03E0AEF86027F46FA4081
+3CFD2FF6055F73F6003400F015
+3C04402E007061FA606204008C
+3CF84003FA9F9101D05C052068
+3CFC901E083FED08FFCAFD0059
+3CF7EFB1FF3FFCF23FB5FD3F88
+3C03400506900EFC2FA403002A
+3C04C06C00F036031022F88FB0
+3CF8FF93028FB5F1BFBCFB2003
+3CFA6020F5FF68FC000504FFB2
+3CFFF077FD304DFB8FEA04CFE5
+3C02CF5D02908FF8F002F89047
+3C01E066FEE007042037F90011
+3C06A014F460E3FABFA3062FCF
+3C013FA90AD02CF57016FE400B
+3C000FF7FABF91FA6F95021FF6
+3CFD8107FAFFA90070190C6F88
+3C07C093F7604B0C0FDEF1FF58
+3C00706508CFCEF81FEB02F014
+3CF24FDDFAD02CFB2FFCFCEFDB
+3CFFDFDEFFAF3D00808FFE60A3
+3CF56F62FF7073F6CF4FFBF03A
+3CFDB0730E300B050014FA6033
+3CF9B0320AD04AFC3044004FD4
+3CF15FCAF9E0CAFFB044F9BFBC
+3C04B034FDFFFBFD6FECFCFFF1
+3CF7CFBD028FCB0BEF3CFF205B
+3C047FF300601F01AFDC032FD4
+3CF7A00E0D2F6DFAC01EFE5FC0
+3CFB3FEEF8F016FC6FDC004006
+3C061091F5BF5AF87FBFFBBFD3
+3C08F02AFA9022FC5015F63F33
+3CFFEFFDFDAFF7046032046F2F
+3CFCAFFFFEE0330E7FFEFD9060
+3C06404705E0460BF00F04AFE7
+3C011FC30B406B046076081FFA
+3CFD6017028FF4F9FFF7016FF5
+3CFB3012FC1037F3701A02EFCA
+3C08802E02205E00A074FE5033
+3CFCB02EFF1076FC700C040FF6
+3C09D04913700607701FF25029
+3CFF7088FD60C8FC6F9DFAB030
+3C024FD508F15B03504FF84FEC
+3C05F076FEFF7E044FA404100C
+3C073F6A002F71FC8F9EFE4031
+3CFF2F9A011028FC3FE408DF98
+3C085FCDF960070680980CAF38
+3C04B077FB0F9FF9DFDCFCF00A
+3CF2FFE606BF9EFC7061F8DFD3
+3C045FA0F88FCFFD3FDD015F76
+3CFBFFE7011FAC03D0D700D07A
+3CFB2046FEEFF2FC1042FE4F9F
+3C01E01000E03BFC3FB2015FB1
+3C10204907800105A058006FB9
+3C05404902A027F62FBCFDEFF4
+3CFB3075F2802F055050F6AEEE
+3C04F02AEF1FF9FDFFE502C099
+3C019064FD50ACF37025F9F043
+3C02F0B305B06A01CFE5FA2FFC
+3C098F43FBEFC1FD8F15FAE042
+3CF70FDD040FBDF53F9503C00E
+3C029046097069F86FDB047FD2
+3CF84FFA05A06AFE3FA3F95F86
+3CFF504CFEF04D01F014FF2072
+3C031F70007080F94054076FEA
+3C04D048FFCF9AFDD044FF6FB3
+3CFC0F7B0C7FC807002AF28FB7
+3CFFFF84025FCBFC7002F8BFF9
+3C0A204903800DFB1FCA01605E
+3CF5E072F7501B071FB002FFE1
+3CF1EFDBFA204A035FDE081F97
+3CF5C022049F360EFFABFC0FE5
+3CFF600EF950A100DF88FDF026
+3C05209AF48FD600F0C40A0FF0
+3CFC70B9FA8FCCFBDFF4F6008E
+3C040003FD7000028F4F04BF75
+3C010FE001FF9D00B08D03CF00
+3C03E061FE104A06C05E00201C
+3C039FF10F705BFE2FFD0C2FCD
+3C014FCA006060FBF07D02E02D
+3CFA901202B0500B1F9E0AE03C
+3C035061019056033052EB0FDB
+3CFC4FEF074FFA05703400BFD1
+3C02006F054FF203DFE4068F6D
+3C006FC2F88006042FDA02B024
+3CF7CFD001302D0D6FC5005F7C
+3CFBE0BF096FA5F700F00A1025
+3C01EFC9FEFFD9054FE8F70002
+3CFC7F9CF87F9BFC5FD503700F
+3CFC802CFC1FF305A065FE0008
+3C04203601BF98F8B00D0C8020
+3CFE00BF079060F7FF9807BFB2
+3CFA6FEE01CF3AFCE007FA4FC0
+3C0B4FC0FDFFF1F640B4F8B095
+3CFE1105FC901C057055089FD0
+3C012FD80220C7FEA062F96079
+3C0A9072EE4FE7FAE003FB7058
+3CF69FB1FF0FA0F8A07A00FF89
+3C0120B30660AB02C025FC3074
+3C0A205FFA9041FDF014F43F30
+3CF8302E05E000FFB038023024
+3C0730B5FCF01C005FFBFAAFC8
+3C000FE30A8026F78F7AFA601B
+3CFE2FB7086017F4E0450D0009
+3C0CAFA6FC9000036FE1FFC080
+3CFCE058098FEA0D6FE600D014
+3CF7D0A508C049F77FD907100D
+3C03F035F3704A03AFA701E094
+3CFC70B507F068F77FBD049024
+3C010F52FE9FF80EA09802EF98
+3C0A3FA804FFFA063FFBFA806C
+3C03E13CF4110CFCDF68FC7FE7
+3C014EE4FAB060004030FC2F18
+3CF74FE4FD7FEA03C054F13004
+3C0DB04A033FD405606002AFEB
+3C0E0FA50DCFE8067054053009
+3C04FFBAF57F35017FFAF59021
+3CFCD012064F2CF84FEB02EF72
+3CF6EFCEF93004064FD9F70FB5
+3C0FB052FC2FDF011F62033F57
+3C01D04C07AFDC030F9603508A
+3C07BFE0FF1FCEFE902FFC0088
+3CFC0033FDA061FBE075FB2052
+3CFBD0A7FA0FFBFFEF8A012033
+3CF87FDCFCCF75FE5064045FE4
+3C080010019FFFFB200009A092
+3C053FF504500D042091FF7FD7
+3CEFAF9DFEB00F00106AF80009
+3CFFB073FB40190610D401C027
+3CFAD08B064FEAFEAFB1FDFF52
+3C052FDF0120BB0780ACF9C036
+3C066048F81011F6FFED034FB6
+3CFD3FFF0B2085073F8AF20F7F
+3CFB5045F46012F71F6AF8EF74
+3CFD804604403800801405D042
+3CFE2016F87FF3FE1FD1060FA7
+3C069FA805700C0030A9036FAC
+3C06B09D034035012F7D03FF6C
+3C08502801E037FC5040FE8000
+3CFB1FFFFEF0CFFFAFA400208F
+3CFB707FFFBFDDFEDFE8FE005E
+3CFCD09505902206DFE111F03A
+3C044FD0FE7052FC2103F9502A
+3CFD2FA406000AFAAEE9087FA8
+3CFCFF7B069FC0F81048F94F4A
+3C046014FBEFA1FF108F0E6FFE
+3C054002FC4FEBFEDFBCF39080
+3C0A1FFEF91F73F95F9801FFB9
+3C044058FD4044F85F35002FDC
+3C01A028034FF6067F85F28FC8
+3CFF70A5F98F8EFD2FF0FF6F73
+3CF29FA5F9CFD8F9808A07500E
+3C011098030FF1F3BF900D1035
+3C04C006035FF806905505400B
+3CFBA035FF303CFD106C030046
+3CF8D011070F99F70FD2FD9055
+3C06207EF8B041071010013FF3
+3C02B068F6C08702005902C03B
+3CF98FE003F0950B4072F31F73
+3CFD8FDAFE9F5C046FC2FBE059
+3CFD5FFAFAC00204AFE7042FD7
+3CF63032FAE043F50FDE0AD10A
+3CFB5006008FA4F74079058FE5
+3C09D021FBE0750020B0FAEFED
+3CFFE05702A017F9708EFFE065
+3C0C4FB2027084017032004036
+3C025FB701FF81FF4FBB01BFE0
+3C074FE308502503A012079FF8
+3CFAC044FC205CF67028F82FEC
+3CF64FE8FD8040039047077F7C
+3C05800F05300DFE6F67F54086
+3C04BFAE00AFA6F72FDDF61FB6
+3C016FD00C6096FF7022FC8FBA
+3CF0D093FB5FAA0A500CF880BD
+3CFAF01903C096018093F4F0A6
+3CF9EF83021001045068FAD03D
+3CFCB0BA0DF0520570A3FC5F1F
+3CF7BFEC0980370B0092055FF8
+3CFD7F87FE5023072059FFFF99
+3C00DFF1FAA0BCF7F09408CFBB
+3C07A05E04A083045FB705AFD5
+3C04500AFFFFE4FFDFCFFD30B1
+3CF97FD1078033FA802C079032
+3CFEEFD8026FDCFAC00DFF5FDE
+3C00DFC8030FEB00F00E06D016
+3C01A03C07CF6B040095FE5FA7
+3CFF3F82FB9FAEFB3FDE088F9E
+3C09EF9BF94FD2FDD051025FC5
+3CF8D079FC9FEC014F48023040
+3C06BFF508D026FFB04FFFFF8B
+3CF4AFD3F3604B02CFC209EF2E
+3CFE6000FB9FE9032FE5029FE7
+3CFC4F7E0C3F7104507FFD4066
+3CFCF03EFDC07C093036FB7FE1
+3C0AD005F53028FB3FF9029FE9
+3CFE8F10FE4053F8FFE602E008
+3C01804D04906502106905A06F
+3CFDC02EFA001C05CFB0087001
+3C053000F9DFABF3A016F9CFAB
+3C009F8AFECFD9FA003A011051
+3CFB3FC7F9B040FB103C04C0CD
+3CFAD0A7FEDFE801FFAC0B9FF2
+3CFDD00F080F6C05CFB9044061
+3CFE0055F57F1DF720AB03C063
+3C03904FFD80CE0380A902DFF5
+3CFC205FFE4FDE035FEDFD8F84
+3CFD109EF4504A04DF7BF82095
+3C061FBD07500AFEBFC0F81F59
+3CF0BFD307A059F9BFADF4A006
+3CFF005D06A00E02F020F95F59
+3C024FF4F9B01B03EFEEFF80BD
+3C039069FF9F91055FE705FF5F
+3CFEDFB303EF8407504A015F50
+3C003FFF00DFE6F7D01FF6E02D
+3C07301CFA109E00903CFC7031
+3CF8FF9300D05DEF200D029FAD
+3C0860DFF9E096FFA0760D9FF6
+3C049F99F9EFD805CFB2FC6007
+3CFE200CFC5FF5032FE806CFC8
+3C002032F64F27FCD055F66F81
+3CFE401304A021FF5FB0FF6F9A
+3C02BF7A04D041EF9F9EFEBF64
+3C064FB603804EFB1FEDF6EFB6
+3C03D04F035F2B0E50A0037FD3
+3C03001CF7AF9303F03600EF72
+3CFB6FD101006306DF75FFE022
+3C08CFB70B601E075027FA2F5E
+3CFFC023FAC07CFCC05D005071
+3CF8DFA10C1FE4040FDFFE205B
+3CF7CFEF07704FF9F0840330B1
+3CF9C06B02E0C1FEFFCAF4E069
+3C084FC508EF8012B06703AFE5
+3CFC30110A2F82FCB0DDFCF08A
+3C022F9CF2A06206108608104D
+3CFEF0CF04100CFF1072FF7022
+3CF2905DFBEFDA08E011F98066
+3CFFD04B025F54F40FE6F91056
+3CFB6FADFC3F5EE820480950EB
+3C01105DF9DFA9F180170A10D1
+3C01EFC0FD10260B7044FDF018
+3CF59FE602502A07BF63FE6FCB
+3C04201CF93F8F00A01D0DD01C
+3C079FAEFD202D04EF79018003
+3C089F3A01D034026001FA907B
+3C013010070FFE01C084092FD6
+3C00CF9B03C06F045FD40D8FCD
+3CFBDF96FABF6E078FF8F84FDB
+3C05E08000A00B0CFF7102CFCA
+3CF8503BEED048FACFA60A2F8D
+3CFD70AA0B600200502400905F
+3CF4E017FF8F8B042050098FA3
+3CFC9FF103C023FAAF630AF0AE
+3C056027F7D02209A04AFA105A
+3CFFF087013FB6FE3050051FEF
+3C00C04F0AE022101F4EFEAFC7
+3C027FF3FED06BFF4041FC9FA9
+3CF960FC062FF4F8B065031FFD
+3CFA1049FE8051055008087FFA
+3CF6403B01D0DB05C06C05F0E2
+3C0100A1FD302CFE90890E50D6
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3DFF9025FCAF9FFF000AFFEFDF
+3DFAC05FFB9FA8FC9F9CEFCFE2
+3DFC9FA505906DF8A08CF4E026
+3DFED010FAC0A904505EFE60BD
+3DFE505B01002D034046F3BF79
+3D003061012F8CF93FC408D020
+3D04F06201BF3B003FA3FF9FAB
+3D03EFC9002077FCB020FCDFD2
+3D04F06CFA006E03C03900BFC3
+3DFDC015FBD020FAFFAD097025
+3DFF503300FFE1FC7FF0FC9FAE
+3DF9804EF42058FD4FB5F890B7
+3DFE9062F97FB30D600703D02A
+3DFEE03C0720CF0EBFBF06200D
+3D0AD09504000D04F002FF7FCE
+3DF8401505E05DFB10A3FB201F
+3D083FE2016033F39F8405B01F
+3D02B051FB8FF1FB5FE2055001
+3D03CFF901705701E0A40DE006
+3D02400D03206F02EF6DFDBF9B
+3DFEBFE5FD0098F90FE60460CD
+3D01F09EFC605E0070B3082068
+3DF61005011045017FBF03603F
+3DFA1FA1FDF017FBDFFB0390C2
+3D016FA704AF30FA605C00A05D
+3D041F99022FC50A1FD403EFDC
+3D0A1FA5FCD00409801DF97010
+3D03AFB8FF900302BFBCFE60BB
+3DF8405604C042FF5FC2FF4FA1
+3D033FA2FF3F56F33F7B02FFD4
+3D094013054053F8600105A077
+3DF92076040FF4015FB4FCA064
+3DF66F9509402807AFE003907B
+3D03206EF8FFBA00DF6507705D
+3DFB5F44FA5F39FDFFFD051FC4
+3D070083F5BFD609E09C07E048
+3DF62FD401F01E000FC6FBFFF8
+3D009081F9F01DF600850A00CF
+3D02B07905702A04EFE7058042
+3D00DFF0FEEF870BF044031091
+3D007FE7FFB01C019FD9FCC058
+3DFF80C7FF5F60020FF802A0AE
+3DFC3FC20C1FBFF83096F64006
+3D053F9F02109AFF7016078FE9
+3DF37F83053FF100D012093FD1
+3D03206AF84FB0FB3009041F6E
+3D0DF0E9FBFFA4F7EFFB025FD6
+3DFB407CFFFEDE02AFE9006F7F
+3DF4A070002076F77045045009
+3DFD9F4B01D09204AFCF03C01E
+3D02FFFCFE5FC500B081F1FFF5
+3D03501001EFA6FE6087063FE9
+3DFE0F3F037FC500901205BF44
+3DFB2FE005304C058F72015FF9
+3D059F8A036028FF4F810C701B
+3DFD7015FA607D0590B000DFF4
+3DFD8FD2FE6021FB604EFDC008
+3D08DFF5F19071031FC2FFC046
+3DFEDED806CF5F13A076003F60
+3D01006AFD1070099FD909D010
+3D044FDDFA1FF2082FD0FAD080
+3DFC3F60FDF03EF8A0870FB007
+3D073F93FB1FCF00CFDA009FB0
+3DF8BF6DFD9053FE0020FAA007
+3D01700AFA802DFEE08DFF8FF1
+3DFFAFC9F6CFF1FB1017042FB1
+3DFD60F10590E40A4FE001B03E
+3D01200802503E039017FC7005
+3D00009704F071010FE4F65F71
+3DFDFFF7F98FCFFC1FC103303E
+3D05D05403EFA2FFD025F87FEA
+3D049FD503403A084FDF09EFC6
+3D030FF2FF0FF008CFC0FF5FF7
+3D04F0A8FF6F9DF52FE90B4F9A
+3D035FCE02D074F6F08BFC0FAF
+3D086FA3FA205DF88039FC706A
+3D02A09F00EFBC0530AC0CC01A
+3D028027007FBAFD9FA2F64F84
+3DFDAFE8FA405006A077F9FFDE
+3D02603CFC7085065FFAFA9011
+3DFFB08C05BFA106709FFE8097
+3DFC0FDD05501103AFF301E063
+3DFFE0170C7070015FE9F6A033
+3DFAC000FF8FB6017FF603CFBF
+3DFBFFFAFC9F96089ED705FF85
+3DFEDF5BFC00DFFD3FE9FC4073
+3D08B02C02101BFB9012FBB033
+3D035FA6F9B04003E06304CFFD
+3D0D203D086015031F7AFA504F
+3DFBDF9E01104C026010FFDFBF
+3D0E3FA9053ED7FB205402901F
+3D0A7FF8008FA3FB006E03F0F8
+3D067F99040FBF085FF8FE9FB1
+3D022F83FC1F8BF8EFF409D030
+3DFE303BEFA074F710CAFD3016
+3D090FB4FB4FC803EFE6FE2013
+3D02605FFA3F8D0660B7F9F001
+3DFE1FBEFF5024F9F01BF7BFF1
+3DF8FFF9F7F01908FFAB061033
+3DFD2050045FD5030FBA06EF74
+3DFBC02902E040055F9405400D
+3D0070460C8FE3051F4810D030
+3DFBD03FF84FA6019F40019F40
+3D0CC07905AFDFFBAF8CFB006A
+3DFAC086F440BD000FDF05903B
+3DFB408FF80FD1F5EFBE031F20
+3D010018FF701403709001D03A
+3D03F068030016F65FEA06204E
+3DFEBFD8F93FD0FDA02A0A1063
+3DF6000BF2808BFB1063FF0FB9
+3DFA302E058FFAF8AFF8FFDFBC
+3D072FDC022FC605DF29FCCFF0
+3D071FEBF8DFD2FAEFF5019FBF
+3DF88F54F94FBFFE30D2FA0029
+3D021FAB093FA8FE8FCCF89046
+3D09BFB5FDD02903F00D003FF1
+3D03AFF7FECFFAFD2FF7FF509E
+3D03B063FF1046FFBF8EFB0F86
+3DFA803B02202DF43F2F069011
+3D09AFA3FEB08DFFFFAB0D2072
+3D02EFDA044FBD01DECDFEDF82
+3DF6000AFACFDFFC60040E1047
+3D04705904D0950130CDFE6FDB
+3DFCFFD3FFFFDE062025F91034
+3DFD9F8BF87FB800201B053F7B
+3D045F81026FFDFAAFE702CFC9
+3D02BF8802101006BF13064075
+3D07CFE3F4B01BFEA07908E13C
+3DF71F57FFDFE601203C02BF7E
+3D06A06EFF0F8EFCEFB508B06E
+3DFBE07403C02604DF9205CFDF
+3D0190C906F07BFDC064FB3FC6
+3D02BFFB0060DB05401C05FFCF
+3DFD6072FCF0050320130BC033
+3DFB9048FD3020FB800B054083
+3DFFCFA6FDE033F67FC4F74F69
+3DF7A025FACF84F8FFE7FDE0AB
+3D05705CFFCFA3F7AFF704306B
+3DF0C0AC0FDF72F9A0BD163FC9
+3DFF208602306406B02EFA9002
+3D07CF32034097F73F2B029FE6
+3DFB2071FF1FE90D8FB3FB2FDA
+3D011063FE3F97ED4F7E031FAE
+3DFECFE400AF9EFD8FE40A2066
+3D01A079048F31081FAF06DFDB
+3DF7EFF9005F7208FFA3F69FE1
+3DFBEFFEFAD017ED4049005015
+3D010F69009013FDD04CF4AFA1
+3DFE6FC303609B013F8D074FAE
+3D014007F59064FFDFFEFCEFD4
+3D01FF9EFBA022FF2F8201FF76
+3D052FE3FC101CF9BFED014FC3
+3D006F9BFA8F9B00F02104F012
+3DFCE085013FC90A9FDD041062
+3D03301EFCB015FAEF4101FFAC
+3DF91051FDFFDAFF20A9FF4FFD
+3D068033FF3FDF00FF32FE7072
+3DF7C0A5EEFF8DF9702AFF100C
+3D060FC8F3A01804500FF92FEC
+3DFE9FF2056F5C096FDBFB3FE8
+3DFE1F97FB8F3208CFD4029047
+3D06F009045FC0F4BFF6FBFFBF
+3D0C4FB6FCEF6BFF70ADF86FD8
+3DFB0028FF3054F0D0390230FA
+3DF16FC302A06700E03A002098
+3D014004F8A10D039F4F0840AE
+3DFA9073024F66F97F79FA301E
+3D0DCFFA00AFA3F9E02A005007
+3DFB5F99FD300506C0CDFAD06E
+3D051FAEFAB04200305AFFF01C
+3DFD3FCDFC907006C02BF94081
+3DF9AFEEFAEFC5098031FFAFCD
+3DF8503200F05302BFBBFF2FA8
+3D09906C0480B8FA9FAAFE20FF
+3DFF70C1030FC5F1B03600EFBB
+3DF7D0030A8046F78FD600AF1B
+3DFD6FE402F039FC40AFF74F8C
+3DFB4F06F46FAAF60F91FE106E
+3DFC00E4FFF002065FAEFE4F06
+3D03FFB904105507908E006FAE
+3DFB3018F9DFA902CF2FFEFF6C
+3D084F6EFD2FD3002FAFF82FC1
+3DF93FCCF88FCCFB009901CFF4
+3D00901AFFC03E03F000FC3F96
+3DF9F05CFFA00E08F02E006089
+3D0A4F6F03BF97FBD021FFFFA2
+3DFE9013FFCFD6F82FAA050FFA
+3D051FFAFA5FE2FD5F8F05C04B
+3D0D1021FE30B0FE00DA0DDF88
+3DFBAFA3F37FCFF57F5B0BD021
+3DFCEF9DF5505908A036F9F06E
+3D029FFB07CFB308403B013012
+3D01D01000E06B0AA010F4EF5C
+3DFBE08DFB8FDE02E0D8063FE4
+3D072FEA050FBE05700003C04F
+3D012FB9F63FBFFB6078083FAA
+3DFC5082FDEFDBF58036FFFFA3
+3D05108202B03AFE5FF4FB1F07
+3D066F7506DFFDFF6FE506710A
+3D020055050FCCFD0FE0055044
+3D079F9B030FCDFFC08F0A3089
+3D023005013070005047F61FFF
+3D011FC308E06302603A0DAFBB
+3D075FFD0120A4002F710A8058
+3D02301E09D07A080056024FED
+3D03900EFBBF8D0BFFA707A00D
+3D068F8C060FC1FD704BFCBF56
+3DFDC010F98FBCFC50DC00BFFB
+3D072FA00150A5052020F69FCE
+3DFCCFCAFD2EC4FF900E051FBA
+3D180FF4FD0FF805FFFDFBEF40
+3D01CFC109FFCD06602A02BFD8
+3DFFEFD909CFEEF7F0A902CFB5
+3D06003F00003C09701C0B10EA
+3DFC0024FC1072FFD09B0BB0B2
+3DF1AFF7077079052FD2FBF00D
+3DF83F9BF68FEE015024F9C008
+3DFDFFD8060FD2003F4B0430A4
+3DF5BF7106AF25F60FC600005D
+3DFC2013FA6F94F47FE003B02D
+3D0BBFA103E028FE2FF0FB6FD9
+3DF7CFCCFE003EFB005D00D035
+3DFABFC9FFE058018036FD4FD9
+3DFB0FC70D1070FDEFF003EF96
+3D00D02003B016005F4A099EFB
+3DF80F66FADF60000FF5FADFFD
+3DF22F9904B029FE8061F880A0
+3D00AFEB04C034F81FB0F90FE0
+3DF6E08003CFA4F8F086FD7065
+3D0AA04302FFB3FBEFE4073033
+3D0680A306E01EF95F8E02BF96
+3D04707402CFBE00BFE804D04F
+3D09F09BF9B044F96F66FFA036
+3DFDD023F97003FEF0520A100D
+3DF9FF97F5EFE5F65F9CF48F77
+3DFCDFD40EA0A6FDFFBA035088
+3DF5BFC9F80F75FC609BFEEFB9
+3DF97052FDB018FAEF68010FCF
+3D088F7B01EFF8FE304AEF4FCA
+3D035FFAF7AFDE04E02BFAF082
+3DF6C084EB3FD7F5504A044037
+3D068FBFFC8F2002BEFDFAB04B
+3D03EF8EF990B2FAD0250270B1
+3DF75089F5DFC8FD0FD7068FB9
+3D022F2F007FF5FFEF75FB7FEF
+3D00FFF7FFA00BFED041F97FD1
+3D002FEF060FC5F96FF4F38FA6
+3DFDC0380A409B01FFA4001090
+3D029063F9BF45F96060FDA019
+3D025FD904BFC5FA2008F7E06F
+3D02DF38F95066F9CF92FEB02B
+3DFD1FBA025055FA7017FE9005
+3D09CF7C00406B02900D002FC4
+3DFA70CDFB8F47FDBFBFFCBF68
+3D01BF3801EFF4FFB01AFF504E
+3D037054FE508008501A01AFAE
+3D08F04A0010ECFC702DFBF00C

@@ -1,0 +1,1393 @@
+20001830000000000000000000008000
+20001831000000000000000000000000
+20001832000000000000000000000000
+20001833000000000000000000000000
+20001834000000000000000000000000
+20001835000000000000000000000000
+20001A36000000000000000000007FFF
+20001A37000000000000000000000000
+20001A38000000000000000000000000
+20001A39000000000000000000000000
+20001A3A000000000000000000000000
+20001A3B000000000000000000000000
+20002830000000000000000000008000
+20002831000000000000000000000000
+20002832000000000000000000000000
+20002833000000000000000000000000
+20002834000000000000000000000000
+20002835000000000000000000000000
+20002A3600000000000000007FFF0000
+20002A37000000000000000000000000
+20002A38000000000000000000000000
+20002A39000000000000000000000000
+20002A3A000000000000000000000000
+20002A3B000000000000000000000000
+20003830000000000000000000008000
+20003831000000000000000000000000
+20003832000000000000000000000000
+20003833000000000000000000000000
+20003834000000000000000000000000
+20003835000000000000000000000000
+20003A36000000000000000000000000
+20003A37000000000000000000008000
+20003A38000000000000000000000000
+20003A39000000000000000000000000
+20003A3A000000000000000000000000
+20003A3B000000000000000000000000
+20004830000000000000000000008000
+20004831000000000000000000000000
+20004832000000000000000000000000
+20004833000000000000000000000000
+20004834000000000000000000000000
+20004835000000000000000000000000
+20004A36000000000000000000008000
+20004A37000000000000000000008000
+20004A38000000000000000000000000
+20004A39000000000000000000000000
+20004A3A000000000000000000000000
+20004A3B000000000000000000000000
+20000100000000000000000000000800
+20000101000000000000000000000901
+20000003000000000000000000000200
+20000004000000000000000000000020
+20000005000000000000000000000020
+20000006000000000000000000000002
+2000100100000000000000000000000C
+20001000000000000000000000000800
+2000200100000000000000000000000C
+20002000000000000000000000000800
+2000300100000000000000000000000C
+20003000000000000000000000000800
+2000400100000000000000000000000C
+20004000000000000000000000000800
+3000000000000000FBC10206FFFFFFFF
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+20000001000000000000000000000001
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001001F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+1001000F000001001000000001000001
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000F800800800800A59A59A59A59
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000000FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+1001000FDA98018008007FF5A75A85A7
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+1001000FDA9DA9DA9DA9000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F0005A85A85A8A59A59A59A59
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000000
+20002002000000000000000000000000
+20003002000000000000000000000000
+20004002000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+2000100200000000000000000000001F
+2000200200000000000000000000001F
+2000300200000000000000000000001F
+2000400200000000000000000000001F
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20004002000000000000000000000020
+1001000F800000A58A570007FF5A75A8
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F5A80005A85A8000A59A59A59
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+1001000FA58800000A585A80007FF5A7
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F5A85A80005A8A59000A59A59
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000000FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+1001000FA57A588000005A75A80007FF
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F5A85A85A8000A59A59000A59
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+1001000FA57A57A588005A85A75A8000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F5A85A85A85A8A59A59A59000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F4B04B04B04B0B50B50B50B50
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F5A75A85A85A7A58A57A58A57
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000FA59A59A59A595A85A85A85A8
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000000FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+1001000F0005A75A85A8800A58A57A58
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000A59A59A595A85A85A85A8
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20004002000000000000000000000020
+1001000F7FF0005A75A8000800A58A57
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000FA59000A59A590005A85A85A8
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+1001000F5A77FF0005A7A57000800A58
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000FA59A59000A595A80005A85A8
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000000FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+1001000F5A85A77FF000A58A57000800
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000FA59A59A590005A85A80005A8
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+1001000F5A85A85A77FFA57A58A57000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000FA59A59A59A595A85A85A8000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000FBB4F9CF9CBB406444C06444C
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F9F460B60B9F39F460B9F460B
+1001000F9F460B60B9F49F460B9F460B
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F60C00000000060C000000000
+1001000F9F30000000009F4000000000
+1001000F000000001000000000FFF000
+1001000F000000000000000000000000
+1001000F000001000000000000000000
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+1001000FBE8000FFF000BE8000000800
+1001000FBE8000FFFFFFBE8000000FFF
+1001000FBE8000000FFFBE80007FFFFF
+1001000FBE8000FFFFFFBE8000000FFF
+1001000FBE8000FFFFFFBE8000000FFF
+1001000FBE8001FFFFFFBE87FF000FFF
+1001000FBE8000FFFFFFBE8000000FFF
+1001000FBE8000FFFFFFBE8000000FFF
+1001000F1F4000FFFFFF1F4000000FFF
+1001000F1F4000FFFFFF1F4000000FFF
+1001000FBE8000FFFFFFBE8000000FFF
+1001000FBE8000FFFFFFBE8000000FFF
+1001000F9F30007FF7FF8000007FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+300000020000000000000000FFFFFEFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000FE3E258258DA81C2DA8258258
+1001000F0002584B0B50000DA80004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000FB845A8A575A747BA575A7A57
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F7FF0007FF5A78010007FFA58
+1001000F7FFA594B0B508015A80004B0
+1001000F1C20004B0B50E3E0000004B0
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000000FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+1001000F1C25A7A575A87FFA585A8A58
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C3000257B50E3E0002584B0
+1001000F1C40004B0B50E3E0000004B0
+1001000F1C30004B0B50E3E0000004B0
+1001000F1C20007FF5A78010007FFA58
+1001000F1C2A594B0B508015A80004B0
+1001000F1C20004B0B50E3E0000004B0
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20004002000000000000000000000020
+1001000F800000A585A8E3E8005A7A57
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C2000257B50E3E0002584B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F1C20004B0B50E3E0000004B0
+1001000F7FF0007FF5A7E3E0007FFA58
+1001000F7FF0004B0B50E3E5A80004B0
+1001000F1C20004B0B50E3E0000004B0
+300010020000000000000020FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+1001000F546B50000000ABA4B0B50000
+1001000F546B50000000ABA4B0B50000
+1001000F546B50000000ABA4B0B50000
+1001000F546B50000000ABA4B0B50000
+1001000F546B50000000ABA4B0B50000
+1001000F546B50000000ABA4B0B50000
+1001000F546B50000000ABA4B0B50000
+1001000F546B50000000ABA4B0B50000
+1001000F546B50000000ABA4B0B50000
+1001000F547B50DA7000ABA4B0DA8000
+1001000F548B50000000ABA4B0B50000
+1001000F547B50000000ABA4B0B50000
+1001000F1C2B50B504B0E3E4B0000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000F47BA575A8A58B845A8A585A8
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000F801000800A587FF0008005A7
+1001000F8015A8B504B07FFA59000B50
+1001000FE3E000B504B01C2000000B50
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000000FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+1001000FE3EA585A8A578005A7A575A7
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000DA74B01C3000DA8B50
+1001000FE3E000B504B01C4000000B50
+1001000FE3E000B504B01C3000000B50
+1001000FE3E000800A587FF0008005A7
+1001000FE3E5A8B504B07FFA59000B50
+1001000FE3E000B504B01C2000000B50
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20004002000000000000000000000020
+1001000F7FF0005A7A571C27FFA585A8
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000B504B01C2000000B50
+1001000FE3E000DA74B01C3000DA8B50
+1001000FE3E000B504B01C4000000B50
+1001000FE3E000B504B01C3000000B50
+1001000F801000800A581C20008005A7
+1001000F801000B504B01C2A59000B50
+1001000FE3E000B504B01C2000000B50
+300010020000000000000020FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+20001002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FABA000DA74B0546000DA8B50
+1001000FABA000B504B0546000000B50
+1001000FABA000B504B0546000000B50
+1001000FE3E000B504B01C2000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B07FF000000B50
+1001000F1C2000B504B07FF000000B50
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+20004002000000000000000000000020
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B0E3E000000B50
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+1001000F1C2000B504B07FF000000B50
+1001000F1C2000B504B07FF000000B50
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+20004002000000000000000000000020
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B07FF000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B0801000000B50
+1001000F1C2000B504B0E3E000000B50
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000020FFFFFFFF
+20004002000000000000000000000020
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2000B504B0E3E000000B50
+1001000F1C2A585A7A58E3E5A7A585A7
+1001000FB84A585A7A5847B5A7A585A7
+1001000F1C2A585A7A58E3E5A7A585A7
+1001000FB84A585A7A5847B5A7A585A7
+1001000F1C2A585A7A58E3E5A7A585A7
+1001000FB84A585A7A5847B5A7A585A7
+1001000F1C2A585A7A58E3E5A7A585A7
+1001000FB84A585A7A5847B5A7A585A7
+1001000F1C2A585A7A58E3E5A7A585A7
+1001000FB84A585A7A5847B5A7A585A7
+1001000F1C2A585A7A58E3E5A7A585A7
+1001000FB84A585A7A5847B5A7A585A7
+1001000F1C2A58FFFFFFE3E5A7000FFF
+1001000F1C2000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C2000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C2000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C2000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C2000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C2000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C2000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C3000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C3000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C3000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C3000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C3000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C3000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F1C4000FFFFFFE3E000000FFF
+1001000F7FF000FFFFFF801000000FFF
+1001000F000000000000000000000000
+1001000F002000000000000000000000
+1001000F000000000000000000000000
+1001000F002000000000000000000000
+1001000F000000000000000000000000
+1001000F002000000000000000000000
+1001000F000000000000000000000000
+1001000F002000000000000000000000
+1001000F000000000000000000000000
+1001000F003000000000000000000000
+1001000F000000000000000000000000
+1001000F003000000000000000000000
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+1001000FE3E7FF7FF7FF1C27FF7FF7FF
+1001000F7FF7FF7FF7FF7FF7FF7FF7FF
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+1001000FE3EDA8DA82581C2258DA8DA8
+1001000FE3EDA8DA82581C2258DA8DA8
+1001000FE3EDA8DA82581C2258DA8DA8
+1001000F800800800A599C3A59800800
+1001000F000800800A59000A59800800
+1001000F800800800A599C3A59800800
+1001000F000800800A59000A59800800
+1001000F800800800A599C3A59800800
+1001000F000800800A59000A59800800
+1001000F800800800A599C3A59800800
+1001000F000800800A59000A59800800
+1001000F800800800A599C3A59800800
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000F000000000000000000000000
+1001000FE3FDA9DA9000000000DA9DA9
+1001000F000DA9DA9000000000DA9DA9
+1001000FE3FDA9DA9000000000DA9DA9
+1001000F000DA9DA9000000000DA9DA9
+1001000FE3FDA9DA9000000000DA9DA9
+40000000000000000000000000000020
+300010020000000000000000FFFFFFFF
+300010030000000009030801FFFFFFFF
+300020020000000000000000FFFFFFFF
+300020030000000009030801FFFFFFFF
+300030020000000000000000FFFFFFFF
+300030030000000009030801FFFFFFFF
+300040020000000000000000FFFFFFFF
+300040030000000009030801FFFFFFFF
+300000020000000000000000FFFFFEFF
+1001000F9C18008005A863E5A8800800
+1001000FE3FDA9DA9000000000DA9DA9
+1001000F000DA9DA9000000000DA9DA9
+1001000FE3FDA9DA9000000000DA9DA9
+1001000F000000000000000000000000
+40000000000000000000000000000020
+300010020000000000000020FFFFFFFF
+300020020000000000000020FFFFFFFF
+300030020000000000000020FFFFFFFF
+300040020000000000000020FFFFFFFF
+300000020000000000000000FFFFFEFF
+20001002000000000000000000000020
+20002002000000000000000000000020
+20003002000000000000000000000020
+20004002000000000000000000000020
+300010020000000000000000FFFFFFFF
+300020020000000000000000FFFFFFFF
+300030020000000000000000FFFFFFFF
+300040020000000000000000FFFFFFFF
+F0000000000000000000000000000000

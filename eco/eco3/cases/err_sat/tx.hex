@@ -1,0 +1,1094 @@
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CFFFFFFFFFFFF258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA88008008007FF7FF7FF7FF
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3C800DA88008002587FF7FF7FF
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3C800800DA88007FF2587FF7FF
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3C800800800DA87FF7FF2587FF
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3C8008008008007FF7FF7FF258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3CDA8DA8DA8DA8258258258258
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C7FF7FF7FF7FF800800800800
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C2587FF7FF7FF800800800800
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C7FF2587FF7FFDA8800800800
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C7FF7FF2587FF800DA8800800
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C7FF7FF7FF258800800DA8800
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C7FF7FF7FF7FF800800800DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3C258258258258DA8DA8DA8DA8
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3CE0C1F41F4E0CE0C1F4E0C1F4
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3C8007FF7FF8008007FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3C8007FF7FF8008007FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3CE0C7FF7FF800E0C7FF8007FF
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3D8007FF8007FF7FF8007FF800
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3D258000DA81C2DA8FFF258
+3DE3D258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E7FF8007FF7FF8007FF800
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258000DA81C2DA8FFF258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3D8002588007FF1C28007FF800
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3DE3D258000DA81C2DA8FFF258
+3DE3D258258DA81C2DA8258258
+3DE3E258258DA81C2DA8258258
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D7FF8007FF8008007FF8007FF
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8000258E3D258FFFDA8
+3D1C2DA8DA8258E3D258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C28007FF8008007FF8007FF
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8000258E3D258FFFDA8
+3D1C2DA8DA8258E3D258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D7FFDA87FF800E3E7FF8007FF
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8000258E3E258FFFDA8
+3D1C2DA8DA8258E3E258DA8DA8
+3D1C2DA8DA8258E3E258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82587FF258DA8DA8
+3DE3EDA8DA82587FF258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82587FF258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82587FF258DA8DA8
+3DE3EDA8DA82587FF258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82587FF258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3EDA8DA82581C2258DA8DA8
+3DE3E8007FF8001C27FF8007FF
+3D8008007FF8007FF7FF8007FF
+3DE3E8007FF8001C27FF8007FF
+3D8008007FF8007FF7FF8007FF
+3DE3E8007FF8001C27FF8007FF
+3D8008007FF8007FF7FF8007FF
+3DE3E8007FF8001C27FF8007FF
+3D8008007FF8007FF7FF8007FF
+3DE3E8007FF8001C27FF8007FF
+3D8008007FF8007FF7FF8007FF
+3DE3E8007FF8001C27FF8007FF
+3D8008007FF8007FF7FF8007FF
+3DE3E8007FF7FF1C27FF7FF800
+3D8008007FF7FF7FF7FF7FF800
+3DE3D8007FF7FF1C27FF7FF800
+3D8008007FF7FF7FF7FF7FF800
+3DE3D8007FF7FF1C27FF7FF800
+3D8008007FF7FF7FF7FF7FF800
+3DE3D8007FF7FF1C27FF7FF800
+3D8008007FF7FF7FF7FF7FF800
+3DE3D8007FF7FF1C27FF7FF800
+3D8008007FF7FF7FF7FF7FF800
+3DE3D8007FF7FF1C27FF7FF800
+3D8008007FF7FF7FF7FF7FF800
+3DE3D8008008001C27FF7FF7FF
+3D8008008008007FF7FF7FF7FF
+3DE3C8008008001C27FF7FF7FF
+3D8008008008007FF7FF7FF7FF
+3DE3C8008008001C27FF7FF7FF
+3D8008008008007FF7FF7FF7FF
+3DE3C8008008001C27FF7FF7FF
+3D8008008008007FF7FF7FF7FF
+3DE3C8008008001C27FF7FF7FF
+3D8008008008007FF7FF7FF7FF
+3DE3C8008008001C27FF7FF7FF
+3D8008008008007FF7FF7FF7FF
+3DE3C8008007FF1C27FF800800
+3D8008008007FF7FF7FF800800
+3DE3B8008007FF1C27FF800800
+3D8008008007FF7FF7FF800800
+3DE3B8008007FF1C27FF800800
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3CE3E7FF7FF7FF1C27FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3CE3E7FF7FF7FF1C27FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3CE3E7FF7FF7FF1C27FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3CE3E7FF7FF7FF1C27FF7FF7FF
+3C7FF7FF7FF7FF7FF7FF7FF7FF
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CFFFFFFFFF2581C2258FFFFFF
+3CE3EFFFFFF2581C2258FFFFFF
+3CFFFFFFFFF2581C2258FFFFFF
+3CE3EFFFFFF2581C2258FFFFFF
+3CFFFFFFFFF2581C2258FFFFFF
+3CE3EFFFFFF2581C2258FFFFFF
+3CFFFFFFFFF2581C2258FFFFFF
+3CE3EFFFFFF2581C2258FFFFFF
+3CFFFFFFFFF2581C2258FFFFFF
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3C8008008007FF7FF7FF800800
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8
+3CE3EDA8DA82581C2258DA8DA8

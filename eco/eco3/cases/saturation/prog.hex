@@ -1,0 +1,844 @@
+200018240000000000000000ED1B06E3
+200018250000000000000000FD2CED99
+20001826000000000000000009E701EF
+200018270000000000000000FF120601
+200018280000000000000000FD75079A
+20001829000000000000000000C1FF6F
+200028240000000000000000EBBF082A
+200028250000000000000000F73BECB1
+200028260000000000000000FDA9F9B3
+200028270000000000000000025C05B3
+2000282800000000000000000440FFB0
+200028290000000000000000FF98F9E0
+200038240000000000000000FAFDF25E
+200038250000000000000000FE10F3B0
+200038260000000000000000FB35F53F
+200038270000000000000000040A05BB
+200038280000000000000000FF03F715
+200038290000000000000000024302FF
+200048240000000000000000052C104C
+200048250000000000000000FBDFF3E9
+200048260000000000000000F94909FD
+2000482700000000000000000039F43C
+200048280000000000000000056402DF
+200048290000000000000000FB96FECC
+20001A240000000000000000EA3B0E2A
+20001A250000000000000000F89EF41A
+20001A260000000000000000F44202E2
+20001A270000000000000000F8040017
+20001A2800000000000000000709FB69
+20001A2900000000000000000984042C
+20002A240000000000000000ED1609A9
+20002A250000000000000000F30F0825
+20002A260000000000000000F8710DB8
+20002A270000000000000000FD56FD94
+20002A2800000000000000000123FF28
+20002A290000000000000000FA62FFD8
+20003A24000000000000000015F808D3
+20003A25000000000000000006A8075D
+20003A260000000000000000F978027F
+20003A27000000000000000009AB0096
+20003A280000000000000000FFE40358
+20003A290000000000000000F993FE91
+20004A240000000000000000F2A10AC3
+20004A250000000000000000FC38FBD4
+20004A26000000000000000004A4F9DD
+20004A270000000000000000090F0B88
+20004A280000000000000000F745FDA1
+20004A290000000000000000FD26FF82
+20000100000000000000000000000600
+20000101000000000000000000000601
+20000003000000000000000000000200
+20000004000000000000000000000060
+20000005000000000000000000000020
+20000006000000000000000000000002
+20001001000000000000000000000018
+20001000000000000000000000000901
+20000008000000000000000000001000
+20002001000000000000000000000018
+20002000000000000000000000000901
+20000009000000000000000000001000
+20003001000000000000000000000018
+20003000000000000000000000000901
+2000000A000000000000000000001000
+20004001000000000000000000000018
+20004000000000000000000000000901
+2000000B000000000000000000001000
+20000008000000000000000000001000
+20000009000000000000000000001002
+2000000A000000000000000000002000
+2000000B000000000000000000003400
+20000001000000000000000000000001
+1001000F8008008008007FF800800800
+1001000F8008007FF7FF7FF7FF800800
+1001000F8008007FF8008008007FF800
+1001000F7FF8008007FF7FF800800800
+1001000F8007FF8007FF7FF7FF800800
+1001000F7FF8008007FF8007FF800800
+1001001F8007FF7FF7FF7FF7FF7FF7FF
+1001000F8007FF7FF8007FF7FF800800
+1001000F7FF7FF8007FF7FF8007FF800
+1001000F8008007FF7FF8008008007FF
+1001000F8008008008007FF7FF800800
+1001000F7FF7FF8007FF7FF7FF7FF7FF
+1001000F8008008008008008007FF7FF
+1001000F8008007FF7FF7FF8007FF7FF
+1001000F7FF8007FF7FF8007FF7FF7FF
+1001000F8008007FF8007FF7FF7FF800
+1001000F8008008007FF7FF8008007FF
+1001000F7FF7FF8008008008007FF800
+1001000F8007FF8008007FF8007FF7FF
+1001000F7FF7FF8008008007FF800800
+1001000F7FF7FF7FF7FF7FF8007FF7FF
+1001000F7FF7FF7FF8008007FF7FF800
+1001000F7FF8008007FF8007FF800800
+1001000F8008007FF8008007FF800800
+1001000F7FF8008008007FF8007FF800
+1001000F8007FF8008008008008007FF
+1001000F8008007FF7FF8007FF800800
+1001000F8007FF7FF8008007FF8007FF
+1001000F7FF8008008008007FF8007FF
+1001000F7FF7FF7FF7FF7FF8008007FF
+1001000F8007FF7FF8008007FF7FF7FF
+1001000F8008007FF7FF8007FF800800
+1001000F7FF8007FF8008007FF7FF800
+1001000F8007FF7FF8007FF8007FF800
+1001000F8007FF8008007FF8007FF800
+1001000F7FF7FF8007FF7FF7FF800800
+1001000F8007FF7FF8007FF7FF8007FF
+1001000F8007FF8008007FF7FF8007FF
+1001000F8007FF7FF7FF7FF8007FF7FF
+1001000F7FF8008008008008008007FF
+1001000F8008008008007FF7FF7FF7FF
+1001000F8008008008007FF800800800
+1001000F8008008007FF8007FF7FF7FF
+1001000F8007FF8008007FF8008007FF
+1001000F8007FF7FF7FF8008007FF7FF
+1001000F7FF8008008007FF8008007FF
+1001000F7FF8008008008008007FF800
+1001000F8008007FF7FF8007FF800800
+1001000F7FF7FF7FF7FF800800800800
+1001000F8007FF7FF8007FF7FF800800
+1001000F8007FF7FF8008007FF8007FF
+1001000F8008007FF7FF7FF7FF7FF7FF
+1001000F7FF8007FF7FF800800800800
+1001000F8008007FF7FF7FF7FF800800
+1001000F8007FF7FF8007FF7FF7FF7FF
+1001000F7FF8008008008007FF8007FF
+1001000F8007FF8008008008008007FF
+1001000F7FF7FF8008007FF7FF7FF7FF
+1001000F7FF7FF8007FF7FF7FF7FF7FF
+1001000F8007FF7FF7FF7FF8007FF7FF
+1001000F7FF7FF7FF7FF8008008007FF
+1001000F7FF7FF7FF8007FF8007FF7FF
+1001000F8007FF7FF7FF8007FF7FF800
+1001000F7FF8008007FF8007FF8007FF
+1001000F7FF8007FF8008007FF800800
+1001000F8007FF7FF800800800800800
+1001000F7FF8008007FF8007FF7FF7FF
+1001000F7FF8008008007FF7FF800800
+1001000F7FF8007FF8008008007FF800
+1001000F7FF7FF8008008007FF800800
+1001000F7FF7FF8008008007FF8007FF
+1001000F8008007FF8007FF7FF7FF800
+1001000F8008007FF8008007FF800800
+1001000F8007FF8007FF7FF800800800
+1001000F7FF7FF7FF7FF7FF7FF8007FF
+1001000F7FF7FF8007FF7FF7FF800800
+1001000F7FF7FF7FF8008008007FF800
+1001000F8007FF8007FF7FF7FF8007FF
+1001000F8007FF7FF8008007FF800800
+1001000F8008007FF7FF8007FF7FF7FF
+1001000F8008007FF7FF7FF7FF7FF7FF
+1001000F8007FF7FF7FF8007FF7FF800
+1001000F8008007FF8008007FF7FF800
+1001000F8007FF8007FF800800800800
+1001000F8007FF8008008007FF7FF800
+1001000F7FF7FF8007FF8007FF7FF7FF
+1001000F7FF8008008008008008007FF
+1001000F7FF8007FF8008008007FF800
+1001000F7FF8007FF8007FF7FF7FF7FF
+1001000F7FF8008007FF7FF800800800
+1001000F7FF7FF8007FF8007FF800800
+1001000F8008007FF8007FF7FF7FF800
+1001000F7FF8008008008008007FF800
+1001000F7FF8007FF7FF7FF8007FF7FF
+1001000F8008007FF8008008008007FF
+1001000F7FF8008008007FF7FF8007FF
+1001000F8007FF8008008007FF800800
+1001000F7FF7FF8007FF7FF7FF7FF800
+1001000F8008008007FF8008007FF7FF
+1001000F8008008007FF7FF7FF8007FF
+1001000F7FF7FF7FF8008007FF7FF7FF
+1001000F8008007FF7FF7FF7FF7FF7FF
+40000000000000000000000000000020
+300000020000000000000000FFFFFEFF
+1001000FD8AC008018002753FF7FE7FF
+1001000F2753FF7FE7FFD8AC00801800
+40000000000000000000000000000020
+300000020000000000000000FFFFFEFF
+1001000FD8AC008018002754007FE7FF
+40000000000000000000000000000020
+300000020000000000004000FFFFFEFF
+1001000FD8A3FF8007FF275C007FE800
+40000000000000000000000000000020
+300000020000000000006000FFFFFEFF
+20000002000000000000000000000000
+40000000000000000000000000000020
+300000020000000000006000FFFFFEFF
+2000000200000000000000000000901F
+40000000000000000000000000000020
+300000020000000000006000FFFFFEFF
+20000002000000000000000000002000
+40000000000000000000000000000020
+300000020000000000004000FFFFFEFF
+1001000FD89C007FE8002753FF8017FF
+40000000000000000000000000000020
+30000002000000000000C000FFFFFEFF
+2000000200000000000000000000F000
+40000000000000000000000000000020
+300000020000000000000000FFFFFEFF
+1001000F000C008018002763FF7FF7FF
+40000000000000000000000000000020
+30000002000000000000A000FFFFFEFF
+2000000200000000000000000000A000
+40000000000000000000000000000020
+300000020000000000000000FFFFFEFF
+1001000FFDF0A1075FD902500604D04F
+1001000F03A042081FF701501AFC8FF5
+1001000F003FC101601AFACFD3FFB003
+1001000F02003701FFDBFC204B07AFDC
+1001000FFD7FFAF85FFA00CFC4FC905A
+1001000FFA101D034029FCD02C00BFBD
+1001000F01BFC4FDEFCC03300AFB4FF8
+1001000FFFC007024FF3018FC8FF4FFB
+1001000F03E03B045FCB02EFCC02307A
+1001000FFB002E00B01D01CFC801100E
+1001000F016FCCFDFFC3FC0FE30AFFD7
+1001000FFCF02103FFF4FF2006F9401D
+1001000F00DF9EF85FD601AFE603D01D
+1001000F004FE1FF6FEBFC402FFD8FD6
+1001000F005FE0FB102603A018016FAF
+1001000FFBEFE5FE902302DFF3FDCFD8
+1001000FF9AFEE04602401C015FE0FEB
+1001000F04302CFD802E023FC401101D
+1001000FF1412DE5BE851BCF2DEC6EF3
+1001000F09EF682981A2D85F77FAEF61
+1001000FDF6180E2FE9D279F8C01A098
+1001000F045EA1E03124FD80DFDF3F78
+1001000FE691EC3DDE8716EE88F0B09F
+1001000F0680C1D27F04FBEF1EF9DDA8
+1001000FEF818304D101F6FCDD008F0E
+1001000F023FF61370E7F9A08BF1601D
+1001000FFDB02CF17F35F75FD0FA3037
+1001000FFF604D044FD4FBD01B0DDFB2
+1001000FF7E00DFA407EFE8062F94FD6
+1001000FFECFAC014055FEDF9806FF9E
+1001000F04709F01900F03A04100E018
+1001000F04DFE401B015051F93FE0FAA
+1001000F093023FF901308AFEB001FD5
+1001000FFF002AFF5FCF016045F93024
+1001000F048FD8041FFCF7B018FBCFD0
+1001000FFB8FDC035033FEE009FA803C
+1001000F04E024033004FF001BFCD004
+1001000F02403BFDC04101002DFA9053
+1001000F056059038FD6FC1012FF4028
+1001000F00EFCB078FE103200901500F
+1001000FFF7FFC009FFB028FB6006FBD
+1001000FFD3017022FF904000204A048
+1001000F01BFB5FDD010005FFC035FEC
+1001000FFE0035FC1FC1014FF0019006
+1001000F02A019F94058FC2FC1FE3011
+1001000FF2200400504008D030FB6FDC
+1001000F039FEB041F99F62F59FE1FA8
+1001000F008F91FE0FCE0D207FF5100B
+1001000FF8FF28FDB03AFBC025028FE6
+1001000FF98FDD01804D0680B6038036
+1001000FFF400E00400EFC8015FE3018
+1001000FFEA00E04EF19FCF004017025
+1001000FFCCFEBFD1F9CFEFF7D007030
+1001000F043FE2FC2FE2FC4030FE1030
+1001000F028F8C02201BFF3022FE9030
+1001000F030FD1FB200704E09C008FAA
+1001000F01DFC7FE3FFCFEAFFF03CFFE
+1001000FFEC038005045008080FCDFD4
+1001000FFD4FDA084FDD038FF4049FA4
+1001000FFDEFDB04EFC1056004FE3FD1
+1001000F00500602CFB207D006016026
+1001000FFC3FD9031F97074FFF01F021
+1001000F048FEC007FBAF81056FC7FC5
+1001000FFC802B04003001405C086FF4
+1001000F04EFAAFFD03E00901D022FE9
+1001000F00D030FD9FE8043FEFFD901B
+1001000FFDAFE5FCFFFAF9CFFF00A053
+1001000F01704005A02301EFB6048018
+1001000FFF5057FE8038F7E039030003
+1001000F010FCC01F02E045FFDFBEFB2
+1001000F004FB3016FF5FF1FF0035FDF
+1001000F032FA9022032FCB04D05C024
+1001000F010FB6FD0097015FC102F06B
+1001000FFE105B0320240A6FB3032026
+1001000F00C017049FDDF8BFA1F9AFA9
+1001000FFCC039038FD2FE7FD3071FE5
+1001000F048075092050FEC090FF9F8D
+1001000F05903A00405FF67FD1FF9F7D
+1001000F07202E072FFE02CFCB03FFAD
+1001000FF5803C011FD20C1FEE048FD4
+1001000F02605F046026F9E01803D026
+1001000FFF5FFC02EFFEFBAFBEFA9028
+1001000FFC7FF8FF801B02CFA400E00A
+1001000FFF2FDB00000B032FE303CFAB
+1001000FFEE04CFBA008065FD7FF8039
+1001000FFC6FB0FF4046FDF00C004FE0
+1001000F069FF4FE0FD1FAF000FE6FB9
+1001000FFC5FCAFEA00EFBC069FF3009
+1001000F04C03BFC8FF0040FFA036FEE
+1001000FFFA03E01407600DFC2014F95
+1001000FFE6FB1FF909AFB6FE6F4D047
+1001000FF56FE802B07FFDF04DFC503F
+1001000FFC0064FB9033FF1001FCD069
+1001000F011FD1030015FB3FFDFE7FC1
+1001000F023003FC2FFAFE4037FE4056
+1001000FF6B04603AFCEFC9010017FEB
+1001000FFF401E022F8507BFD9FD7FDE
+1001000FFEC04B035000FCB05800E016
+1001000FFFAFFDFBFF7F056098013FC9
+1001000F00A057F7CFD6FD7043FEE047
+1001000FFF1FB5015FE5F98038007FE6
+1001000F00AF51FEAFF0FF0FE7FF801D
+1001000F08808800DFB6FFF03C05C037
+1001000FFB5001FEBFC90AB05C066058
+1001000FFAAFF5001005F9EFE001AF6D
+1001000FFBF0020110B8021FF5FFF000
+1001000F04A02EFFF02BFE5FF507705B
+1001000FFFB04BFAF081005068010014
+1001000F02AFB1FE3FE102D02BFE7FEA
+1001000FFC5FEBFCCF9EF9E05F083FE7
+1001000F034028FB7FE7010FA3F98FC3
+1001000FFC2FFD00E050FFDF98FEB00D
+1001000FFF3FF4FC100C06AF9B064FFB
+1001000FFEE04704AFF2FAD014FF9029
+1001000FF6D0D0026FEC01CFD202808D
+1001000FF81010FFEFD1067FFF014008
+1001000F01FFCAFA2000FDCFFF022008
+1001000F003FA607E047FCC01D012FE9
+1001000F004FE2005029FABFC402705C
+1001000FF92FD7005FFCFBA02A001FD6
+1001000FFFBFFDFE1009021FC302405D
+1001000FFCAF81FA2092F7903AFCA02C
+1001000F03004300903803DFEDFAFFF0
+1001000FFB1FE7035FD4FE6FADFFF009
+1001000F024FBE04A034FEA007FE0FE9
+1001000F00BFA4FE7FD5FEAFAFFFC039
+1001000F01E08CFDA05B017F620A5011
+1001000F044017FB6029040FDAFE3FF4
+1001000FF97FCAFD5FEBFE7FCFFC1023
+1001000FFC7FD1FCF045FED010042046
+1001000F013F8C026FD7FB5FB5011035
+1001000F050FC302EFA1FEBF9DFF700B
+1001000F00D03E045047066FD9039F88
+1001000FFD7FAFFEEFA5FB7FFA048FF6
+1001000F03D04402F021049FF0FCF047
+1001000F04603F00DFC0FD6FFC05800D
+1001000FFC701F00CF7901E060FA004B
+1001000FFFAFEC066FFAFF604803000A
+1001000FFCDF92F910780B002D017F9A
+1001000FFEBFA5FF2FF700EFD200F077
+1001000F02C01C019007019023053027
+1001000F05B04700CF82F9EFD9FF5FDC
+1001000F02002FF96FB8FDB049F80006
+1001000F01C04300F02E008FA6FCDFFC
+1001000FFC1FD0FECFFDFFCFBDFE2095
+1001000FFC202107E02FFC0FD105502C
+1001000FFE0F8C08601500EFFDFEBFB3
+1001000F00DFFEFBCFF5003FBA060FA3
+1001000F01A048FD203EFCB083F8D016
+1001000F019042FC2FDC033FC6054FBC
+1001000FFD7FA1000FF5058025FF705B
+1001000FFD6FFAFD3FC7FE3FD6FFDFED
+1001000F00BF7DFFCFC1000050FCDF94
+1001000FFF9FA6FFAFECFE8FA2FF505B
+1001000F075FFE00FF9EFB6FD200A03D
+1001000F018FE7F9B023FB0097FD2F9D
+1001000F02DFDD02701709DFF2012024
+1001000F01402304EF8104603FFDEF89
+1001000F06FFC7FF901D02DF8002004D
+1001000FFEAFF501BFF3FE6089019FB7
+1001000FFC5FBD02E01104EF88FE2FF5
+1001000F08FFE3004045F73FE3FDC027
+1001000F043035FD40120C402B005052
+1001000F040020FB6F96FE9016011030
+1001000FFC5017F9700F052FD700FFCD
+1001000FFB8F9FFC9FD7FC7035FCDFCA
+1001000F063FCA007023013FE2FE7000
+1001000F00BFE6FCBF9C05203CFF101B
+1001000FFD2FFE052FA7038FA003AF84
+1001000F014072FD6FEEFFC08E012FF2
+1001000FFE807A00600B031FDEFE5FFF
+1001000F05F013FAE03B03903E004011
+1001000FFE404301B034020FCDF9D010
+1001000F052FE2048FB4F95005006FC7
+1001000FFE105AFE200A02AFDDFC5FC0
+1001000FFC7073F7EFD0FCA062FD3FF9
+1001000FFCC05F03AFC4FC001DFC1FD7
+1001000FFCF022FE800BF65FF7FC2FD5
+1001000FFAB069FF1F9FFE3FE3FE0FF9
+1001000F02703706700F04A028FC9FC8
+1001000FFE503900301DFF3FFC07600F
+1001000F022024FE6FC9FEFFED024FE4
+1001000FFED001FD8017FF3036FD206F
+1001000FFF808AFF006E052FDB01205B
+1001000FFBBF99FD0049016FDEFEE01B
+1001000FFF1039F65FC4F4AFF70A5FF5
+1001000F042FFD071FC7042043076023
+1001000F024004F7F04CFF7F92FEFFC4
+1001000FFAF01803AFB2058033FC5FB8
+1001000F019035FA7FF4F7D034FD6028
+1001000FFB4FE2056FDD002011014019
+1001000F010FADFC801801BFCAFC7FB5
+1001000FFE403F01C057069070033FA6
+1001000F04D074FD9009F9F04C03E02F
+1001000FFBDF7703209603503C005FFF
+1001000F029FC605CFFE033FDDFFDFBB
+1001000FF9F01A0A0031FD0FF1FC5014
+1001000F00AF48F71F9CFF1FFF037F8E
+1001000FFA7FFD004053039FE8FEBFEB
+1001000FFCBF6C01F043FA60ADFB506C
+40000000000000000000000000000020
+300000020000000000000000FFFFFEFF
+1001000F276FEE05D01102E009FAA063
+1001000F01FBD803B000F6D3FA014FCB
+40000000000000000000000000000020
+300000020000000000008000FFFFFEFF
+20000002000000000000000000008000
+20000008000000000000000000001800
+1001000FFF3F8800501201BFDD01BA8E
+20000008000000000000000000001000
+40000000000000000000000000000020
+300000020000000000001000FFFFFEFF
+20000002000000000000000000001000
+40000000000000000000000000000020
+300000020000000000000000FFFFFEFF
+1001000FFEAFD400BFF100200300FFCD
+1001000FFD9FA9F3FFD8F6CFFA020056
+1001000F014F65027FDCF9AFE501001C
+1001000F03CFCDFD2F8EFFEFF0FCB00B
+1001000F01BFB1FEFF64FA4FDDFF5009
+1001000F024021FD6015028FD5017047
+1001000FF8001EF80FD200200CFFCFE6
+1001000FFD106C02700000FFBCFF504F
+1001000FFAF03E011004FC3002014002
+1001000F00304B049023FB2FE9F85FA4
+1001000F049FF602C02BFD4F78FBFFEB
+1001000FFA901BFEA000FE806302BFBA
+1001000FFF001EF83056095012035041
+1001000FFC8007FDCFBAFF5FC9FB401E
+1001000F02C0B4FCA015FCFFBE08B05F
+1001000F011FACFC6FEFFEFFC8F96018
+1001000FFDE055FC603B02704500EFE4
+1001000FFAA074FEAFFFF9C015FF9005
+1001000F03F02103DFCE04AF9F04C029
+1001000FFFC05304E000FDDFFBFE7025
+1001000F01C076030FBA02F04BFCD05A
+1001000F125F8A017000FBB003FE5FC8
+1001000FFB8155F8D023035E9EFEAFC5
+1001000F01E0AAFB211A0A7EB1FEEF7B
+1001000FF920CEF4B04BFF2F750470F5
+1001000F04BFEDFE4FA4FAE06A01A045
+1001000F002070069008FE4F8A015FA3
+1001000F04606DF9505D0360BFFD0F95
+1001000FF9AFE8005FDF082083022FE9
+1001000F02BFB4038FA3FC7054FF1FB2
+1001000FF69FE0FFB00A002017F74004
+1001000F08DFC0FADF9706102EFD9FE6
+1001000FF92F89FAAFD8FE004BFDA03D
+1001000F047FD9031043FF3FBBFD900C
+1001000F01700905A075FA6058009027
+1001000F010FFBFF901800300D03EFE8
+1001000FFEBFA7FFB01A03DFB0FFB02C
+1001000F019FC200FF9AFABFF1081FCA
+1001000F071FDAFCE00701EFF2FEBFFC
+1001000FFEAF98015F91F9B002030FEF
+1001000F04AFD2FD200C0BCF81FB2071
+1001000FFFD011FB0FACF83FFEFD4FF8
+1001000F044F8A013FB4FF8FF602AFD8
+1001000FFE5F9A0A000A002028015047
+1001000F013FF403101902904B051002
+1001000FFBAFC0078FE400AF57FE1FEF
+1001000F022FF502F01900AFF2FF6FDC
+1001000FF6CFBE01E04F06D08C036FB4
+1001000FFD600AFABFEBFDA00CFE3F82
+1001000FFABF5B03CF7CFDDFCDF9BFDD
+1001000F031039039FE4FF2FA102FFED
+1001000F04600101E045043FA1FE7FA5
+1001000F01B000FD1005FF0FE8FF9001
+1001000FFBA05CFFE015FC5FD5FFA07F
+1001000FFE7072085FC4FF9FBDF90FE0
+1001000F06C054FCCFDFFE700CFEE04F
+1001000FF8E03E033016FFD024004014
+1001000F0B804E023FB3048024FFBF9E
+1001000FF8701605403304E016011057
+1001000F058F8302A01E02102DFD204C
+1001000FFC9FD802CF89FE300902BFB0
+1001000F075037FB6FA0005044074068
+1001000FFE3FBE04501703D029FF3FD1
+1001000F00BFE5031FA206D021068FE7
+1001000F06EFDF055025043009004003
+1001000FF96F9900002800D016049005
+1001000F08B035FF2FAFFBC08B01DFF7
+1001000FFC4FDF095FB700A00AFFD022
+1001000FFB9010FE500E0340C309DF9E
+1001000FFE1FDA01D024FE306001EFFE
+1001000FFF3FB4FF9FDCFC8003FA701A
+1001000F01FFFB00802904903EFFA087
+1001000F004FC3FB9FB4079FBCF8E045
+1001000FFEB02301C017FF6FE3003F97
+1001000F06A05502A03BFDDFEF017031
+1001000FFFA035FEFFBE004015070FEE
+1001000FFF1F8B030034F8EFF8F7BF8B
+1001000FF8500C021FC908FFF9FDC041
+1001000F0A900F01201AFF2FEA05EF88
+1001000F032FB602B039F7F073FF0FE3
+1001000FF8003BFEF04002504E077FB8
+1001000F0A4FCD02004AFA5F8C000004
+1001000FFCCFAF03BFFF0A2011FFC051
+1001000FFEEFB1FA8FE200BFF0FF9F7F
+1001000FF9E016FD200F023FC705DFAF
+1001000FFD50B6FBEFE402A023FDAFC0
+1001000FFAC03503A01E079001FE7FE5
+1001000F02F03702AFEFFE8FF3F9BFE6
+1001000F00F008FFBFC7058FD302F00C
+1001000FFCBFD502202F04EFBF049002
+1001000F03D049FF100BF5B035FE7F8B
+1001000FFAAF9206A054041FE8069F9E
+1001000FFE2FEEFDF022FA8FA6FEA032
+1001000FFB3FECFFDFC1039FB1FC8006
+1001000F012FD5F95010FC3FB1FB9FA0
+1001000FFE0041FD405AF82015015FE4
+1001000FFFD003FD1FF102C01FFEF010
+1001000F00E03C05B04BFD2003FEA01D
+1001000FFAC04FFD1009FD102B02000A
+1001000FF89FA0FD200D01E013056F8F
+1001000FFBFFFBF8AFE002D018030F8D
+1001000FFE7004031FC600204E00D091
+1001000F037FB0022044F7601C01D029
+1001000F005032F7E017030FC4FF4032
+1001000FFCE01AFD9FB0027012FC1042
+1001000F08A021049FC3F94FB4FC201B
+1001000FFEC02DFDA00D04306C010F5D
+1001000F03C01CFC3FCC027037F96016
+1001000F00F011FD002901BFFDFF3FEF
+1001000F037FDE058F91022FFAFE3015
+1001000F01F04EF9B07405A04E00FF8B
+1001000F018FA7067023FEA00F02C01F
+1001000F042F94FFE00BFEBFC5F79F6E
+1001000FF6A06000AFDA017059042044
+1001000FFF5012FABFFDFC7008F7F031
+1001000F06508300EFDA05502102D01D
+1001000FFF7FFC029040FF7F9EFD302B
+1001000FFB000FFD902804503BFBDF6A
+1001000F031FBE034FEFF9EFE3FD1004
+1001000FF9801CFF4F54015F76FD1033
+1001000F00D02A090FA5FFCFC1006023
+1001000F00DFBC00500701BFF50A1048
+1001000FFED06FFB1FC5001FD302D02E
+1001000F034FDB01902E017052FD3083
+1001000F01501FFF901B0A3F95F9EFEA
+1001000FFFFFF0FD3FCBFE4FDFFE8FE1
+1001000F01B06E07601DFDEFB4022FE5
+1001000F015FB4039042007019FE8F7D
+1001000FF8B008FC2FC6FF6F9FFCDFA2
+1001000FFF3F9FFEF01D047FCF012012
+1001000FF94074011070FD0FC6FDDFBB
+1001000F090FE3FFA06F03AFE0FE4FEF
+1001000F01B047FD2027FCEFA104605E
+1001000F00104506EFC1FF3FE5FE8FDB
+1001000FFFAFE7FDC05C083050013FFA
+1001000FFF2FFE000FFCFEF02EFE005D
+1001000FFFD057FC605EFCBF6EFAFFF2
+1001000FFE007AFC6FD1002FC8FADFB3
+1001000F04C01A01DFFDFF3FDC033FE4
+1001000F056FFD003FE608901E010005
+1001000F031037FE7FFCFABFF3F92FF8
+1001000FFBB016FC5F87060045F41038
+1001000FF9902B042FE300BFCEF87046
+1001000F011FF0FF303AF9AFFEFB8FFE
+1001000F032FEEFDDFE1FD4067FE4042
+1001000FFF703BFE9001FD4FF809C07C
+1001000FFC500D02AFD2FBAFCB035FE7
+1001000F004FFBFF7FB6FFBFE9013FFD
+1001000F031013FDB013013FFE00AFEB
+1001000FFD502CFD800AFFBFFCFEBFF7
+1001000F04C002035FF7FC400308904E
+1001000FFE4005017FD3017FF4FCB026
+1001000F01A02E024037082FE5FF2047
+1001000FFA102DFF5FB204FFE3FD0FDE
+1001000FF75FDB01705AFAB04DFDD01A
+1001000F05301500405C05E032FEEFDC
+1001000FFE6F9DFB3FEBF89F9A02A037
+1001000FFC4FBEFDBFAE01603AFF5FF6
+1001000FFCDFB7FFB018015007FC103F
+1001000F029FD8034FF1F9CFB50A1FD6
+1001000F022F6CFC3FAAFBDF96024040
+1001000FF8902CFE9025FC901FFB7057
+1001000F00EFB8FC500006001CFF1FDD
+1001000F032FECF78FDD07501A034FA3
+1001000F00A00403901DF8CFC001FFF0
+1001000FFE3FDDFE9FDB00201702EF6D
+1001000FFD207904803601CFE4029036
+1001000F097FD5FCA013F61FED005FDC
+1001000FFDAFF0FE100CFE3FE1FF303E
+1001000F06EFAEFB003DFD7097FB300B
+1001000FFF9FF6FE105AFD3F5C01B06C
+1001000F030063036FB4FE9080FECFF3
+1001000FFFE029FEBFAA03502A03B02B
+1001000F010FDEF7304D0B4069FF0046
+1001000F03E00204FF76FCB01202BF8E
+1001000F03DFB8025FD604E05F026FDE
+1001000F02100103D05802CFD7029FEF
+1001000FFE500900AFEC01305AF7CFB1
+1001000FFBDFD6FDF005FCD05BFD4048
+1001000F03801A04902703EFD6FC9FB9
+1001000FFA4FE8FFA015F86FD8FF001E
+1001000FFE0039FC104703F008FC2FCA
+1001000FFBB02F036FC9FA004FFBC05F
+1001000F031003042FF102EFDB037F9C
+1001000F023025024FA0FD3FEEFC5FFD
+1001000FFEB018065FC3015FE3012FD0
+1001000F02803700001206F049FEA00C
+1001000F029FB700CFD004F016F9BFFD
+1001000FFCA012007FBCFCBFCD021FDB
+1001000FF9E002FFB004FD4FBFFF6FFF
+1001000F070F71FB9FDF049013030FCB
+1001000F009015FEB036F5C001000024
+1001000FF97030FE8FE2F8F028052008
+1001000F01BFDC023030036FBA01AFD9
+1001000FFC803DFFC088FE0042FC4FFF
+1001000F01C03502D02FFE3FFD022FF8
+1001000F043FE1FF9065033037FCBFEF
+1001000F04404BFAD007FDBFC5018046
+1001000FFCD04F00600BFD605E035F97
+1001000FFED020FD9FDA08A007F95038
+1001000FFCB01B024016FDEFFD039026
+1001000F05F065050FFB021F5DFB4FF2
+1001000FF4B04002CFA8FE6FC102A02A
+1001000F013FBC0050220A8FD302E03E
+1001000F01D005FC5009034043FA102C
+1001000FFFCFCEFD500EF5BFF0FA2FDB
+1001000FF8F087002F90F96FC2FC5FE0
+1001000F8008007FF7FF8007FF7FF800
+1001000F7FF8008007FF8007FF7FF7FF
+1001000F8007FF7FF7FF8008007FF7FF
+1001000F8007FF7FF8008007FF800800
+1001000F7FF7FF7FF8008008007FF800
+1001000F8007FF8008008008008007FF
+1001000F7FF7FF8008008007FF7FF7FF
+1001000F7FF8007FF7FF7FF7FF7FF800
+1001000F8008007FF8008008008007FF
+1001000F7FF7FF8008007FF7FF7FF800
+1001000F8007FF8007FF7FF800800800
+1001000F8007FF7FF7FF8007FF7FF7FF
+1001000F7FF8008008008008007FF800
+1001000F7FF8007FF7FF7FF8007FF800
+1001000F7FF8008007FF800800800800
+1001000F7FF7FF7FF7FF7FF8007FF800
+1001000F7FF7FF7FF7FF8008008007FF
+1001000F8007FF7FF8007FF7FF7FF800
+1001000F7FF7FF7FF8008008007FF800
+1001000F8008008008008007FF7FF7FF
+1001000F7FF7FF7FF8007FF8008007FF
+1001000F7FF8007FF7FF7FF800800800
+1001000F7FF7FF7FF7FF8007FF8007FF
+1001000F8007FF8007FF7FF8007FF7FF
+1001000F7FF7FF7FF8007FF8008007FF
+1001000F8008007FF7FF7FF7FF7FF800
+1001000F7FF8008008007FF8008007FF
+1001000F7FF8008007FF7FF8007FF7FF
+1001000F7FF8007FF7FF8007FF7FF7FF
+1001000F7FF7FF8007FF7FF7FF8007FF
+1001000F8008008008007FF7FF8007FF
+1001000F8008007FF7FF7FF7FF800800
+1001000F8007FF7FF7FF7FF7FF7FF7FF
+1001000F8007FF8007FF8007FF8007FF
+1001000F7FF8007FF8007FF7FF800800
+1001000F7FF8008008007FF8008007FF
+1001000F8007FF7FF7FF7FF8008007FF
+1001000F8008007FF800800800800800
+1001000F7FF8008007FF7FF7FF7FF800
+1001000F7FF8008008007FF8007FF7FF
+1001000F8007FF7FF7FF7FF8007FF7FF
+1001000F8007FF8008007FF7FF7FF7FF
+1001000F8008007FF7FF8008007FF7FF
+1001000F7FF7FF7FF7FF7FF800800800
+1001000F8007FF7FF8008008007FF800
+1001000F7FF7FF7FF8008007FF8007FF
+1001000F8007FF8008008007FF8007FF
+1001000F8007FF7FF800800800800800
+1001000F7FF8008007FF8007FF800800
+1001000F7FF8008008007FF7FF7FF7FF
+1001000F8008008007FF8008007FF800
+1001000F7FF8007FF8007FF8007FF7FF
+1001000F8008008007FF8007FF8007FF
+1001000F7FF7FF8008008008008007FF
+1001000F8008007FF8008007FF7FF800
+1001000F8007FF7FF7FF7FF800800800
+1001000F7FF8008007FF7FF7FF8007FF
+1001000F7FF8007FF7FF7FF7FF7FF7FF
+1001000F8007FF8007FF800800800800
+1001000F7FF7FF7FF7FF8007FF7FF800
+1001000F7FF7FF8007FF7FF7FF7FF800
+1001000F8007FF8008007FF7FF800800
+1001000F7FF8008007FF7FF8008007FF
+1001000F7FF7FF7FF8007FF8007FF7FF
+1001000F8008008008007FF8007FF7FF
+1001000F8007FF7FF8008007FF800800
+1001000F7FF8008007FF7FF7FF800800
+1001000F8007FF8008007FF8008007FF
+1001000F8008007FF800800800800800
+1001000F8007FF7FF7FF7FF8008007FF
+1001000F7FF8007FF7FF8008008007FF
+1001000F7FF7FF8008007FF8008007FF
+1001000F8007FF7FF7FF7FF8007FF7FF
+1001000F8008008007FF8008008007FF
+1001000F7FF8008007FF7FF7FF8007FF
+1001000F7FF7FF8008007FF8007FF800
+1001000F7FF8007FF8008007FF7FF7FF
+1001000F8008008008007FF800800800
+1001000F8008008007FF8008007FF7FF
+1001000F8008008008008007FF7FF800
+1001000F7FF8008007FF7FF800800800
+1001000F7FF7FF8007FF7FF7FF800800
+1001000F8008008008008008007FF800
+1001000F8007FF7FF7FF800800800800
+1001000F7FF7FF8008007FF8008007FF
+1001000F7FF8007FF7FF7FF8007FF7FF
+1001000F8008008007FF7FF800800800
+1001000F8008007FF8007FF800800800
+1001000F8008008007FF8007FF7FF800
+1001000F7FF7FF7FF7FF7FF7FF8007FF
+1001000F8007FF8007FF8007FF800800
+1001000F7FF8008008008007FF800800
+1001000F8007FF7FF8007FF7FF7FF800
+1001000F8008008008007FF8007FF7FF
+1001000F7FF8008007FF8007FF8007FF
+1001000F8007FF7FF7FF800800800800
+40000000000000000000000000000020
+300000020000000000000000FFFFFEFF
+1001000FD8A8008018002757FF7FE7FF
+40000000000000000000000000000020
+300000020000000000004000FFFFFEFF
+1001000FFCFFE402A075F6A03F087FF9
+1001000FFBEFB802FFE4FF40A7F94FE6
+1001000FF7BFC4FCB014000FEA020F91
+1001000F07AFBB06CF90FE6FE3038FCA
+1001000FFF5012FB902606801AFBAFFF
+1001000F06302101904401AFD0FF2FDB
+1001000FFC4FFE038047FD2FB1FB4FA7
+1001000F04C05BFF302503602AFF3F84
+1001000F039009FFB03301AFE901603F
+1001000FFC4FE004E01CFD0FECFECFCA
+1001000F06B066FACFABFCA067037020
+1001000F06000200305EFBF02C04C08B
+1001000F013FAEFE2FE8046FC6032FD2
+1001000FF9D01104300D04B02C051034
+1001000F007FC6FC0FEEFA6F57051F9C
+1001000FFEB041FF400AFEA01200CFBF
+1001000F075031FF3F7CFF201CFBBFF9
+1001000F04DFF504DFFB00C005FD201D
+1001000FF6DFD702EFD6FA3FDDFED036
+1001000F01800BF93FD8FE107D038FAA
+1001000F027F85007FBB01001B04C01D
+1001000FFA3FD4FC3FECFB307F004FCC
+1001000F01A015033FC3FE4FE6FC1FF3
+1001000FED00FBE17DB900F16AEE8F80
+1001000F0E6FF9F0D09DECF136FBAEDA
+1001000F0A5051F44F9DFAAFB6FDFEEF
+1001000F02404EFC401709206E014FA2
+1001000F09FF47047070011016072035
+1001000F040FEEFFF0A302AFDCF7D02E
+1001000FFB8FD103A08808502102DFDA
+1001000F054FB5029036F6DFE3FF9009
+1001000F02A047FAA03F06BFBCFB1FF6
+1001000FFE3040019FAB01CFFDFDA019
+1001000F00500D02FFC001CFDC034FFC
+1001000F09A00EFD207504202C034002
+1001000F042FA8FC105BFF3021FB9FE0
+1001000FF8EF94FDA00C00F026FA0FB1
+1001000FF43FC2002002FAC02802008D
+1001000F0AC00DFA803EFE2FA9FF7FD2
+1001000F03000E052001050077FFFF7E
+1001000FFBA06BFE0FFB04CFA8F5DFDB
+1001000F007046FD3FCCFCE00DFE0003
+1001000FF02FE701CFA4FD1016090005
+1001000F04B02703BFC6FFA019FB9F8D
+1001000FFE2020FD7FBE052035058034
+1001000FFDE029035032003059083FC9
+1001000F007F8CFF3FDDFF3FE7FD0FF6
+1001000F023F8E01A024075FDDFB9061
+1001000F04002E02502501DFB6FD5FBE
+1001000F04C032090033F95042FDFFE9
+1001000F04A01101EFEF04F007FB1097
+1001000F00BFEBFA7031075FF702EFE3
+1001000FFE0039FCC02EFD5FFDFB9F94
+1001000FFCC008039FD4FFA02605A026
+1001000FFE4FCAFEB017FFF00007B065
+1001000F00102D07E003FD3F74FFF00F
+1001000FFE9051FE906D075FDFFDE012
+1001000F032015FDDFB003A032FB402E
+1001000FFFBFB7FF3053042022016FC4
+1001000FFEBFF5020010FAE029FCDFD7
+1001000F016004FE700703702B01D01D
+1001000F00D046064FCAFEE02400E04C
+1001000FFD7054058FD205B017F62FB6
+1001000FFFCFF2FB401804DFA6FDBFFC
+1001000FFB3FF1068033FBEF94048024
+1001000F03FFE702B069034F80010FF7
+1001000FF8C028063FD3084010035023
+1001000F04901E00CFE0045FFAFCD029
+1001000FFF9FF2010042FDD01300A01D
+1001000FFFAFC003501E05006501806E
+1001000F083F40031FE5014FD904B013
+1001000FFF1FF403CFFA036063FEB004
+1001000F02BFECFE1FF0FCBFE801AFF9
+1001000FFC700508BFC4005FD406AFA8
+1001000F029FECFE2FD9053FE006604A
+1001000F052FCBFDF04DFCB009FF8FEA
+1001000F01800BFD7041022FECFFEF74
+1001000F06307300704704CFFC059094
+1001000FF8807CF95014FA502F04EFD9
+1001000F074F81FC002BFC1FCE02802D
+1001000F021FD3013046FE2002039086
+1001000FFB1027039FA1FD3FF9FC9042
+1001000FFAA001030036F82008FE900E
+1001000F030FFDFA9FE2FE2005FCDFD3
+1001000FFC2FFBFCD009FF2FC7046FEB
+1001000F002FB301405BFC7F8F020F76
+1001000FF7504500E023FB1FAD05E04D
+1001000F01C004FC201CFD401FFE5FCE
+1001000F011FD2FF1FF9FBCF6FFF006E
+1001000FFDBFFC00001A03400E05101D
+1001000FF8D021FF6FCF03BFC6002FDF
+1001000F062FC2018FFFFE1FD3045FC8
+1001000F029F9FFB3FB6FE4FE1FDD05C
+1001000FFC9019043FD6FF5FD201C026
+1001000FFC8FFA026FCCFA4FFC02BFE9
+1001000FFA7002FC0FCAFF1057FE5047
+1001000FFDCFA4076012FC1FB1045FC7
+1001000F050FB2FE003000C00B00600E
+1001000F01EFE7FF5FDD034012034015
+1001000FFE103904EFEB0250C2F97FF8
+40000000000000000000000000000040
+300010020000000000000020FFFFFFFF
+300010030000000006010603FFFFFFFF
+300020020000000000000020FFFFFFFF
+300020030000000006010603FFFFFFFF
+300030020000000000000020FFFFFFFF
+300030030000000006010603FFFFFFFF
+300040020000000000000020FFFFFFFF
+300040030000000006010603FFFFFFFF
+40000000000000000000000000000020
+300000020000000000004000FFFFFEFF
+2000000200000000000000000000F000
+40000000000000000000000000000020
+300000020000000000000000FFFFFEFF
+F0000000000000000000000000000000

@@ -1,0 +1,715 @@
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3E000000000000000000000000
+3C8018008008007FC7FE7FF7FF
+3C7FC7FE7FF7FF801800800800
+3C8018008008007FC7FF7FF7FF
+3C8017FE8007FF7FC8007FF800
+3C8008007FF8007FC7FE8007FF
+3C0008008008007FF7FE7FF7FF
+3CF95142075FD907800C04D04F
+3C0BD084081FF7044034FC8FF5
+3C00AF8201601AEEFFA6FFB003
+3C06806E01FFDBF3709607AFDC
+3CF7BFF4F85FFA027F88FC905A
+3CECB03A034029F5A05800BFBD
+3C058F88FDEFCC0A6014FB4FF8
+3CFF300E024FF304EF90FF4FFB
+3C0CA076045FCB096F9802307A
+3CEFC05C00B01D05BF9001100E
+3C048F98FDFFC3F30FC60AFFD7
+3CF6104203FFF4FD300CF9401D
+3C02AF3CF85FD6055FCC03D01D
+3C00DFC2FF6FEBF3D05EFD8FD6
+3C010FC0FB10260BD030016FAF
+3CF2AFCAFE9023092FE6FDCFD8
+3CEB5FDC04602405B02AFE0FEB
+3C0DA058FD802E072F8801101D
+3CF441460220211480AEF88FB3
+3CE22E98029F0CF95E620AEFF5
+3C0A327805F0B3FBC196FA5F47
+3CBB2DFEF96F7D16FE08F6A078
+3C0CA21E0B00D0EE52020D7F4E
+3C0C612CF7AFDE3A5D48F4E076
+3CD69FFA033FDFF3008EFFFFAA
+3CF190DA02101EEA8FCE03DF69
+3C02EFBAF51052082046FBDF92
+3CF09FA6071065FC60E601EF5D
+3CF51066F43074FA801202CFD1
+3CFFAF8E01204C00DF74076F9F
+3C06B13E01100D07504E00901B
+3C169FA800F015183F5CFD6FAA
+3C14205200602417CF8EFE6FD8
+3C0D3082FFBFD1FCC046F9A02F
+3C09FFA2070FF3ED8FFAFB9FDE
+3CFB2FB801E034F8BFFAFBA034
+3C04B02204600C010012FDE005
+3C09F070FD2038082082FAA05E
+3C0E7078024FC1E9401400301F
+3C099F7E07CFE209904402DFFA
+3C062FCEFF0002031F5EFEAFB5
+3CF1D01C02FFFF121FF004E043
+3C10BFA4FC4009F9B00C02FFF0
+3C041078FD6FC5068F66FFE028
+3C03706EF8F01BF3DFE8FE8007
+3CF8B006FFE0590F4F6AFC7FBF
+3CEFF04A057F90FB9FDCFA0FB0
+3C092FB0FC9FD7085F54F79FF8
+3C02EEA2FE304E0A90F0030FFC
+3CEBB070023015062044007042
+3C06BFC8FF1FF9FC60C201CFEA
+3CF7E0E4056F1002702EFFE015
+3CF44FD0FD4F98F3DF1001F016
+3C138FCEFCAFE2F5E07CFEC029
+3C03EF66023020003038FED033
+3CFCFF8EFAAFF90680F001DFB5
+3C03EFBCFE5FE9F1602001FFFA
+3C00007AFE2053FED090FD6FD2
+3CFA8FEC072FD80B600C032FB9
+3CF88FBA04FFB90F700EFCDFC5
+3CF37FFC02BFC11ADFF0FFC023
+3CED2FE202FFA515202A01D01E
+3C0E7026FFFFC9F440BCFBAFD1
+3CEEC050047025F610D4063005
+3C0B6F4401102505B03002BFE1
+3C065026FF3FF4FC6FDEFC4009
+3CF3AFE0FD7002F88FF6016059
+3C09F07A059026FFAF5E066024
+3CFA20B6FE9035EEF024042002
+3C027FD0FFD021FBFFA4FC5FA4
+3C08FF5CFFAFF8051FB4021FE6
+3C01DF5C017028F1603A05A02C
+3C082F1CFD0089065FB2015058
+3C0070B602203B1AAF9003101F
+3CFFAFFE058FE6EABF9AFA9FBD
+3C003106043FD6F9FFC605900A
+3C0ED09C09703D03B0DAFF6FA3
+3C07C06E006053E49FCA00DF78
+3C19A01C05F010092F9C039FA5
+3CD6C04A01CFD5215094059FDE
+3C0B30C8048025F1304E04001F
+3CFFDFE201FFF6EFFFD0FB8015
+3CF13000FF6019075F4EFFB00B
+3CFD3F8400300203400E026FB9
+3C037070FC4004099FB6FED03D
+3C000F4600104DF54046FF0FF2
+3C159004FD4FC3FCF040FF3FD1
+3C058FB6002006EEF126FDFFFA
+3CFB5074FDCFFB0DD04A032FE1
+3C01406801408102EFB8029F97
+3CFFDF280040A8EE9FCCF49045
+3CD56FF4027085FA20AAFB2043
+3CFCF0D6FD7030062FD4FE0066
+3CF9FFDA03800BEF2FC4FFAFBB
+3C031FD6FBDFF5FAC064FD604B
+3CE3904C040FD3FBF00C017FDE
+3CF71FEA032F91107FC6FEEFCD
+3CFAC07E040013EC80A0014017
+3C044FE2FABF7A1EB0B0008FDC
+3C0550EAF90FC9F09054FD6043
+3CF2DF8E021FCEF3003EFEDFDA
+3C007F3AFFCFD6075FE2FFC00A
+3C09C138027FB4F3305604B027
+3C04E054FFCFCC0FA0AC05D05E
+3CE0F04C020000FC6FF6025F6C
+3C08C0520170BF08C016FFF008
+3C09F08A00202DFE0FB4075064
+3CF74050FB3076FE90AA005016
+3C0B0F84FE1FE903E062002FDE
+3CF9BFA8FCDFA0F640BC08AFE0
+3CFF606CFB1FE502AF5AF96FCF
+3CF7EFB000004705BF6CFED00C
+3CF4D03AFCA006055FA0061FF6
+3CFBF09004CFDDF2A034FFC019
+3CE7D18E00AFFB0D3F96035060
+3CFA2FD8FECFFB0FE044FFBFF9
+3CF85FA6F98015FF302C00A014
+3C0CAF8C07003703704400DFF8
+3CFA2FD6013022F16F66034053
+3CF95F84FFFFFAEEF06CFECFDD
+3CF7401AFDFFF5FF6FAC012075
+3C02EF44FAD084F6407AFC101E
+3C00009601F041FBC00AFB1001
+3CF6702E023FD50E0FCC01E019
+3C0FAF9603202CF03018FDDFF2
+3CFDCF3CFE5FD6FBCFA8FFA03D
+3C021102FEE06610BEF0094017
+3C07F090FCC038FF6FECFE3000
+3CFCF010FDBFD1FC6FE2FD1031
+3CE81F98FD6036F81010042014
+3C0BDF6E03B00DFB9F6C00C016
+3C107FCC036FB1F8EF6A01301A
+3CFA80B403E03910BFEC052F8D
+3C027F46003F9FF4707604B003
+3C0580A80190050B6FE8FF604A
+3C12E05EFFFFB7F61FE2059FF5
+3CF6B042017F8804B07AF9804A
+3C048FB605400406F07C034019
+3CFE9FCEFAC08119303401BF9A
+3CF64FA4FF8FF8055F5A012081
+3C13B07E01300206F046062024
+3C0E4048FFCF85EDFFE6FF2FCE
+3C114084FA6FCAFE00B0F78FFB
+3C04105002003001AF52FD5007
+3CF40F90FEC003FC6F6CFDE093
+3CEE5FD206D032FE3FCE07301C
+3CF9FF4206901B021000FE5FAB
+3C041FD0FC0003F9FF6004BFA7
+3C00A0B2FD103103E10AF82016
+3C0D001AFCCFE0041F72052FB5
+3CEDFF2E017FF60DA024FF1056
+3CF6402AFCCFC9FC2F3601AFE3
+3C08FF56FF5FD5FCF062FE4F99
+3C0A3F12000FE5FC9F2EFE705D
+3C0B0FEEFFDF9DF7EF7A008034
+3C027FA0FAA02FF7B0F8FD3FAC
+3C058FCE041FF712BF9E000028
+3C04E030060F80145070FDDF7E
+3C16FFB4FFD02DFE0F1403304F
+3CF5AFE202FFF10B60D2016FCD
+3CF7BFEC01F018017F26FEE009
+3C15FFBE009040E36FE8FC502D
+3C0F1068FEFFFE1AD0B801003D
+3C14802AFAEFBBFE902201D017
+3CEB802AFAA0290EDFBC011FDF
+3CF71F5AFCAFC200D04AFDCFEA
+3C051FC6FFB00FFD6010FFAFFF
+3C003016FACF970B9034FDE00A
+3CF9FFE403FFCA078F28033F7B
+3C0BD0E0FEAFFDFE30D6FFE001
+3CFB909C016FF8101FC8FD7002
+3C11E016FCE02D15207000B000
+3CF9507E009037031F88FA8FF9
+3C09900E039FB2EA8FD800AFD0
+3C05506AFE500CFA5FDEFCEFC3
+3CF740CEF84FD2F9B05CFDA009
+3CF5404803EFAAF6405CFC9FE9
+3CF2A038FCF010E84FCEFBAFC2
+3CE6D02EFF4FBAFAFF92FE300E
+3C08F046061FF10C002AFD4FD8
+3CF20058FF3021F2D00A06DFF7
+3C044006FDEFCFF7EFEE00FFFF
+3CF7100AFF2005027FFCFC8062
+3C0B60BEFFB07502EFF2005054
+3CF09F36FC804B065F78FF5024
+3CF81022F68FCBEAE00E0A6FE3
+3C021032073FDFFD6054066027
+3CFA2004F8404F08FF56001FDB
+3CFCC06803AF9CF47078FE0FB7
+3C09C044F99FF2ECB044FE8022
+3CF16F9C047FDD04E05C010018
+3C010F34FC201C048FCAFD0FC1
+3CF9F09201203D11E0B6025FBB
+3C0CA0F0FDDFF8ECB09A04601D
+3CF81F4802C0A800A048009FF7
+3CF98FBE06000007800EFF5FC1
+3CFA5092082033F06F9AFCF00A
+3C000E90F6EFA3075006022F9C
+3CEE506400803C099FBAFEDFED
+3CF26F1601A041F13160FC3063
+3C7FF05A03E01508202AFA1078
+3C0FE80002AFE7EDF7FE017FD1
+3C034F2E00702605BF96011800
+3CEC5FDEFF4FF1055000FEFFD9
+3C082F94F59FCEE97FFE01D04E
+3CFE0EF403BFE9EC8FD801801D
+3C152FC0FBEF9CFE3FCCFD9010
+3CF8BF96FEDF6EF0CFAAFF3FFB
+3C142046FD1027FF6F86016042
+3CE9E03AF9DFD90D001C016FF5
+3CF640C4025FF9010F58FFB04F
+3CEDC0B4021FF2F5701403FFF1
+3C0030A804401FF54FAEF7EFAF
+3C0FE022016028FE0EDCFBDFEC
+3CF3A03AFDA003F57120036FBB
+3CF20022F8804A20B030038049
+3CFA2FECFDDFACF2AFD8FB800E
+3C0921CAFD7029096FB4082051
+3C0B9F7CFC0FEDF19FF0FA7009
+3CF47088FCD03C0850B6FFAFE2
+3CF3A0BCFE5001F23028FDE001
+3C0A601805BFC109CF66052039
+3C06808A03DFE8F8E006FF301B
+3C0B6056018FCB1010C2FD4040
+3CFCCF6A01402902E082FDAFD5
+3C0AC090F9601B0A3F68FBBFE5
+3CE84080FB7FCD00AFE0FF0FBA
+3CFE9F02F4EFE3ED501E051FF5
+3C09208CFF30470750DA034009
+3C03BE98052FF805EF5600E04E
+3CF92FBCF9103D125204FE3FCC
+3CF20F5E008FFE1BD0D2025018
+3CF6EF4A030F9BF1307AFE6FA7
+3CF20F98FF5015F6EFDEF98003
+3C186FBAFA3FA716F012FD7FEC
+3CFB9F48FAFFDAFD604EFD2041
+3C0B003E02303209FF22FD6008
+3CFAF044050071F2D054FF300F
+3C0A604000201B00A00E033FE5
+3CF67FB200001EF4AF6C01601D
+3C111FA0002FAC00D03A0A5FDB
+3C13205EFDC005FE9F8CFE0007
+3CFCCF50005F92FD6FC6045FEF
+3C0FE010FC3006142F6AFBA06F
+3C048048FA3FADEE9FF2FD7FEB
+3C055F9C007FC6F8B016013FDF
+3CFC6F860B50040D7016015056
+3CF8B01603201CFB20AE04B008
+3CF9FFB4073FDB010F2EFD2FF1
+3C00301801E014FA8FFE008FCE
+3CF51F9A0160511450E0042FB5
+3CF33028FB2FE2034020FFBF85
+3CEB5E98032F76F5E002FB0FCC
+3C03E022034FFC014F36027FED
+3C0E0FE202B041FD3008FF8FB1
+3C0E0FB6FC4004F0900EFE9FF8
+3CFED048FE501201D0BE001090
+3C04B09607FFADFE9F76FA0FDC
+3C00000AFCEFE3FB9056FE304F
+3CF1601001201E00A094010024
+3C1AA048009FAE017048FFDF9B
+3CF7BFF605703B17300AFFA044
+3C062F4803F02C03B03AFBD046
+3CFD3F78033F90FFD00202CFAC
+3C06F054FCDF9B000070076075
+3CF78F7E04A006104022012FD4
+3C037F94039FA011403A068FF1
+3C092FC204F02E027FCA014005
+3CF51EF0FE902C0E7FE005C018
+3C169086FECFA3ED8104019008
+3CF33F8C084FBCFCC014FE2010
+3CF20FFC01501D0EA1A608FF9D
+3CFC9FAE023024F610AC00A00A
+3CFF6F40FFBFD1FE3002F9B015
+3C068FD601C01B02A06CFF9070
+3C065F76FC3FAD1C4FE6FA1041
+3C0A3FE200C010FEDFE400FFAA
+3C11407C02F026FEDFC2FF8033
+3CFA2FE8FF6FAD092FF4067FE4
+3CF74F2403A041EC5004F85F87
+3CE74FE201CFEA11E010FE4040
+3C1DE052FEE01FFE9FB404BFAB
+3C0C0F8A03B02EE500EAFEDFEB
+3CEB10AAFF60450650A8062FAD
+3C10BF98014044F57F78001018
+3CFF3F98040FF711E054FFB03B
+3CF4AF4CFAAFFC065000FDDF6D
+3CF88FD8FDD010FF6FC6047FD6
+3CF33140FDFFDF0DD08AFDBFC9
+3CF090620390140DD022FF6FE6
+3C03403404AFEAF74024F93FF1
+3C06FFB200DFC512BF98025002
+3CFD3F3803D03B055F9A049FF3
+3C037072FFC01DEEF0B0000F9D
+3CFACEEE05604C00DFEE05FFB3
+3CF20FE200D004EA100AFDE02B
+3CF44FC000EFC312EFA0FCAFEE
+3C05BF48F88028F4701AFCDFA6
+3CF5404AFD2065EBE06400AFEA
+3CF88F98FBF000F95078FEE022
+3C04E02E058034FB9058FEA02F
+3CEDC080FD3005F0C026013FEB
+3CEDFF30FE8022FF3014052F98
+3CF40FC6F81FBB10E02E032F93
+3C00AFB6023FCEEE20A8FFC074
+3CF8EF56038049FB502200E034
+3C09906AF7100610EFB2FF402B
+3CF7805CFFDFADF8B064FCB030
+3C0F4012050FCBF54F80FC000D
+3CFED05EFD2022FDC100007F5F
+3C0E0FD0FD0FB10E0062FA8030
+3C099FCCFD000E014056FEEFDC
+3C135FF604CF95031FECFFB00E
+3C09C0F2F9406B12808E00EF8F
+3C065F8C05E02103B04C01301F
+3C0C6F14002010F1DF56F63F7E
+3CE4608A01CFCE0780C2032040
+3CFF0026FB1FF3F57034F91029
+3C1960D602AFD10B605802000C
+3C024FD202C0510C0F86FCF01C
+3CE9BFBEFD402FFDC010FC4F82
+3C0A3F30035FCB00DFEEFDA00B
+3CF4400EFDDF4C055EF4FDA010
+3C01701608BFC302EFAE01801E
+3CFD6F96FF800F0A9032097051
+3C0550D8FC1FBF03BFA6020033
+3C0B3FA402201A02E0CEFD5082
+3C06F00E0010091F8F64FBDFE7
+3C031F8CFC1FD80C6FFEFFDFDA
+3C0B60C6076023F54FC8010FE9
+3CFA8F3E04604D00A044000F87
+3CF19006FA7FD7FFDF2CFD0FB4
+3CF51F66FCC016104F9600B020
+3CF1D0DE022049F64FC6FDAFB4
+3C0C0FFCFF1078072FE0FE3FDE
+3C075088FBC02CF4AFC404E065
+3CF8B094062FBEFA2FD0FD9FEC
+3CFDCFF6FEC0421070E201AFF2
+3CFB201EFFD005FAC088FD4041
+3CFFA074FA9062F6EF0EFB0FF9
+3C0650B0FCFFCFF47FA4F99FB5
+3C0580660110070A9FD4032FE8
+3C072052FF2FE31760A801201C
+3C0B6086FEDFF6EFCF92F84FEC
+3CFB2018FBCF800A90ACF44030
+3CE8101203EFEA01DF92F6F040
+3C0EDFB2FE2042EC8FFCFB701B
+3CFF3FBAFE0FCCF9B068FCA059
+3C044070016001EF6FB608B072
+3CF20018041FEFF51F7C057FF7
+3CFF6FF6FE7FC6FC9FC6018001
+3C058072FCA016F44FEA00DFEC
+3CF95FEAFD9003FC9FEEFE3FFB
+3C12B05602BFECF40FE407603C
+3C01DFCE020FC3007FECFC7014
+3C04407603A0321ADFBCFFD042
+3CEABFD2FEAFB605EF68FCAFD8
+3CEE5FF6FF904EFB5068FE5018
+3C08201A00905511B01CFF1FC8
+3CFFDF92FCC00CF3DF1A022027
+3CF30F9CFBFFB9FC600EFF0018
+3CF23FBE009FF8FB2032FC703E
+3C0DDFF8038FFEF26FAE09DFC1
+3C078EFCFAAFB1F47F3202E040
+3CE7A0ACFCE01BFDCFF6FC805F
+3CFACFC0FBCFF50C3FE6FD6FD7
+3C02A008F81FDF0EA07003BF9D
+3C06507602B01BF13F6E02AFFB
+3C000FFAFC4FE0F1304C02EF81
+3CFFD14E00E039099FAC004041
+3C142F7AFBB010E9E002FF2FD3
+3CFF6FF4FDF02AFC6FD0FF003F
+3C0B9F58FC205203B146F98016
+3C04EFFEFF2054EF6E9401B076
+3C0340D804FFAF0030B8FF8FF6
+3CFED04CFF4FA113F02C042021
+3C04BFD4F5704E23F0C4FFA03B
+3C024042058F85FF000E028F8F
+3C0FAF6C028FDC09609002FFF1
+3CFB9034041055FE0FA001EFEA
+3C0B300A00AFF1FFD068F76FBB
+3CFBCFBEFCBFFDF670B6FD403E
+3C08903A04B0240E0F9EFC8FA0
+3CF19FBA002028F61FA2FF6017
+3CFAF048FC305002AFD6FD0FDC
+3CF8B02401EFC3EF9082FBF068
+3C00AFE0056FE213BFD401DF9F
+3C065FFE03DFABFBFF86FDC000
+3C01700605AFD1FEDF82032FCE
+3C01703EFED00E0FE04AFF3018
+3C0C3F92003FBD10B066FA8002
+3CF7B026000FB5034F3E025FC4
+3CF0C010009FFCF67F8200C001
+3C114F66FBBFDD08CFEE031FBC
+3CF7E020FDF03FEDCFF4005025
+3CECB0AAFDAFE9DEB052064009
+3CFA2F5A00A0370EAFAE024FCE
+3CF780A8FF309FFCC096FC1FF3
+3C01405402503CF5700000E011
+3C0B304000D05803E026FCC006
+3C07507EFC1FFAEAB01E03802F
+3C0100D4FE600BFD30CA02AFAB
+3CFAC020FE2FC814F060F9503E
+3CFED05E03A00CFC6022030008
+3C062094044003027EE2FB1FF3
+3CE360A601AFB1FC9FCA02F02C
+3CF64F5EFEE0161B4FD6016042
+3C132FE8FC6006107074FA001D
+3CFACFB0FE5013D8DFB2FABFCF
+3CF300FAFE6FA8F88F98FB4FE8
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3F000000000000000000000000
+3D8018008008007FC7FF7FF7FF
+3DF61FC802A075E1907E087FF9
+3DF2AF7002FFE4FD914EF94FE6
+3DE50F88FCB014000FD4020F91
+3D18DF7606CF90FACFC6038FCA
+3DFDC024FB9026152034FBAFFF
+3D142042019044055FA0FF2FDB
+3DF3DFFC038047F6BF62FB4FA7
+3D0F70B6FF30250B0054FF3F84
+3D0B9012FFB033055FD201603F
+3DF3DFC004E01CF64FD8FECFCA
+3D15C0CCFACFABF510CE037020
+3D13800400305EF2D05804C08B
+3D03EF5CFE2FE80E4F8C032FD2
+3DEBE02204300D0F4058051034
+3D017F8CFC0FEEEDCEAE051F9C
+3DFBC082FF400AFB902400CFBF
+3D17C062FF3F7CFD3038FBBFF9
+3D0FAFEA04DFFB02700AFD201D
+3DE22FAE02EFD6ED2FBAFED036
+3D04E016F93FD8F9B0FA038FAA
+3D07FF0A007FBB03403604C01D
+3DED2FA8FC3FECF060FE004FCC
+3D05502A033FC3FA5FCCFC1FF3
+3D10B052FE0FF80B9EFAF7CFFA
+3D25DFE606F047E7A086FF6FFB
+3DFD615E090090F64F7AF71F7D
+3D173F96FC607CDF2F3C05C01E
+3D319F4A026FB227DF8E067017
+3D17904C0550340650A0FD9F57
+3DF85FCC03207114505A029FE1
+3D08FFD6018029F8BFEAFFDFFF
+3D044054F99029065FCCFB7FE6
+3DF81062015FA900002AFDAFEE
+3D0D7050026FAE0C0F9C02C000
+3D0B0FA8FDB0880C609A033005
+3D014EF0FCB06DF33038FB3FCA
+3DFAFF7CFF8020F7EFE6F99FD3
+3DE50F6601500FFC906400B07D
+3D15C06EFC3037089F62FE8FE2
+3DFC2062061FEB0720FEFFAF7D
+3DF09088FEAFF4FA2F98F60FEE
+3D06F09CFC5FBAF6E002FE300C
+3DD32FFC00CFB207F02E08C010
+3D000FD403DFCA089028FC4FAD
+3DF10030FEAFCA034FEC055035
+3D0A604A04F026048030086FD8
+3DF61F00FEBFD5065FDAFCB005
+3DFEDF7800601C0A3FD8FC9063
+3D07F04000701CFCCF66FDBFB7
+3D0B3044066014F13112FD7FD6
+3DF9F0A400AFEC10B058FA9060
+3DFFDFFEFA903E000FB0021FD5
+3D05E03CFCE001E1502CF9BF93
+3D02EFF4037FCD12503803A00B
+3DDAAFBEFDA013FD9FA006A06F
+3DFF304E07AFE3EC8F2200C000
+3D04E060FE607F0B6FECFEA009
+3D0E0040FE1FBD0B907EFB6048
+3DFE9F58FFA03C03402E013FC3
+3DFD6FDC01E00AF30FE4FD1FD4
+3DFC9056FDAFFF11E00E031008
+3D06F08E05AFD802100201E01A
+3DF810D0052FCF096020F74FB3
+3D03BFB6FAC0120ACF68FD1010
+3DFA2FB004E02FF9BF54055022
+3DF95FE200B05F13FF5402400B
+3DF8EFF8073FC91FE04603F036
+3D16F02600CFDA0D3FC2FC6048
+3DFB5FFC01B056024048FF0028
+3D03BF5003F00A0170D400407C
+3D1B0E9E038FEA0B9F4603B012
+3D06B0340370070B9084FE3FEC
+3D007014FD5FEBF8E01E024003
+3DEE9FB0077FC3FD3F92068F9A
+3D111F8AFCCFE90ACFBC06203D
+3D155FC4FD1036FAF03A005FEE
+3DF64FD6FCE035145FF8019F75
+3D13F0A200E050FB9FF0058092
+3DF92140FA8010FAC04004EFD1
+3D114F5EFBC03008CFD600703D
+3DF81F9401A049E7004C02B072
+3DFFD00E020FCEE56FF2FD5041
+3DF4A01A03301CF54FD6FF000C
+3DFE9012FA5FDA01A000FD9FC6
+3DF40FCAFD100BF7BFB4040FEB
+3D04EF3E013051EDCF30015F7F
+3DED206CFF301AF4AF9604E05C
+3D03B026FA801DEF605EFEFFCE
+3D021FF2FE7FFAFA8EE4FF106E
+3D02403A00F01103E05804800B
+3DF4A042FF7FED065F84FD8FCE
+3D169FA200B016F57FA602EFC3
+3D068F3CF9DFB9F8EFCAFD5055
+3DF44FD803EFFEF9BF4C012022
+3DEF2060023FD7E60F6E018FF5
+3DFBC020FB7FCBF300ACFCC03D
+3DFA8F0007401BFA2F6203AFCA
+3D0A6FCAFE70170D0FC4FEE031
+3D03E01C011FD2FAF02E01C00A
+3DF7E05205CFDCFF018AF8AFFF
