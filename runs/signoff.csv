@@ -31,6 +31,22 @@ fbc_part_eco2,setup_slack_ns,0.793627
 fbc_part_eco2,synth_cells,26714
 fbc_part_eco2,timed_endpoints,26684
 fbc_part_eco2,wire_length_um,1.54616e+06
+fbc_part_eco3,bench_rx_tx_latency_cycles,8
+fbc_part_eco3,bench_stream_msps,62.5
+fbc_part_eco3,bench_swap_cycles,12
+fbc_part_eco3,cell_area_um2,434166
+fbc_part_eco3,core_area_um2,1.02509e+06
+fbc_part_eco3,die_area_um2,1.0396e+06
+fbc_part_eco3,excepted_endpoints,16
+fbc_part_eco3,exceptions,15
+fbc_part_eco3,hold_slack_ns,0.08489
+fbc_part_eco3,max_delays_ns,4
+fbc_part_eco3,period_ns,8
+fbc_part_eco3,power_mw,33.3345
+fbc_part_eco3,setup_slack_ns,0.785013
+fbc_part_eco3,synth_cells,26708
+fbc_part_eco3,timed_endpoints,26695
+fbc_part_eco3,wire_length_um,1.54863e+06
 fbc_top,bench_rx_tx_latency_cycles,8
 fbc_top,bench_stream_msps,62.5
 fbc_top,bench_swap_cycles,12
@@ -79,3 +95,19 @@ fbc_top_eco2,setup_slack_ns,0.905576
 fbc_top_eco2,synth_cells,12092
 fbc_top_eco2,timed_endpoints,22206
 fbc_top_eco2,wire_length_um,1.11501e+06
+fbc_top_eco3,bench_rx_tx_latency_cycles,8
+fbc_top_eco3,bench_stream_msps,62.5
+fbc_top_eco3,bench_swap_cycles,12
+fbc_top_eco3,cell_area_um2,251668
+fbc_top_eco3,core_area_um2,4.66492e+06
+fbc_top_eco3,die_area_um2,5.20013e+06
+fbc_top_eco3,excepted_endpoints,732
+fbc_top_eco3,exceptions,46
+fbc_top_eco3,hold_slack_ns,0.123556
+fbc_top_eco3,max_delays_ns,8
+fbc_top_eco3,period_ns,8
+fbc_top_eco3,power_mw,152.187
+fbc_top_eco3,setup_slack_ns,0.502417
+fbc_top_eco3,synth_cells,12038
+fbc_top_eco3,timed_endpoints,22206
+fbc_top_eco3,wire_length_um,1.11595e+06
