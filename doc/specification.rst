@@ -174,7 +174,9 @@ is zero and marked invalid.
 At the tick of sample m the partition takes entry m mod 4 and computes
 err[m] = sat12(rx[m] - est[m]) (section 4). err[m] is in the partition error
 register in the next cycle, which drives ``err_i``, ``err_q`` and
-``err_valid``.
+``err_valid``. From release 1.4 a clip of the I or the Q part, a difference
+outside -2048 to 2047, sets STATUS.ERR_SAT at the same edge (interface
+specification, section 5.1).
 
 5.5 LMS update
 --------------
@@ -633,6 +635,20 @@ fbc_top   23       368 (2.41%)  157.2 um of 165;      register port 2.85, timer
 
 The percentages are of the level's cells without fill, decoupling and spare
 cells (30,102 and 15,289). The chip holds 4 x 672 + 368 = 3,056 spare cells.
+
+ECO 3 (section 12.5) used 15 spare cells of the partition in 8 clusters and
+5 of the top in 3, and left the rest tied. A fix that lands far from its
+register block crosses the level through buf_2 repeaters of the clusters on
+the way, each within its 325 um. The cover of the spares left is judged by
+cell type (``make eco3-spare-check``): every type still reaches every logic
+point of the top, while in the partition the a21oi_1, nor2_1 and o21ai_1
+near clusters c03 and c37, which the fix used up, leave points 202.2, 212.7
+and 174.7 um from the nearest unused one against 185, 190 and 165 um. A
+later fix there can build those functions from the nand2_1, inv_1 and
+mux2_1 that remain. Every leaf net of the partition's clock tree holds the
+fanout limit of 8 sinks but five far from the fix, so a used spare flop
+takes its clock from a branch net one buffer above the leaves, one buffer
+delay early.
 The gain stage, which fills most of the spine, is only slightly denser than
 the rest. The own checks count spare cells apart from the design's own cells
 in hold buffer shares, cell counts and utilization, so that no target is met
@@ -1007,3 +1023,11 @@ section 6.2 and the interface specification, section 4.1), which the build
 applies to a copy. The reason is a request from the system side: the host
 could not tell when the gain stage clipped a stream. rtl/ stays as release
 1.0 froze it.
+
+Release 1.4 adds the patch of ECO 3 (eco/eco3/rtl.patch on the sources of
+release 1.1, sections 5.4 and 12.5 and the interface specification,
+sections 4.2 and 5.1). The reason is again a request from the system side:
+the host could not tell when the canceller's error was clipped, which means
+that the cancellation of that stream was lost. The patch adds the
+partition's STATUS.ERR_SAT and sets REVISION to 2, and the fix is made by
+rewiring placed spare cells alone (section 9.1).
