@@ -300,7 +300,7 @@ CI_PROOFS_ECO3 += equiv-fbc_part_eco3 equiv-fbc_top_eco3
 # The README's picture of release 1.4
 fbc_top-eco3-picture: flow/fbc_top/gds_picture.py $(ECO3_TOP)/7_final.gds
 	mkdir -p $(ECO3_TOP)/pictures
-	$(PYTHON_EXE) $< $(ECO3_TOP)/7_final.gds $(ECO3_TOP)/pictures/fbc_top_gds.png 1200
+	$(PYTHON_EXE) $< $(ECO3_TOP)/7_final.gds $(ECO3_TOP)/pictures/fbc_top_gds.png 800
 
 .PHONY: fbc_top-eco3-picture
 

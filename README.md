@@ -9,11 +9,12 @@ beam and direction from two more SRAMs. The top holds the slot and guard timer
 with its schedule SRAM, the forward gain stage, the register port, memory BIST
 and the staggered scan clocks.
 
-![Merged top layout of release 1.3: four partitions and 13 SRAMs](doc/pictures/fbc_top_eco2_gds.png)
+![Merged top layout of release 1.4: four partitions and 13 SRAMs](doc/pictures/fbc_top_eco3_gds.png)
 
-The merged GDS of the release 1.3 top, as sign-off runs 72 and 77 judged it.
-Each partition (blue logic) holds three 512x32 SRAMs (amber), and the spine
-holds the top's own logic (green) with the 256x32 schedule SRAM at its west end.
+The merged GDS of the release 1.4 top (ECO 3), drawn by `make
+fbc_top-eco3-picture` from the build of sign-off runs 81 and 82. Each
+partition (blue logic) holds three 512x32 SRAMs (amber), and the spine holds
+the top's own logic (green) with the 256x32 schedule SRAM at its west end.
 
 ## Targets and results
 
@@ -68,8 +69,28 @@ configurations gave SIGNOFF PASS, also with `--release`, every own check and
 final-netlist simulation passed on all three tops, and both ECO 2 netlists
 were proved equal to release 1.1's. The same build caught all 15 bad inputs
 of the own checks and those of the other tests. CI passed on commit 6c1e9fd,
-and signoff/pending is empty. The record on release 1.3
+and signoff/pending was empty. The record on release 1.3
 (runs/release_1_3.rst) gives the reports' lines.
+
+Release 1.4 adds ECO 3: the partition's STATUS.ERR_SAT flag and ID.REVISION
+2, made by rewiring 15 spare cells of the partition and 5 of the top, with
+no cell added, removed, moved or resized (run record on ECO 3,
+runs/fbc_eco3.rst). Its configurations passed development sign-off runs on
+the build of commit ad73dac, but its release run, `make signoff` from a
+clean checkout of the release commit with `signoff run --release` beside it,
+has not been made, so release 1.4 is not yet signed off. The following
+table gives its main figures from those runs.
+
+| Item | Goal | Measured | Source |
+|---|---|---|---|
+| Sign-off, ECO 3 partition and top | SIGNOFF PASS | SIGNOFF PASS, 29 and 30 checks | runs 81, 82 |
+| Frozen figures | cells added, removed, moved, resized 0; nets rerouted at most 46 and 19 | 0, 0, 0, 0; 46 and 19 | runs 81, 82 |
+| Mask set | the layers the routing needs | Metal1 to Metal5 with Via1 to Via4; TopMetal1, TopMetal2 and their vias unchanged | runs 81, 82, record section 5 |
+| Setup, slow, partition / top / flat | WNS >= 0 | +0.785, +0.502, +0.442 ns | runs 81, 82, own flat timing |
+| Hold, fast, partition / top / flat | WNS >= 0 | +0.085, +0.124, +0.095 ns | runs 81, 82, own flat timing |
+| Skew across all flops | at most 0.7 ns | 0.697 ns | own clock check |
+| Scan chains | every chain shifted at its length | chain 2g+1 of each partition 1,298 flops | `make eco3-gate-sims` |
+| Spare cover of the spares left | every type within its reach | top passes; partition misses a21oi, nor2, o21ai near the fix (listed in signoff/pending) | `make eco3-spare-check` |
 
 The following items stay open (integration notes, section 12):
 
@@ -80,6 +101,8 @@ The following items stay open (integration notes, section 12):
 - The kit's current limits hold at 105 C only, with no RMS or peak figure, and in the LEF's own unit for cut layers the top's rail via stacks would stand at 171%.
 - Sign-off's DRC runs without density rules, and `--release` also without the kit's extra rules.
 - ECO 1 added three leaf buffers to the clock tree, and the top's RX port pocket has 185 um of spare reach instead of 165 um.
+- ECO 3's findings on the spare plan: no clock leaf room for spare flops, a mask set of nine layers because the router rebuilds whole nets, one a21oi 2.8 um beyond its reach, and the partition's cover by type (run record on ECO 3, section 9).
+- The release run of release 1.4.
 
 ## Building
 
@@ -89,20 +112,21 @@ route, synthesis, simulation and equivalence tools, and the sign-off command
 runs each step.
 
 `make ci` is the test command. It runs the benches on the RTL, the build of
-both levels and both ECOs, the layout checks and the equivalence proofs in
+both levels and the three ECOs, the layout checks and the equivalence proofs in
 lanes side by side, and keeps each step's log in build/ci. On commit 6c1e9fd
 `.ci/run` passed in 9 minutes 45 seconds with an empty home folder, bounded
 by the two tops' bench runs with coverage and mutants (550 and 575 seconds).
 
-`make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1 and
-ECO 2, and signs off all five configurations. Each top runs after its
-partition, because the top's DRC, LVS and level checks treat the partition as
-a black box only when its own run has passed. The own checks (`make
-own-checks`, `make eco1-own-checks`, `make eco2-own-checks`), the
-final-netlist simulations (`make gate-sims`, `make eco1-gate-sims`, `make
-eco2-gate-sims`) and the ECO 2 proofs follow. `make handoff` writes the
-hand-off views of release 1.3 and reads them back (`make handoff
-HANDOFF_RUN=N` puts the run's number into each manifest).
+`make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1,
+ECO 2 and ECO 3, and signs off all seven configurations. Each top runs after
+its partition, because the top's DRC, LVS and level checks treat the
+partition as a black box only when its own run has passed. The own checks of
+each release (`make own-checks`, `make eco1-own-checks`, `make
+eco2-own-checks`, `make eco3-own-checks`), the final-netlist simulations
+(`make gate-sims` and the ECOs' `gate-sims` targets) and the ECO proofs
+follow. `make handoff` writes the hand-off views of release 1.4 from the
+ECO 3 databases and reads them back (`make handoff HANDOFF_RUN=N` puts the
+run's number into each manifest).
 
 The documents are in doc/: the specification, the interface specification,
 the design review and the integration notes, which give the hand-off views
