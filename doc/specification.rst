@@ -999,6 +999,39 @@ which changes their coupling, but the worst paths before and after were not
 compared, so the cause is not shown. Own figures count spare and decoupling cells apart: the hold
 buffer shares and the own utilization are the design's own cells only.
 
+12.5 ECO 3
+----------
+
+ECO 3 (section 9.1, run record on ECO 3) makes STATUS.ERR_SAT of the
+partition and REVISION 2 of the top by rewiring spare cells of the ECO 2
+layouts, 15 of the partition and 5 of the top. Every cell, fill and
+decoupling cell keeps its place and size, and the sign-off configurations
+hold base layers, placement, outline, pins, ports and the clock tree
+([frozen]), with the partition's used spare flop excepted from the clock
+tree item because it joins a branch of it, and hold the TopMetal layers and
+their vias unchanged. The goals were set from the fix plans before the
+first run. The following table gives the frozen figures of development runs
+81 and 82 (commit ad73dac), both SIGNOFF PASS.
+
+================ ==================== ======== ==================== ========
+Figure           Partition goal       Measured Top goal             Measured
+================ ==================== ======== ==================== ========
+cells_added      0                    0        0                    0
+cells_removed    0                    0        0                    0
+cells_moved      0                    0        0                    0
+cells_resized    0                    0        0                    0
+nets_rerouted    at most 46           46       at most 19           19
+================ ==================== ======== ==================== ========
+
+The fix routes only on Metal1 to Metal3, but the router rebuilds each net
+that it touches, and the old wiring of 9 nets a level on Metal4 and of 1
+(partition) and 4 (top) on Metal5 goes with it, so the mask set is Metal1 to
+Metal5 with Via1 to Via4. The top's setup slack fell from +0.906 to +0.502
+ns because the ID decode loads the top page net, and skew over all flops
+rose to 0.697 ns because the flag's flop takes its clock one buffer above
+the leaves. Drop, current density, power and hold are unchanged to the
+reports' precision.
+
 13 Verification plan
 ====================
 

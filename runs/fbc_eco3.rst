@@ -115,41 +115,39 @@ functional mode.
 
 Partition (longest connection 94% of its reach):
 
-=================== ======= ========= ======= ======== ====== ========= ========
-Spare cell          Cluster x, y (um)         Longest  Reach  Setup     Hold
-                                              (um)     (um)   (ns)      (ns)
-=================== ======= ================= ======== ====== ========= ========
-nor2_0              c03     611.5, 933.7      56.5     190    +0.813    +0.672
-nor2_1              c03     603.4, 907.2      40.0     190    +0.724    +0.654
-a21oi_0             c03     599.5, 918.5      92.5     185    +0.724    +0.654
-inv_0               c03     605.3, 926.1      13.3     255    +0.724    +0.654
-nand2_0             c03     597.6, 918.5      298.9    215    +2.819    +0.350
-nand2_1             c03     607.2, 933.7      24.7     215    +0.724    +0.350
-sdfrbpq_0           c03     601.9, 918.5      302.2    525    +5.076    +0.213
-nand2_0             c30     506.4, 340.2      141.5    215    +2.819    +0.711
-buf_0               c21     493.4, 468.7      259.0    325    +2.819    +0.711
-buf_0               c08     491.5, 725.8      298.9    325    +2.819    +0.711
-buf_0               c12     677.3, 691.7      306.5    325    +5.076    +0.620
-buf_0               c23     654.2, 408.2      306.5    325    +5.076    +0.620
-buf_0               c32     606.2, 287.3      169.0    325    +5.076    +0.620
-nand2_0             c37     517.4, 230.6      145.5    215    +4.300    +0.614
-o21ai_0             c37     511.2, 245.7      98.6     165    +2.685    +0.467
-=================== ======= ================= ======== ====== ========= ========
+========== ======= ============ ============ ========== ========== =========
+Spare cell Cluster Place (um)   Longest (um) Reach (um) Setup (ns) Hold (ns)
+========== ======= ============ ============ ========== ========== =========
+nor2_0     c03     611.5, 933.7 56.5         190        +0.813     +0.672
+nor2_1     c03     603.4, 907.2 40.0         190        +0.724     +0.654
+a21oi_0    c03     599.5, 918.5 92.5         185        +0.724     +0.654
+inv_0      c03     605.3, 926.1 13.3         255        +0.724     +0.654
+nand2_0    c03     597.6, 918.5 298.9        215        +2.819     +0.350
+nand2_1    c03     607.2, 933.7 24.7         215        +0.724     +0.350
+sdfrbpq_0  c03     601.9, 918.5 302.2        525        +5.076     +0.213
+nand2_0    c30     506.4, 340.2 141.5        215        +2.819     +0.711
+buf_0      c21     493.4, 468.7 259.0        325        +2.819     +0.711
+buf_0      c08     491.5, 725.8 298.9        325        +2.819     +0.711
+buf_0      c12     677.3, 691.7 306.5        325        +5.076     +0.620
+buf_0      c23     654.2, 408.2 306.5        325        +5.076     +0.620
+buf_0      c32     606.2, 287.3 169.0        325        +5.076     +0.620
+nand2_0    c37     517.4, 230.6 145.5        215        +4.300     +0.614
+o21ai_0    c37     511.2, 245.7 98.6         165        +2.685     +0.467
+========== ======= ============ ============ ========== ========== =========
 
 The c03 nand2_0 stands 298.9 um from the c08 repeater that drives it,
 within the repeater's reach of 325 um. Top (longest connection 102% of its
 reach):
 
-=================== ======= ================= ======== ====== ========= ========
-Spare cell          Cluster x, y (um)         Longest  Reach  Setup     Hold
-                                              (um)     (um)   (ns)      (ns)
-=================== ======= ================= ======== ====== ========= ========
-nand2_0             c20     881.3, 1100.0     182.7    215    +2.963    +0.653
-nor2_0              c20     879.4, 1122.7     167.5    190    +2.963    +0.580
-inv_0               c20     902.9, 1111.3     217.3    255    +2.963    +0.642
-a21oi_0             c11     772.3, 1183.1     187.8    185    +1.731    +0.575
-o21ai_0             c10     1052.2, 1179.4    217.3    165    +0.500    +0.344
-=================== ======= ================= ======== ====== ========= ========
+========== ======= ============== ============ ========== ========== =========
+Spare cell Cluster Place (um)     Longest (um) Reach (um) Setup (ns) Hold (ns)
+========== ======= ============== ============ ========== ========== =========
+nand2_0    c20     881.3, 1100.0  182.7        215        +2.963     +0.653
+nor2_0     c20     879.4, 1122.7  167.5        190        +2.963     +0.580
+inv_0      c20     902.9, 1111.3  217.3        255        +2.963     +0.642
+a21oi_0    c11     772.3, 1183.1  187.8        185        +1.731     +0.575
+o21ai_0    c10     1052.2, 1179.4 217.3        165        +0.500     +0.344
+========== ======= ============== ============ ========== ========== =========
 
 The o21ai's longest connection is its input from the c20 inverter, judged
 at the inverter's reach of 255 um. The a21oi stands 187.8 um from the driver
@@ -180,9 +178,12 @@ rule. The partition's worst new path is the flag flop's data input at
 5 Mask set
 ==========
 
-The following table gives each layer that the fix changes, with the reason,
-as the frozen check of sign-off counts nets with changed shapes on it (runs
-in section 6), and the same count from a comparison of the DEFs' nets.
+The following table gives each layer that the fix changes, with the reason
+and the number of nets with changed shapes on it, from a comparison of each
+net's wiring in the ECO 2 and ECO 3 DEFs. Run 79's frozen check, which held
+Metal1 to Metal3 by mistake (section 6), counted 41, 41, 46, 45 and 45 nets
+on Metal1, Via1, Metal2, Via2 and Metal3 of the partition, where it counts
+a net by its pin landings.
 
 ============ ========= === ===================================================
 Layer        Partition Top Reason
@@ -291,29 +292,24 @@ same reason and stays above its 6 ns limit. The partition's clock branch
 8 Proofs and simulations
 ========================
 
-============================================ ========================= ========
-Check                                        Result                    Target
-============================================ ========================= ========
-Rewired netlists against the patched RTL     equivalent at both levels ``equiv-fbc_part_eco3``,
-(before routing, commit 8576c40)                                       ``equiv-fbc_top_eco3``
-Outside the fix, ECO 3 against ECO 2         equal: 2,637 and 1,962    ``equiv-eco3-netlists``
-netlists (the plan's register pins cut)      registers paired, 3.8 and
-                                             2.0 s
-One extra changed gate outside the fix       proved different at both  ``eco3-netlists-test``
-                                             levels
-Sign-off equivalence and RTL checks          pass (runs 81 and 82)
-Scan shift on the ECO 3 netlists             every chain measured at   ``eco3-gate-sims``
-                                             its listed length, chain
-                                             2g+1 at 1,298
-Memory BIST, reset X check                   pass, ID 0xFBC10206       ``eco3-gate-sims``
-Supply grid against ECO 2                    equal: 20,985 and 15,109  ``eco3-grid-check``
-                                             shapes
-Spare cover of the spares left, by type      top passes; partition     ``eco3-spare-check``
-                                             misses three types
-                                             (section 9)
-Hand-off views from the ECO 3 databases      read back, 180 arcs       ``make handoff``
-                                             within 4.33 ps
-============================================ ========================= ========
+The following table gives the proofs, simulations and own checks of the fix
+with their results, on the development build.
+
+======================================================== ======================================== =======================================
+Check                                                    Result                                   Target
+======================================================== ======================================== =======================================
+Rewired netlists against the patched RTL, before routing equivalent at both levels                equiv-fbc_part_eco3, equiv-fbc_top_eco3
+Final netlists against the patched RTL (CI on a411eb2)   equivalent at both levels                equiv-fbc_part_eco3, equiv-fbc_top_eco3
+Outside the fix against the ECO 2 netlists               equal, 2,637 and 1,962 registers paired  equiv-eco3-netlists
+One extra changed gate outside the fix                   proved different at both levels          eco3-netlists-test
+Sign-off equivalence and RTL checks                      pass in runs 81 and 82                   signoff run
+Scan shift on the final netlists                         every chain at its length, 2g+1 at 1,298 eco3-gate-sims
+Memory BIST and reset X check                            pass, ID 0xFBC10206                      eco3-gate-sims
+Supply grid against ECO 2                                equal, 20,985 and 15,109 shapes          eco3-grid-check
+Router violations of the held routing                    0 at both levels                         layout-check-eco3
+Spare cover of the spares left, by type                  top passes, partition misses three types eco3-spare-check
+Hand-off views from the ECO 3 databases                  180 arcs within 4.33 ps                  make handoff
+======================================================== ======================================== =======================================
 
 9 Findings and open items
 =========================

@@ -91,6 +91,10 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 76  ECO 1 top  6    release    +0.906   0.0   +0.124 n/a      0     247,245
 77  ECO 2 top  6    release    +0.906   0.0   +0.124 n/a      0     251,668
 78  ECO 2 part 6    drop only  n/a      n/a   n/a    n/a      n/a   n/a
+79  ECO 3 part 6    sign-off   +0.785   0.0   +0.085 n/a      0     434,166
+80  ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      n/a   251,668
+81  ECO 3 part 6    sign-off   +0.785   0.0   +0.085 n/a      0     434,166
+82  ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      0     251,668
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -411,3 +415,15 @@ Run 78 judged the ECO 2 partition's power and drop alone, on a scratch copy
 of its DEF with the decoupling cells taken out (checks/strip_decaps.py),
 and read the release's 0.087%, which confirms the cause of the drop rise
 that the run record on ECO 2 gives in section 6.
+
+16 ECO 3
+========
+
+Runs 79 to 82 judged ECO 3 (run record on ECO 3). Runs 79 (partition, all
+but the function group) and 80 (top, logic, timing and layout) failed only
+the frozen check, whose tables first named the layers that may change,
+while the command holds the layers that they name. Runs 81 and 82, whole
+runs with ``--record`` on commit ad73dac, gave SIGNOFF PASS on the ECO 3
+partition and top with every frozen figure within its goal: no cell added,
+removed, moved or resized, and 46 and 19 nets rerouted against goals of at
+most 46 and 19. The ECO 3 layouts are not yet released.
