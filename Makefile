@@ -47,6 +47,9 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 # In the release 1.3 run (runs 68 to 77: make signoff beside a second
 # checkout's release runs) make signoff took 82 minutes, the largest process
 # was 3.8 GB and the machine used at most 18.3 GB.
+# With the ECO 3 configurations (runs 85 to 91, beside two release-mode
+# runs) it took 90 minutes, the largest process was 3.6 GB and the machine
+# used at most 30.1 GB.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_WHOLE = signoff run -j $(SIGNOFF_THREADS)
 SIGNOFF_SIDE_fbc_part      := 4

@@ -228,6 +228,12 @@ Run Configuration Commit     Verdict
                              only, 20 checks passed
 81  fbc_part_eco3 ad73dac    SIGNOFF PASS, 29 checks, 14 min 21 s
 82  fbc_top_eco3  ad73dac    SIGNOFF PASS, 30 checks, 11 min 1 s
+83  fbc_part_eco3 ad73dac    ``--release``: SIGNOFF PASS, 30 checks,
+                             32 min 23 s beside other runs
+84  fbc_top_eco3  ad73dac    ``--release``: SIGNOFF PASS, 31 checks,
+                             25 min 9 s beside other runs
+87  fbc_part_eco3 11846c1    in ``make signoff``: SIGNOFF PASS, 31 checks
+91  fbc_top_eco3  11846c1    in ``make signoff``: SIGNOFF PASS, 32 checks
 === ============= ========== ============================================
 
 Runs 79 and 80 failed the frozen check on the layers that the fix changes.
@@ -240,6 +246,21 @@ the layers outside the mask set (section 5). Runs 81 and 82 ran with
 figures to runs/signoff.csv (commit 5b0db1e); their lock check was not
 applicable there because that worktree has no locked limits beside it, and
 runs from the project's own folder judge it.
+
+Runs 85 to 91 rehearsed the release run: ``make signoff`` from a clean
+checkout of commit 11846c1 in a folder beside the project's locked limits
+(so the lock check ran), with the memory sampled every 5 s. It rebuilt every
+level, gave SIGNOFF PASS on all seven configurations, and passed the own
+checks of every release, the final-netlist simulations of all four tops and
+every ECO check, the ECO 3 spare cover as the listed miss, in 90 min 3 s
+(exit 0). The machine used at most 30.06 GB of its 47, with runs 83 and 84
+beside it; the largest process was a 3.58 GB python3. The routed DEFs of
+releases 1.0 to 1.3 came out equal to the earlier builds byte for byte
+(SHA-256 762d2a8c, 5e60c3ff, 73ced8c5, fbf8b9ca, 591dad30), and the ECO 3
+DEFs (1ad01015 and 749ad2e2) equal those of the development build and of a
+clean CI build. This is not the release run: that is made from the release
+commit in the first hour of a session, with ``signoff run --release`` beside
+it.
 
 ============== =============== ======== =============== ========
 Figure         Partition goal  Run 81   Top goal        Run 82

@@ -95,6 +95,15 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 80  ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      n/a   251,668
 81  ECO 3 part 6    sign-off   +0.785   0.0   +0.085 n/a      0     434,166
 82  ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      0     251,668
+83  ECO 3 part 6    release    +0.785   0.0   +0.085 n/a      0     434,166
+84  ECO 3 top  6    release    +0.502   0.0   +0.124 n/a      0     251,668
+85  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+86  ECO 2 part 6    sign-off   +0.794   0.0   +0.085 n/a      0     434,166
+87  ECO 3 part 6    sign-off   +0.785   0.0   +0.085 n/a      0     434,166
+88  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+89  ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
+90  ECO 2 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     251,668
+91  ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      0     251,668
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -426,4 +435,12 @@ while the command holds the layers that they name. Runs 81 and 82, whole
 runs with ``--record`` on commit ad73dac, gave SIGNOFF PASS on the ECO 3
 partition and top with every frozen figure within its goal: no cell added,
 removed, moved or resized, and 46 and 19 nets rerouted against goals of at
-most 46 and 19. The ECO 3 layouts are not yet released.
+most 46 and 19. Runs 83 and 84 repeated them with ``signoff run --release``
+from the same worktree and also passed. Runs 85 to 91 are a rehearsal of
+the release run, not the release: ``make signoff`` from a clean checkout of
+commit 11846c1 beside the project's locked limits, which rebuilt every
+level, signed off all seven configurations (SIGNOFF PASS, the lock and
+record checks among them), and passed every own check, final-netlist
+simulation and ECO check in 90 min 3 s. Every routed DEF of releases 1.0 to
+1.3 came out equal to the earlier builds byte for byte. The ECO 3 layouts
+are not yet released.

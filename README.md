@@ -76,10 +76,13 @@ Release 1.4 adds ECO 3: the partition's STATUS.ERR_SAT flag and ID.REVISION
 2, made by rewiring 15 spare cells of the partition and 5 of the top, with
 no cell added, removed, moved or resized (run record on ECO 3,
 runs/fbc_eco3.rst). Its configurations passed development sign-off runs on
-the build of commit ad73dac, but its release run, `make signoff` from a
-clean checkout of the release commit with `signoff run --release` beside it,
-has not been made, so release 1.4 is not yet signed off. The following
-table gives its main figures from those runs.
+the build of commit ad73dac, also with `--release` (runs 81 to 84), and a
+rehearsal of `make signoff` from a clean checkout of commit 11846c1 passed
+all seven configurations and every own check and simulation in 90 minutes
+(runs 85 to 91). Its release run, `make signoff` from a clean checkout of
+the release commit with `signoff run --release` beside it, has not been
+made, so release 1.4 is not yet signed off. CI passed on commit a411eb2 in
+8 minutes 49 seconds. The following table gives the main figures of ECO 3.
 
 | Item | Goal | Measured | Source |
 |---|---|---|---|
