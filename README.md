@@ -81,8 +81,8 @@ rehearsal of `make signoff` from a clean checkout of commit 11846c1 passed
 all seven configurations and every own check and simulation in 90 minutes
 (runs 85 to 91). Its release run, `make signoff` from a clean checkout of
 the release commit with `signoff run --release` beside it, has not been
-made, so release 1.4 is not yet signed off. CI passed on commit a411eb2 in
-8 minutes 49 seconds. The following table gives the main figures of ECO 3.
+made, so release 1.4 is not yet signed off. CI passed on commit 79f99a6 in
+8 minutes 59 seconds. The following table gives the main figures of ECO 3.
 
 | Item | Goal | Measured | Source |
 |---|---|---|---|
@@ -116,9 +116,9 @@ runs each step.
 
 `make ci` is the test command. It runs the benches on the RTL, the build of
 both levels and the three ECOs, the layout checks and the equivalence proofs in
-lanes side by side, and keeps each step's log in build/ci. On commit 6c1e9fd
-`.ci/run` passed in 9 minutes 45 seconds with an empty home folder, bounded
-by the two tops' bench runs with coverage and mutants (550 and 575 seconds).
+lanes side by side, and keeps each step's log in build/ci. On commit 79f99a6
+`.ci/run` passed in 8 minutes 59 seconds with an empty home folder, bounded
+by the three tops' bench runs with coverage and mutants (467 to 530 seconds).
 
 `make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1,
 ECO 2 and ECO 3, and signs off all seven configurations. Each top runs after
