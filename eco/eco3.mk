@@ -333,3 +333,20 @@ eco3-table: $(ECO3_PART)/7_final.odb $(ECO3_TOP)/7_final.odb
 	done
 
 .PHONY: eco3-table
+
+# Later fixes of two findings of the run record, estimated at the slow
+# corner on the routed wires: the flag flop behind the spare buffer of its
+# cluster, and the top page decode's nor4 at twice the drive
+eco3-whatif: checks/eco3_whatif.tcl $(ECO3_PART)/7_final.odb $(ECO3_TOP)/7_final.odb
+	@mkdir -p build/checks/eco3
+	set -e; for level in fbc_part fbc_top; do \
+	  dir=build/$${level}_eco3; vars=""; \
+	  [ $$level = fbc_top ] && vars="$(ECO3_TOP_VARS)"; \
+	  env $$vars FLOW_LEVEL=$$level FLOW_BUILD_DIR=$$dir WHATIF_DB=$$dir/7_final.odb \
+	    WHATIF_SPEF=$$dir/reports/7_final_slow.spef WHATIF_OUT=build/checks/eco3/$$level.whatif.tsv \
+	    $(PNR_RUN) checks/eco3_whatif.tcl > build/checks/eco3/$$level.whatif.log 2>&1 \
+	    || { tail -20 build/checks/eco3/$$level.whatif.log; exit 1; }; \
+	  cat build/checks/eco3/$$level.whatif.tsv; \
+	done
+
+.PHONY: eco3-whatif

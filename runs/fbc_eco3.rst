@@ -352,3 +352,31 @@ Hand-off views from the ECO 3 databases                  180 arcs within 4.33 ps
    as fbc_part_eco3-spare-cover.
 5. The canceller and the register block lie about 700 um apart, so the fix
    used five buf_2 repeaters from clusters on the way, one a cluster.
+6. The top page net ``_1022_`` now carries the ID decode's NAND in c20,
+   about 100 um from its driver, so the nor4_1 ``_1145_`` drives 0.073 pF
+   at a slow-corner slew of 1.91 ns, and the top's worst setup paths
+   (``access_rdata[14]`` and ``[9]``) pass through it. No spare cell lies
+   near the driver (the nearest buffer, spare_c20_buf_0, is 77 um away at
+   the far end of the branch), so a metal fix cannot split the load. A
+   later base-layer change makes ``_1145_`` a sg13g2_nor4_2. Estimated on
+   the routed wires at the slow corner (``make eco3-whatif``), the slew
+   falls to 1.00 ns and the two paths go from +0.442 and +0.500 ns to
+   +1.238 and +1.296 ns, and the top's worst setup becomes +0.820 ns. The
+   nor4_2 is 2.88 um wider and its row has 1.44 um of fill beside it, so
+   its neighbours in the row move.
+7. The skew over all flops has 3 ps left against its limit (0.697 ns
+   against 0.7 ns, own clock check, slow corner), and the flag's flop of
+   each partition is the earliest of the 12,231 flops. A later metal fix
+   gives the flop a leaf buffer of its own: the unused spare_c03_buf_0
+   (buf_2), 22 um from the flop, goes between ``clknet_6_31__f_clk`` and
+   the flop's clock pin. Estimated in the same way, the flop's insertion
+   delay in the partition grows from 0.943 to 1.086 ns, inside the
+   partition's spread of 1.050 to 1.104 ns, the flop's data input gains
+   0.114 ns of setup slack (+0.724 to +0.838 ns), and the skew over all
+   flops returns to 0.589 ns, as in ECO 2 (latencies of the own flat
+   session with the flag flops shifted by 0.143 ns). The new net has no
+   extracted wire in the estimate. The fix spends c03's last buffer and
+   adds a cell to the clock tree, so the frozen clock tree of the next
+   ECO excepts it as it does the flop. A base-layer change instead keeps
+   one leaf at seven sinks near every cluster with a spare flop, as
+   finding 3 asks of the spare plan.
