@@ -23,6 +23,7 @@ endif
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include checks/power.mk
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
@@ -33,6 +34,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco3_checks.mk
+include checks/activity.mk
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
