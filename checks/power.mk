@@ -66,3 +66,30 @@ power-breakdown: checks/power_clock_pins.tcl checks/power_breakdown.py
 	$(call POWER_LEVEL,fbc_top)
 
 .PHONY: power-breakdown
+
+# ------------------------------------------------------------------------------
+# Clock gating estimate
+# ------------------------------------------------------------------------------
+
+# Register groups of the workload run that load in under half of their
+# edges, each behind one clock gate, with the clock pin figures of the
+# breakdown. The ERR_SAT flop of ECO 3 is a spare in the final netlist.
+POWER_GATING = python3 checks/power_gating.py --lib $(POWER_CELL_LIB) --counts
+
+power-gating: checks/power_gating.py
+	@test -f $(POWER_DIR)/fbc_part/registers.tsv -a -f $(POWER_DIR)/fbc_top/registers.tsv \
+	  || { echo "power-gating: run make power-breakdown first"; exit 1; }
+	@test -f $(ACTIVITY_DIR)/part.counts -a -f $(ACTIVITY_DIR)/top.counts \
+	  || { echo "power-gating: run make power-activity first"; exit 1; }
+	$(POWER_GATING) $(ACTIVITY_DIR)/part.counts --level fbc_part --probe fbc_tb.dut.u_part0.u_activity_probe \
+	  --groups $(ACTIVITY_DIR)/fbc_part.groups.json --record $(ECO3_DIR)/part/synth/registers.tsv \
+	  --clock-pins $(POWER_DIR)/fbc_part/registers.tsv --moved 'u_regs.status[5]$$_DFF_PP0_=spare_c03_sdfrbpq_0' \
+	  > $(POWER_DIR)/fbc_part.gating.rst || { cat $(POWER_DIR)/fbc_part.gating.rst; exit 1; }
+	cat $(POWER_DIR)/fbc_part.gating.rst
+	$(POWER_GATING) $(ACTIVITY_DIR)/top.counts --level fbc_top --probe fbc_tb.dut.u_activity_probe \
+	  --groups $(ACTIVITY_DIR)/fbc_top.groups.json --record $(ECO3_DIR)/top/synth/registers.tsv \
+	  --clock-pins $(POWER_DIR)/fbc_top/registers.tsv \
+	  > $(POWER_DIR)/fbc_top.gating.rst || { cat $(POWER_DIR)/fbc_top.gating.rst; exit 1; }
+	cat $(POWER_DIR)/fbc_top.gating.rst
+
+.PHONY: power-gating
