@@ -1011,7 +1011,9 @@ hold base layers, placement, outline, pins, ports and the clock tree
 tree item because it joins a branch of it, and hold the TopMetal layers and
 their vias unchanged. The goals were set from the fix plans before the
 first run. The following table gives the frozen figures of development runs
-81 and 82 (commit ad73dac), both SIGNOFF PASS.
+81 and 82 (commit ad73dac), both SIGNOFF PASS, which the release run of
+release 1.4 (commit ac69eb1) gave again in runs 94 and 98 and, with
+``--release``, in runs 101 and 105.
 
 ================ ==================== ======== ==================== ========
 Figure           Partition goal       Measured Top goal             Measured

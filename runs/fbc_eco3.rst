@@ -217,7 +217,7 @@ tables hold them.
 The goals were committed with the plans in commit 8576c40, before the first
 run of either configuration, and derived from the plans (the configurations'
 comments give the sums). The following table gives the runs of ECO 3 on the
-development build.
+development build, in the rehearsal and in the release run of release 1.4.
 
 === ============= ========== ============================================
 Run Configuration Commit     Verdict
@@ -234,6 +234,14 @@ Run Configuration Commit     Verdict
                              25 min 9 s beside other runs
 87  fbc_part_eco3 11846c1    in ``make signoff``: SIGNOFF PASS, 31 checks
 91  fbc_top_eco3  11846c1    in ``make signoff``: SIGNOFF PASS, 32 checks
+94  fbc_part_eco3 ac69eb1    release run, in ``make signoff``: SIGNOFF
+                             PASS, 31 checks, 25 min 41 s
+98  fbc_top_eco3  ac69eb1    release run, in ``make signoff``: SIGNOFF
+                             PASS, 32 checks, 19 min 10 s
+101 fbc_part_eco3 ac69eb1    release run, ``--release``: SIGNOFF PASS, 31
+                             checks, 23 min 15 s
+105 fbc_top_eco3  ac69eb1    release run, ``--release``: SIGNOFF PASS, 32
+                             checks, 15 min 28 s
 === ============= ========== ============================================
 
 Runs 79 and 80 failed the frozen check on the layers that the fix changes.
@@ -258,9 +266,10 @@ beside it; the largest process was a 3.58 GB python3. The routed DEFs of
 releases 1.0 to 1.3 came out equal to the earlier builds byte for byte
 (SHA-256 762d2a8c, 5e60c3ff, 73ced8c5, fbf8b9ca, 591dad30), and the ECO 3
 DEFs (1ad01015 and 749ad2e2) equal those of the development build and of a
-clean CI build. This is not the release run: that is made from the release
-commit in the first hour of a session, with ``signoff run --release`` beside
-it.
+clean CI build. This was not the release run. That was made from the
+release commit ac69eb1 in the first hour of the next session, with
+``signoff run --release`` beside it (runs 92 to 105, record on release 1.4),
+and runs 94 and 98 gave the frozen figures of the following table again.
 
 ============== =============== ======== =============== ========
 Figure         Partition goal  Run 81   Top goal        Run 82

@@ -104,6 +104,20 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 89  ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
 90  ECO 2 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     251,668
 91  ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      0     251,668
+92  fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+93  ECO 2 part 6    sign-off   +0.794   0.0   +0.085 n/a      0     434,166
+94  ECO 3 part 6    sign-off   +0.785   0.0   +0.085 n/a      0     434,166
+95  fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+96  ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
+97  ECO 2 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     251,668
+98  ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      0     251,668
+99  fbc_part   6    release    +0.796   0.0   +0.085 0        0     426,088
+100 ECO 2 part 6    release    +0.794   0.0   +0.085 n/a      0     434,166
+101 ECO 3 part 6    release    +0.785   0.0   +0.085 n/a      0     434,166
+102 fbc_top    6    release    +2.049   0.0   +0.124 0        0     244,677
+103 ECO 1 top  6    release    +0.906   0.0   +0.124 n/a      0     247,245
+104 ECO 2 top  6    release    +0.906   0.0   +0.124 n/a      0     251,668
+105 ECO 3 top  6    release    +0.502   0.0   +0.124 n/a      0     251,668
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -442,5 +456,18 @@ commit 11846c1 beside the project's locked limits, which rebuilt every
 level, signed off all seven configurations (SIGNOFF PASS, the lock and
 record checks among them), and passed every own check, final-netlist
 simulation and ECO check in 90 min 3 s. Every routed DEF of releases 1.0 to
-1.3 came out equal to the earlier builds byte for byte. The ECO 3 layouts
-are not yet released.
+1.3 came out equal to the earlier builds byte for byte.
+
+17 Release 1.4
+==============
+
+Runs 92 to 105 are the release run of commit ac69eb1, which the record on
+release 1.4 gives in full. ``make signoff`` from a clean checkout rebuilt
+every level, each routed DEF equal to the earlier builds' byte for byte, and
+gave SIGNOFF PASS on the partition (run 92), the ECO 2 partition (run 93),
+the ECO 3 partition (run 94), the release 1.0 top (run 95), the ECO 1 top
+(run 96), the ECO 2 top (run 97) and the ECO 3 top (run 98), with every own
+check, final-netlist simulation and ECO check passing on all four tops.
+``signoff run --release`` from a second clean checkout of the same commit
+gave SIGNOFF PASS on all seven (runs 99 to 105). Runs 94 and 98 judged the
+same layouts as runs 81 and 82 and gave the same figures.
