@@ -72,7 +72,11 @@ The whole release run took 94 minutes 43 seconds, from 05:24:36 to
 so the lock check ran and passed in all fourteen runs. The record check
 compared each run with runs/signoff.csv and passed in all fourteen (18 of
 18 items each), so no row of runs/signoff.csv was added or changed: the
-rows of runs 81 and 82 already held the ECO 3 figures.
+rows of runs 81 and 82 already held the ECO 3 figures. CI (``.ci/run``)
+then ran on commit 50994ae, which adds only the records and the power
+analysis to ac69eb1 and changes no input of the layouts, in a clean copy
+with an empty home folder on the idle machine, and passed in 8 minutes 47
+seconds; the ECO 3 top's bench run, 515 seconds, was its longest step.
 
 ``--release`` runs the kit's DRC deck without its extra rules on designs of
 over 10,000 cells (590 rules against the 862 of runs 92 to 98, which ran

@@ -81,7 +81,7 @@ checkouts side by side, at a peak of 23.3 GB of 47, and every routed DEF of
 releases 1.0 to 1.3 came out byte-equal to its release. The record on
 release 1.4 (runs/release_1_4.rst) gives the reports' lines. The spare cover
 by type that ECO 3 leaves in the partition stands in signoff/pending as a
-listed miss, and CI passed on commit 79f99a6 in 8 minutes 59 seconds.
+listed miss, and CI passed on commit 50994ae in 8 minutes 47 seconds.
 
 The following table gives the main figures of ECO 3 from the release run.
 
@@ -119,9 +119,9 @@ runs each step.
 
 `make ci` is the test command. It runs the benches on the RTL, the build of
 both levels and the three ECOs, the layout checks and the equivalence proofs in
-lanes side by side, and keeps each step's log in build/ci. On commit 79f99a6
-`.ci/run` passed in 8 minutes 59 seconds with an empty home folder, bounded
-by the three tops' bench runs with coverage and mutants (467 to 530 seconds).
+lanes side by side, and keeps each step's log in build/ci. On commit 50994ae
+`.ci/run` passed in 8 minutes 47 seconds with an empty home folder, bounded
+by the three tops' bench runs with coverage and mutants (454 to 515 seconds).
 
 `make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1,
 ECO 2 and ECO 3, and signs off all seven configurations. Each top runs after
