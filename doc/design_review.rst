@@ -157,3 +157,51 @@ them.
 |       |        |                               |                               | specification's results    |
 |       |        |                               |                               | (section 12).              |
 +-------+--------+-------------------------------+-------------------------------+----------------------------+
+
+4 Review of release 2.0
+=======================
+
+The plan of the clock-gated derivative (specification, section 15) was
+reviewed under the same rules before its RTL was written. The following
+table lists the findings, under the numbers that continue the earlier
+reviews.
+
++-------+--------+-------------------------------+-------------------------------+----------------------------+
+| No.   | Sev.   | Failing case                  | Fix                           | Covered by                 |
++=======+========+===============================+===============================+============================+
+| DR-17 | medium | The released SRAM clock       | Every SRAM clock pin stays on | A check after the clock    |
+|       |        | script hangs each macro's     | an ungated branch of ``clk``, | tree (make                 |
+|       |        | clock on the earliest clock   | and the tap search is         | cg-sram-clock-check) that  |
+|       |        | net of any kind. With gates   | restricted to ungated nets    | fails when a macro clock   |
+|       |        | in the tree, a tap can land   | (specification, section       | pin is reached through a   |
+|       |        | below the tap line's gate     | 15.6).                        | functional gate, seen to   |
+|       |        | (enable tick), so the delay   |                               | fail on a bad input;       |
+|       |        | SRAM is clocked only on tick  |                               | memory BIST and workload   |
+|       |        | edges, loses every write in   |                               | simulations on the final   |
+|       |        | other cycles and fails March  |                               | partition netlist.         |
+|       |        | C-, while timing stays clean. |                               |                            |
++-------+--------+-------------------------------+-------------------------------+----------------------------+
+| DR-18 | medium | The first saving estimate     | The gating rule is the        | make power-gating under    |
+|       |        | counted the load enables of   | estimate's (at least 4 bits,  | the rule; sign-off power   |
+|       |        | registers that load on every  | core clock domain, under half | of the first routed        |
+|       |        | edge, which the gating rule   | of the edges), the load       | partition read against its |
+|       |        | excluded, took groups of the  | enables are part of the plan, | goal before the top is     |
+|       |        | register clock domain, and    | the margins are stated, and   | built, then the top's.     |
+|       |        | subtracted the gates' power   | the first routed partition's  |                            |
+|       |        | twice. Recomputed, a          | power is read before the top  |                            |
+|       |        | partition reaches 29.1 to     | is built (section 15.7).      |                            |
+|       |        | 29.6 mW against 30.0 mW.      |                               |                            |
++-------+--------+-------------------------------+-------------------------------+----------------------------+
+| DR-19 | medium | The enable's setup is checked | Gates of 8 to 32 flops placed | Clock-gating check slack   |
+|       |        | at the gate's clock pin,      | among them; deep enables      | at every gate from         |
+|       |        | which leads the flops by the  | (address decodes of the       | ``--early`` on the first   |
+|       |        | gate's delay and the tree     | register port path, the gain  | placed top and from        |
+|       |        | below it, about 0.3 to 0.6 ns | and timer register writes)    | sign-off at the slow       |
+|       |        | against the removed           | registered so that they start | corner; flat timing at the |
+|       |        | multiplexer. The top's worst  | at a flop (section 15.6).     | slow corner.               |
+|       |        | paths (+0.502 ns, flat        |                               |                            |
+|       |        | +0.442 ns) end at the         |                               |                            |
+|       |        | register port's read data     |                               |                            |
+|       |        | through the page decode, a    |                               |                            |
+|       |        | group that is gated.          |                               |                            |
++-------+--------+-------------------------------+-------------------------------+----------------------------+

@@ -1066,3 +1066,213 @@ the host could not tell when the canceller's error was clipped, which means
 that the cancellation of that stream was lost. The patch adds the
 partition's STATUS.ERR_SAT and sets REVISION to 2, and the fix is made by
 rewiring placed spare cells alone (section 9.1).
+
+15 Release 2.0
+==============
+
+Release 2.0 is the clock-gated derivative of release 1.4. Its function,
+ports, pin sides and order, levels, clocks, modes, test architecture and
+SRAMs with their wrappers are those of release 1.4 (ECO 1 and ECO 3
+included), and ID.REVISION reads 3. Both levels are built again from
+synthesis. The sources are release 1.4's with the patches of cg/, which the
+build applies to a copy, and the released sources and layouts stay as they
+are.
+
+15.1 Clock gating rule
+----------------------
+
+A register group of the core clock domain gets a functional clock gate
+when it holds at least 4 bits and loads on fewer than half of its edges in
+the workload run of the testbench (power breakdown of release 1.4,
+integration notes, section 6.5). Each gate is an ``fbc_clock_gate``, the
+wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. The gate's enable
+is the group's load condition with every synchronous clear and every load
+forced by reset, BIST or a mode change folded in, and the register's own
+hold multiplexer is removed. Asynchronous resets are unchanged.
+
+A group of more than 32 flops gets one gate for each 8 to 32 flops, split
+by bit range under one enable, so that placement can put each gate among
+its flops. A group of 4 to 7 bits gets one gate of its own.
+
+15.2 Gates of the partition
+---------------------------
+
+The following table gives the partition's gated groups. The share is the
+fraction of clock edges on which the group loads in the workload run of
+release 1.4. In it the sample tick (``tick``) comes on 43.2% of the edges,
+because samples arrive at 61.44 Msps on a 125 MHz clock.
+
+============ ================================== ===== ============================== ====== =====
+Unit         Registers                          Bits  Enable                         Share  Gates
+============ ================================== ===== ============================== ====== =====
+delay line   tap data and valid, 6 taps         150   tick                           43.2%  6
+delay line   RX count and word valid            10    tick                           43.2%  1
+delay line   wait address and word              33    reference sample accepted      43.2%  2
+delay line   word hold                          24    SRAM read issued two cycles    43.2%  1
+                                                      earlier
+delay line   reference count                    9     reference sample accepted      43.2%  1
+delay line   fill count                         10    BIST, delay write, or tick     6.0%   1
+                                                      while not full
+FIR bank     even sums, I and Q                 66    last phase of the tap pair     43.2%  3
+FIR bank     slot pipe and start tap            5     tick                           43.2%  1
+canceller    error, I and Q                     24    tick                           43.2%  1
+estimates    estimate of slot 0 to 3, I and Q   4x36  estimate write to the slot     10.8%  4x2
+estimates    tap, reference, bank and valid     4x29  metadata write to the slot     10.8%  4x1
+             of slot 0 to 3
+estimates    read slot and lead tap             5     tick                           43.2%  1
+LMS          update of slot 0 to 3              4x38  stage 2 valid for the slot     7.7%   4x2
+LMS          operands, error and reference      50    capture valid                  43.2%  2
+LMS          capture of reference, tap, bank,   35    tick                           43.2%  2
+             slot and shift
+coefficients bank 0 and 1, tap 0 to 5           12x32 standby load of the tap, or    0.0 to 12x1
+                                                      an LMS update hit               5.2%
+swap         SRAM write data, per macro         2x32  write-back or window write     0.1%   2x1
+swap         SRAM address, per macro            2x9   preload, write-back or window  0.1%   2x1
+swap         preload tap and address            12    preload start or issue         0.0%   1
+swap         write-back tap and address         12    flip or write-back issue       0.0%   1
+swap         held age, swap cycles, swap age    3x8   their counting conditions      0 to   3x1
+                                                                                     2.2%
+swap         preload, waiting and bank          4x7   the load of each               0.0%   4x1
+             direction and beam
+registers    read data                          32    read capture                   0.1%   1
+registers    DELAY                              9     write to DELAY                 0.0%   1
+registers    CTRL.ADAPT_EN and MU_SHIFT         6     write to CTRL                  0.0%   1
+============ ================================== ===== ============================== ====== =====
+
+These are 51 groups with 1,422 of the partition's 2,596 register bits under
+70 gates.
+
+15.3 Gates of the top
+---------------------
+
+The following table gives the top's gated groups of the core clock domain.
+Accesses of the register port are rare in the workload, so most of these
+groups load on under 1% of the edges.
+
+============ ================================== ===== ============================== ====== =====
+Unit         Registers                          Bits  Enable                         Share  Gates
+============ ================================== ===== ============================== ====== =====
+reg. port    access command                     49    access taken into the core     0.8%   2
+reg. port    core read data                     32    access done, request held      0.8%   1
+cfg. master  command of partition 0 to 3        4x45  access start on its page       0.1%   4x2
+cfg. master  access read data                   32    read data returned             0.8%   1
+cfg. master  GAIN0 to GAIN3                     4x16  write to the register          0.0%   4x1
+cfg. master  partition read data capture        4x32  acknowledge of the partition   load   4x1
+                                                                                     enable
+schedule     pending access                     41    access start                   0.2%   2
+timer        SLOT_LEN and GUARD_LEN             2x16  write to the register          0.0%   2x1
+timer        LOAD_LEAD and SCHED_LEN            8, 9  write to the register          0.0%   2x1
+timer        schedule entry                     15    entry fill                     0.0%   1
+timer        fetch and flight address           2x8   fetch issue and grant          0.0%   2x1
+timer        load and upcoming beam             2x7   their slot events              0.0%   2x1
+timer        slot, slot beam                    9, 7  slot boundary                  36.2%  2x1
+timer        derived limits                     \-    configuration write            load   \-
+                                                                                     enable
+MBIST        write, address and data            11    test running                   0.0%   1
+MBIST        March address, drain count         9, 5  their counting conditions      0.0%   2x1
+============ ================================== ===== ============================== ====== =====
+
+These are 26 groups with 533 of the top's 1,934 register bits under 32
+gates, with the load enables of the last two kinds on top. The register
+clock domain's two groups (the register port's request and response
+registers on ``reg_clk``) meet the rule but are not gated (section 15.4).
+
+The load enables are the second change of the power breakdown. The
+configuration master captures each partition's read data on every edge,
+although it is used only after that partition's acknowledge, and the
+timer's limits are computed from its configuration registers on every
+edge. Both load only when their inputs can have changed. The SRAM
+wrappers' read data registers, which the breakdown also named, are not
+changed, because the wrappers stay as released. Operand enables on the
+multiplier pipelines, the breakdown's third change, are left out: section
+15.7 shows the margin without them.
+
+15.4 Registers that are never gated
+-----------------------------------
+
+The following registers keep a free-running clock, whatever their
+activity:
+
+* the synchronizers and reset synchronizers, whose stages must sample on
+  every edge;
+* the test clock controller and its five stagger group gates, which make
+  the clocks of the groups;
+* the register clock domain, whose 20 MHz clock is asynchronous to the
+  core and gains little;
+* the SRAM wrappers and every SRAM clock pin, because a macro clocked below
+  a gate would lose each write and BIST access in the cycles that the gate
+  blocks (section 15.6);
+* the pipelines and valid bits that load on every edge (RX port, gain
+  stage, multipliers, state machines with a next-state every cycle).
+
+15.5 Test enable, reset, modes and BIST
+---------------------------------------
+
+The test enable of every functional gate is the level's scan enable as its
+scan flops see it: the partition's ``scan_en`` port, and at the top the
+test clock controller's registered enable. Every gate is open in shift,
+so the chains shift through gated flops as through any other. In capture
+and in every other mode the gates follow their enables, so capture tests
+the enable logic.
+
+The following table gives what each event does to the gates.
+
+========================== =====================================================
+Event                      Gates
+========================== =====================================================
+Asynchronous reset         Every gated flop is reset through its own reset pin,
+                           gate open or not. The gate's latch holds its last
+                           enable, and every enable is a function of reset flops
+                           or of ports held during reset, so it is known in the
+                           first cycle after reset.
+Configuration write        The written register's gate opens for the write
+                           cycle alone.
+Direction switch and swap  The swap control's and coefficient banks' gates open
+                           for the cycles of the flip, write-back and preload.
+BIST entry and exit        Every load that BIST forces (delay line clears, LMS
+                           and swap state) is in the enable of its group, so
+                           those gates open while BIST holds them.
+Scan shift                 Open through the test enable.
+========================== =====================================================
+
+15.6 Clock tree
+---------------
+
+Placement puts each gate among its flops, and the tree builder takes the
+gates as tree cells below ``clk``, balancing gated and ungated sinks to one
+insertion delay. The enable is checked at the gate's clock pin, which leads
+its flops by the gate's own delay and the tree below it. In the slow
+library the gate's clock to output delay is 0.36 to 0.66 ns at 39 to 108 fF
+and its enable setup 0.09 to 0.31 ns, so an enable loses about 0.3 to 0.6
+ns against the removed multiplexer. Enables that start deep in logic (the
+configuration slave's and master's address decodes, the gain and timer
+register writes) are therefore registered so that they start at a flop.
+
+Every SRAM clock pin hangs on a tap buffer on an ungated branch of ``clk``.
+The SRAM clock script chooses each tap among the ungated clock nets only,
+and a check after the clock tree fails when a macro clock pin is reached
+through a functional gate.
+
+The leaf clusters of the tree leave room for one more sink, so that a
+spare flop can join a leaf buffer within the fanout limit of 8 (run
+record on ECO 3, section 9). Skew across all flops, gated ones included,
+must stay within 0.7 ns and insertion within 5.1 ns.
+
+15.7 Outline and power goal
+---------------------------
+
+The floorplan scripts derive the outline from the synthesized area at the
+starting utilization of 62%, as for release 1.4, and the die areas stay at
+or under release 1.4's (1,050,000 um2 a partition, 5,250,000 um2 the top).
+The spare and decoupling cells of ECO 2 are placed again by the same plan.
+
+The power goal is sign-off's functional figure, at most 30.0 mW a
+partition and 137.0 mW for the chip, 10% under release 1.4's 33.335 and
+152.187 mW. The estimate of the integration notes, section 6.5, in the
+lower of the two timers' readings and net of the gates' own power, gives
+the clock gates 3.5 mW a partition and about 15 mW for the chip. Sign-off's
+reading of the flops' clock pins gives the registers 5.25 mW more a
+partition, and a gated flop saves its share of it, so the saving in
+sign-off's figure is larger. The first routed partition's sign-off power
+is read against its goal before the top is built, and the operand enables
+are added only if it misses.
