@@ -35,6 +35,7 @@ include eco/eco2.mk
 include eco/eco3.mk
 include eco/eco3_checks.mk
 include checks/activity.mk
+include cg/cg.mk
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
 
