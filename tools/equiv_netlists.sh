@@ -101,6 +101,15 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
+# Against a netlist with functional clock gates, each gate stands for the
+# enable of its flops, and the scan enable that opens every gate is held low.
+if [ -n "${EQUIV_CLOCK_GATES:-}" ]; then
+  cat >> "$work/job.yaml" <<JOB
+clock_gates: $EQUIV_CLOCK_GATES
+constants: {scan_en: 0}
+JOB
+fi
+
 # ------------------------------------------------------------------------------
 # Proof
 # ------------------------------------------------------------------------------
