@@ -12,7 +12,7 @@ LEVELS := fbc_part fbc_top
 # that calls $(MAKE), and here those lines start layout, sign-off and check
 # runs. Such a run of a goal whose recipe calls $(MAKE) is refused.
 RECURSIVE_GOALS := signoff ci handoff own-checks eco1-own-checks eco2-own-checks eco3-own-checks \
-  eco1-gate-sims eco2-gate-sims eco3-gate-sims eco2-decap-table eco2-current-derate eco1-current-picture
+  cg-own-checks cg-gate-sims eco1-gate-sims eco2-gate-sims eco3-gate-sims eco2-decap-table eco2-current-derate eco1-current-picture
 DRY_FLAGS := $(findstring n,$(filter-out -%,$(firstword $(MAKEFLAGS))))$(findstring q,$(filter-out -%,$(firstword $(MAKEFLAGS))))$(findstring t,$(filter-out -%,$(firstword $(MAKEFLAGS))))
 ifneq (,$(DRY_FLAGS))
 ifneq (,$(filter $(RECURSIVE_GOALS),$(MAKECMDGOALS)))
@@ -62,6 +62,8 @@ SIGNOFF_SIDE_fbc_part_eco2 := 5
 SIGNOFF_SIDE_fbc_top_eco2  := 4
 SIGNOFF_SIDE_fbc_part_eco3 := 5
 SIGNOFF_SIDE_fbc_top_eco3  := 4
+SIGNOFF_SIDE_fbc_part_cg   := 3
+SIGNOFF_SIDE_fbc_top_cg    := 4
 
 .PHONY: all synth lint bench early equiv layout-check cases ci signoff
 
@@ -217,6 +219,8 @@ CI_PROOFS_ECO   ?=
 CI_PROOFS_ECO2  ?=
 CI_BENCH_ECO3   ?=
 CI_PROOFS_ECO3  ?=
+CI_BENCH_CG     ?=
+CI_PROOFS_CG    ?=
 
 # Every step runs, so that one failure still shows the others' results. Each
 # step's output goes to build/ci/LANE.STEP.log, its tail is printed if it
@@ -239,17 +243,20 @@ ci: tools-check
 	lane bench_top bench-fbc_top & \
 	lane bench_eco $(CI_BENCH_ECO) & \
 	lane bench_eco3 $(CI_BENCH_ECO3) & \
+	lane bench_cg $(CI_BENCH_CG) & \
 	lane build synth "$(CI_FLOW)" $(CI_BUILD_ECO); \
 	if [ -s build/ci/failed ]; then \
 	  lane checks layout-check early floorplan-check $(CI_CHECKS_ECO); \
 	  lane proofs equiv $(CI_PROOFS_ECO); \
 	  lane proofs_eco2 $(CI_PROOFS_ECO2); \
 	  lane proofs_eco3 $(CI_PROOFS_ECO3); \
+	  lane proofs_cg $(CI_PROOFS_CG); \
 	else \
 	  lane checks layout-check early floorplan-check $(CI_CHECKS_ECO) & \
 	  lane proofs equiv $(CI_PROOFS_ECO) & \
 	  lane proofs_eco2 $(CI_PROOFS_ECO2) & \
 	  lane proofs_eco3 $(CI_PROOFS_ECO3) & \
+	  lane proofs_cg $(CI_PROOFS_CG) & \
 	fi; \
 	wait; \
 	echo "ci: all lanes ended in $$(( $$(date +%s) - start )) s"; \
@@ -269,8 +276,8 @@ signoff:
 	$(MAKE) $(SIGNOFF_FLOW) fbc_part-handoff
 	$(MAKE) $(ECO_FLOW)
 	mkdir -p build/signoff
-	test "$(ECO_CONFIGS)" = "fbc_top_eco1 fbc_part_eco2 fbc_top_eco2 fbc_part_eco3 fbc_top_eco3" \
-	  || { echo "signoff: the order below is written for fbc_top_eco1 fbc_part_eco2 fbc_top_eco2 fbc_part_eco3 fbc_top_eco3"; exit 1; }
+	test "$(ECO_CONFIGS)" = "fbc_top_eco1 fbc_part_eco2 fbc_top_eco2 fbc_part_eco3 fbc_top_eco3 fbc_part_cg fbc_top_cg" \
+	  || { echo "signoff: the order below is written for fbc_top_eco1 fbc_part_eco2 fbc_top_eco2 fbc_part_eco3 fbc_top_eco3 fbc_part_cg fbc_top_cg"; exit 1; }
 	failed=""; \
 	run() { rm -f build/signoff/$$1.status; \
 	  signoff run -j $$2 signoff/$$1.toml > build/signoff/$$1.log 2>&1; \
@@ -278,6 +285,7 @@ signoff:
 	run fbc_part $(SIGNOFF_SIDE_fbc_part) & part=$$!; \
 	run fbc_part_eco2 $(SIGNOFF_SIDE_fbc_part_eco2) & part_eco2=$$!; \
 	run fbc_part_eco3 $(SIGNOFF_SIDE_fbc_part_eco3) & part_eco3=$$!; \
+	run fbc_part_cg $(SIGNOFF_SIDE_fbc_part_cg) & part_cg=$$!; \
 	wait $$part; \
 	run fbc_top $(SIGNOFF_SIDE_fbc_top) & \
 	run fbc_top_eco1 $(SIGNOFF_SIDE_fbc_top_eco1) & \
@@ -285,6 +293,8 @@ signoff:
 	run fbc_top_eco2 $(SIGNOFF_SIDE_fbc_top_eco2) & \
 	wait $$part_eco3; \
 	run fbc_top_eco3 $(SIGNOFF_SIDE_fbc_top_eco3) & \
+	wait $$part_cg; \
+	run fbc_top_cg $(SIGNOFF_SIDE_fbc_top_cg) & \
 	wait; \
 	for config in fbc_part fbc_top $(ECO_CONFIGS); do \
 	  tail -1 build/signoff/$$config.log; \

@@ -45,3 +45,370 @@ $(CG_SRC)/stamp: $(ECO3_SRC)/stamp $(CG_PATCHES) $(CG_CASES)
 cg-sources: $(CG_SRC)/stamp
 
 .PHONY: cg-sources
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Each level's layout stages run in a folder of their own under build/cg, and
+# the spare and decoupling plan of ECO 2 then makes the final layout in
+# build/LEVEL_cg, which sign-off reads.
+CG_PART_FLOW := $(CG_DIR)/part
+CG_TOP_FLOW  := $(CG_DIR)/top
+CG_PART      := build/fbc_part_cg
+CG_TOP       := build/fbc_top_cg
+
+$(CG_PART_FLOW)/synth/fbc_part.v: $(CG_SRC)/stamp designs/fbc_part.json constraints/fbc_part.func.sdc tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call SYNTH_LEVEL,fbc_part,$(@D),$(CG_PART_FILES))
+	cat $(@D)/units.rpt
+
+$(CG_TOP_FLOW)/synth/fbc_top.v: $(CG_SRC)/stamp designs/fbc_top.json constraints/fbc_top.func.sdc tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call SYNTH_LEVEL,fbc_top,$(@D),$(CG_TOP_FILES))
+	cat $(@D)/units.rpt
+
+cg-synth: $(CG_PART_FLOW)/synth/fbc_part.v $(CG_TOP_FLOW)/synth/fbc_top.v
+
+.PHONY: cg-synth
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# The top's stages read the derivative's partition: its views, its netlist
+# and its GDS.
+CG_TOP_VARS := PART_VIEW_DIR=$(CG_PART)/views PART_BUILD_DIR=$(CG_PART)
+
+$(CG_PART_FLOW)/%: private THREADS = $(FLOW_THREADS_fbc_part)
+$(CG_TOP_FLOW)/%:  private THREADS = $(FLOW_THREADS_fbc_top)
+$(CG_PART)/%:      private THREADS = $(FLOW_THREADS_fbc_part)
+$(CG_TOP)/%:       private THREADS = $(FLOW_THREADS_fbc_top)
+
+# $(call cg_run,LEVEL,DIR,SCRIPT,LOG,VARIABLES): one stage, its log kept
+define cg_run
+	@mkdir -p $(2)/logs
+	FLOW_LEVEL=$(1) FLOW_BUILD_DIR=$(2) PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" $(5) $(PNR_RUN) $(3) \
+	  > $(2)/logs/$(4).log 2>&1 || { tail -40 $(2)/logs/$(4).log; exit 1; }
+	@grep -E "^(floorplan|scan|cts|eco|eco2):|Design area|worst slack|tns " $(2)/logs/$(4).log || true
+endef
+
+# $(call cg_level,LEVEL,DIR,VARIABLES): the flow's stages of one level
+define cg_level
+$(2)/2_floorplan.odb: flow/$(1)/floorplan.tcl flow/$(1).cfg.tcl flow/common/kit.tcl \
+                      flow/common/scan_swap.tcl $(2)/synth/$(1).v
+	$$(call cg_run,$(1),$(2),$$<,2_floorplan,$(3))
+
+$(2)/3_pdn.odb: flow/$(1)/pdn.tcl flow/$(1).cfg.tcl $(2)/2_floorplan.odb
+	$$(call cg_run,$(1),$(2),$$<,3_pdn,$(3))
+
+$(2)/4_place.odb: flow/common/place.tcl flow/common/scan_stitch.tcl $(2)/3_pdn.odb
+	$$(call cg_run,$(1),$(2),$$<,4_place,$(3))
+
+$(2)/5_cts.odb: flow/common/cts.tcl $(2)/4_place.odb
+	$$(call cg_run,$(1),$(2),$$<,5_cts,$(3))
+
+$(2)/6_route.odb: flow/common/route.tcl $(2)/5_cts.odb
+	$$(call cg_run,$(1),$(2),$$<,6_route,$(3))
+
+$(2)/6_eco.odb: flow/common/eco.tcl flow/common/corner_rc.tcl $(2)/6_route.odb
+	$$(call cg_run,$(1),$(2),$$<,6_eco_func,$(3) ECO_MODE=func ECO_FROM=6_route ECO_TO=6_eco_func)
+	$$(call cg_run,$(1),$(2),$$<,6_eco_shift,$(3) ECO_MODE=shift ECO_FROM=6_eco_func ECO_TO=6_eco)
+
+$(2)/7_final.odb: flow/common/finish.tcl flow/common/corner_rc.tcl $(2)/6_eco.odb
+	$$(call cg_run,$(1),$(2),$$<,7_final,$(3))
+endef
+
+$(eval $(call cg_level,fbc_part,$(CG_PART_FLOW),))
+$(eval $(call cg_level,fbc_top,$(CG_TOP_FLOW),$(CG_TOP_VARS)))
+
+$(CG_PART_FLOW)/5_cts.odb: flow/fbc_part/sram_clock.tcl
+$(CG_TOP_FLOW)/2_floorplan.odb: $(CG_PART)/views/fbc_part.lef \
+  $(foreach corner,$(PART_VIEW_CORNERS),$(CG_PART)/views/fbc_part_$(corner).lib)
+$(CG_TOP_FLOW)/5_cts.odb: flow/fbc_top/clock_trunk.tcl flow/fbc_top/port_buffers.tcl \
+                          flow/fbc_top/partition_antennas.tcl
+
+cg-part-place: $(CG_PART_FLOW)/4_place.odb
+cg-part-cts:   $(CG_PART_FLOW)/5_cts.odb
+cg-part-route: $(CG_PART_FLOW)/6_eco.odb
+cg-top-place:  $(CG_TOP_FLOW)/4_place.odb
+cg-top-cts:    $(CG_TOP_FLOW)/5_cts.odb
+cg-top-route:  $(CG_TOP_FLOW)/6_eco.odb
+
+.PHONY: cg-part-place cg-part-cts cg-part-route cg-top-place cg-top-cts cg-top-route
+
+# ------------------------------------------------------------------------------
+# Spare and decoupling cells of ECO 2, placed again
+# ------------------------------------------------------------------------------
+
+# $(call cg_spares,LEVEL,DIR,START,VARIABLES,EXTRA LEF): the plan of ECO 2 on
+# the routed layout in START, then the final layout with its GDS
+define cg_spares
+$(2)/spare_sites.tsv: $(ECO2_SITES) eco/eco2/spares_$(1).tsv $(ECO2_CLUSTER) $(3)/7_final.odb
+	@mkdir -p $(2)
+	python3 $$< spares --def $(3)/7_final.def $(ECO2_LEFS) $(5) \
+	  --plan eco/eco2/spares_$(1).tsv --cluster $(ECO2_CLUSTER) --out $$@
+
+$(2)/6_spares.odb: flow/common/eco2_spares.tcl $(2)/spare_sites.tsv $(3)/7_final.odb
+	$$(call eco2_run,$(2),$(1),$$<,6_spares,$(4) ECO2_START=$(3)/7_final.odb ECO2_SITES=$(2)/spare_sites.tsv)
+
+$(2)/decap_sites.tsv: $(ECO2_SITES) eco/eco2/busy_$(1).txt $(2)/6_spares.odb
+	python3 $$< decaps --def $(2)/6_spares.def $(ECO2_LEFS) $(5) --priority eco/eco2/busy_$(1).txt --out $$@
+
+$(2)/7_final.odb: flow/common/eco2_finish.tcl $(2)/decap_sites.tsv
+	$$(call eco2_run,$(2),$(1),$$<,7_final,$(4) ECO2_DECAPS=$(2)/decap_sites.tsv)
+
+$(2)/7_final.gds: flow/common/stream_gds.py $(2)/7_final.odb
+	$$(STREAM_RUN) $$< $(2)/7_final.stream.json > $(2)/logs/7_final_gds.log 2>&1 \
+	  || { tail -20 $(2)/logs/7_final_gds.log; exit 1; }
+	@cat $(2)/logs/7_final_gds.log
+
+$(2)/scan_chains.txt: $(3)/7_final.odb
+	cp $(3)/scan_chains.txt $$@
+endef
+
+$(eval $(call cg_spares,fbc_part,$(CG_PART),$(CG_PART_FLOW),,))
+$(eval $(call cg_spares,fbc_top,$(CG_TOP),$(CG_TOP_FLOW),$(CG_TOP_VARS),--lef $(CG_PART)/views/fbc_part.lef))
+
+$(CG_TOP)/7_final.gds: $(CG_PART)/7_final.gds
+
+# ------------------------------------------------------------------------------
+# Views, one corner or mode a session
+# ------------------------------------------------------------------------------
+
+$(CG_PART)/views/fbc_part_%.lib: flow/fbc_part/views.tcl flow/common/corner_rc.tcl $(CG_PART)/7_final.odb
+	@mkdir -p $(CG_PART)/logs
+	FLOW_LEVEL=fbc_part FLOW_BUILD_DIR=$(CG_PART) VIEW_CORNER=$* VIEW_STAGE=7_final \
+	  $(PNR_RUN) $< > $(CG_PART)/logs/views_$*.log 2>&1 \
+	  || { tail -40 $(CG_PART)/logs/views_$*.log; exit 1; }
+
+$(CG_PART)/views/fbc_part.lef: $(CG_PART)/views/fbc_part_slow.lib
+
+CG_PART_VIEWS := $(CG_PART)/views/fbc_part.lef \
+  $(foreach corner,$(PART_VIEW_CORNERS),$(CG_PART)/views/fbc_part_$(corner).lib)
+
+$(CG_PART)/views/fbc_part.%.sdc: flow/fbc_top/views.tcl constraints/fbc_part.%.sdc $(CG_PART_VIEWS)
+	@mkdir -p $(CG_PART)/logs
+	FLOW_LEVEL=fbc_part FLOW_BUILD_DIR=$(CG_PART) VIEW_KIND=sdc VIEW_MODE=$* \
+	  $(PNR_RUN) $< > $(CG_PART)/logs/views_$*_sdc.log 2>&1 \
+	  || { tail -40 $(CG_PART)/logs/views_$*_sdc.log; exit 1; }
+	@grep "^views:" $(CG_PART)/logs/views_$*_sdc.log
+
+CG_VIEW_RUN = @mkdir -p $(CG_TOP)/logs $(CG_TOP)/views; \
+  FLOW_LEVEL=fbc_top FLOW_BUILD_DIR=$(CG_TOP) $(CG_TOP_VARS)
+
+$(CG_TOP)/views/fbc_top_%.lib: flow/fbc_top/views.tcl flow/common/corner_rc.tcl constraints/fbc_top.func.sdc \
+                               $(CG_TOP)/7_final.odb $(CG_PART)/7_final.odb $(CG_PART)/views/fbc_part_%.lib
+	$(CG_VIEW_RUN) VIEW_KIND=model VIEW_CORNER=$* $(PNR_RUN) $< > $(CG_TOP)/logs/views_$*.log 2>&1 \
+	  || { tail -40 $(CG_TOP)/logs/views_$*.log; exit 1; }
+	@grep "^views:" $(CG_TOP)/logs/views_$*.log
+
+$(CG_TOP)/views/fbc_top_%.spef: $(CG_TOP)/views/fbc_top_%.lib ;
+
+$(CG_TOP)/views/fbc_top.lef: flow/fbc_top/views.tcl $(CG_TOP)/7_final.odb
+	$(CG_VIEW_RUN) VIEW_KIND=abstract $(PNR_RUN) $< > $(CG_TOP)/logs/views_abstract.log 2>&1 \
+	  || { tail -40 $(CG_TOP)/logs/views_abstract.log; exit 1; }
+	@grep "^views:" $(CG_TOP)/logs/views_abstract.log
+
+$(CG_TOP)/views/fbc_top.%.sdc: flow/fbc_top/views.tcl constraints/fbc_top.%.sdc $(CG_PART_VIEWS) \
+                               $(foreach corner,$(VIEW_CORNERS),$(CG_TOP)/views/fbc_top_$(corner).lib)
+	$(CG_VIEW_RUN) VIEW_KIND=sdc VIEW_MODE=$* $(PNR_RUN) $< > $(CG_TOP)/logs/views_$*_sdc.log 2>&1 \
+	  || { tail -40 $(CG_TOP)/logs/views_$*_sdc.log; exit 1; }
+	@grep "^views:" $(CG_TOP)/logs/views_$*_sdc.log
+
+fbc_part-cg: $(CG_PART)/7_final.odb $(CG_PART)/7_final.gds $(CG_PART_VIEWS) $(CG_PART)/scan_chains.txt
+fbc_top-cg:  $(CG_TOP)/7_final.odb $(CG_TOP)/7_final.gds $(CG_TOP)/scan_chains.txt
+
+.PHONY: fbc_part-cg fbc_top-cg
+
+# ------------------------------------------------------------------------------
+# Release 1.4 with REVISION 3, the golden of the register comparison
+# ------------------------------------------------------------------------------
+
+# The derivative's RTL is compared with release 1.4's register by register,
+# with the clock gates read as enables. Release 1.4's copy takes only the
+# REVISION line of the derivative, so that the ID reads alike in both.
+CG_REV3 := $(CG_DIR)/rev3
+
+$(CG_REV3)/src/stamp: $(ECO3_SRC)/stamp cg/revision.patch
+	rm -rf $(CG_REV3)/src
+	mkdir -p $(CG_REV3)/src
+	cp -r $(ECO3_SRC)/rtl $(CG_REV3)/src/
+	patch --no-backup-if-mismatch -s -p1 -d $(CG_REV3)/src < cg/revision.patch
+	touch $@
+
+$(CG_REV3)/part/fbc_part.v: $(CG_REV3)/src/stamp designs/fbc_part.json constraints/fbc_part.func.sdc tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call SYNTH_LEVEL,fbc_part,$(@D),$(patsubst rtl/%,$(CG_REV3)/src/rtl/%,$(PART_FILES)))
+
+$(CG_REV3)/top/fbc_top.v: $(CG_REV3)/src/stamp designs/fbc_top.json constraints/fbc_top.func.sdc tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call SYNTH_LEVEL,fbc_top,$(@D),$(patsubst rtl/%,$(CG_REV3)/src/rtl/%,$(TOP_FILES)))
+
+# Both synthesized netlists, registers paired by name, the scan enable held
+# low and every clock gate read as the enable of its flops
+equiv-cg-rtl: $(CG_REV3)/part/fbc_part.v $(CG_REV3)/top/fbc_top.v cg-synth
+	EQUIV_CLOCK_GATES=as_enables $(EQUIV_NETLISTS_RUN) fbc_part $(CG_REV3)/part/fbc_part.v \
+	  $(CG_PART_FLOW)/synth/fbc_part.v $(CG_DIR)/equiv_rtl_part
+	EQUIV_CLOCK_GATES=as_enables EQUIV_PART_NETLIST=$(CG_PART_FLOW)/synth/fbc_part.v $(EQUIV_NETLISTS_RUN) fbc_top \
+	  $(CG_REV3)/top/fbc_top.v $(CG_TOP_FLOW)/synth/fbc_top.v $(CG_DIR)/equiv_rtl_top
+
+.PHONY: equiv-cg-rtl
+
+# ------------------------------------------------------------------------------
+# Proofs, bench and final-netlist simulations
+# ------------------------------------------------------------------------------
+
+equiv-fbc_part_cg: $(CG_PART_FLOW)/synth/fbc_part.v $(CG_PART)/7_final.odb
+	EQUIV_DESIGN=cg/design_part.json EQUIV_BUILD=$(CG_PART_FLOW) $(EQUIV_RUN) fbc_part $(CG_PART)/7_final.v
+
+equiv-fbc_top_cg: $(CG_TOP_FLOW)/synth/fbc_top.v $(CG_TOP)/7_final.odb
+	EQUIV_DESIGN=cg/design_top.json EQUIV_BUILD=$(CG_TOP_FLOW) $(EQUIV_RUN) fbc_top $(CG_TOP)/7_final.v
+
+# CI proves the last netlist of the flow's own stages.
+equiv-cg-route: $(CG_PART_FLOW)/6_eco.odb $(CG_TOP_FLOW)/6_eco.odb
+	EQUIV_DESIGN=cg/design_part.json EQUIV_BUILD=$(CG_PART_FLOW) $(EQUIV_RUN) fbc_part $(CG_PART_FLOW)/6_eco.v
+	EQUIV_DESIGN=cg/design_top.json EQUIV_BUILD=$(CG_TOP_FLOW) $(EQUIV_RUN) fbc_top $(CG_TOP_FLOW)/6_eco.v
+
+bench-fbc_top_cg: $(CG_SRC)/stamp
+	$(SIGNOFF_RUN) signoff/fbc_top_cg.toml --only lock,design,bench,coverage,mutants --out build/signoff/fbc_top_cg.bench
+
+cg-gate-sims:
+	GATE_REVISION=3 $(MAKE) --no-print-directory gate-sims GATE_TOP=$(CG_TOP)/7_final.v GATE_PART=$(CG_PART)/7_final.v
+
+.PHONY: equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-route bench-fbc_top_cg cg-gate-sims
+
+# ------------------------------------------------------------------------------
+# SRAM clocks below ungated branches
+# ------------------------------------------------------------------------------
+
+# Each level's layout after the clock tree and its final layout: every SRAM
+# clock pin reaches the clock port through buffers, its tap and, at the top,
+# the stagger group gates of the test clock controller alone.
+CG_TEST_GATES := u_tcc.u_gate_*
+
+cg-sram-clock-check: $(CG_PART_FLOW)/5_cts.odb $(CG_TOP_FLOW)/5_cts.odb $(CG_PART)/7_final.odb $(CG_TOP)/7_final.odb
+	@mkdir -p build/checks/sram_clock
+	set -e; for layout in $(CG_PART_FLOW)/5_cts $(CG_PART)/7_final $(CG_TOP_FLOW)/5_cts $(CG_TOP)/7_final; do \
+	  log=build/checks/sram_clock/$$(echo $$layout | tr / _).txt; \
+	  python3 checks/sram_clock_check.py $$layout.def --test-gates '$(CG_TEST_GATES)' > $$log \
+	    || { cat $$log; exit 1; }; \
+	  echo "$$layout: $$(tail -1 $$log)"; \
+	done
+
+# The check fails on the partition with one tap hung below a functional gate.
+sram-clock-test: $(CG_PART)/7_final.odb
+	sh tests/sram_clock/gated_tap.sh build/checks/bad_inputs/sram_clock $(CG_PART)/7_final.def
+
+.PHONY: cg-sram-clock-check sram-clock-test
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# The derivative places again, so the region check reads its own placed
+# designs.
+CG_OWN = OWN_DIR=build/own_checks_cg OWN_TOP=$(CG_TOP)/7_final OWN_PART=$(CG_PART)/7_final \
+  OWN_VIEWS=$(CG_PART)/views OWN_SPEF_fbc_part=$(CG_PART)/views/fbc_part_slow.spef \
+  OWN_POWER_TABLE_fbc_part=build/signoff/fbc_part_cg/power/instances.tsv \
+  OWN_POWER_TABLE_fbc_top=build/signoff/fbc_top_cg/power/instances.tsv \
+  OWN_PLACED_fbc_part=$(CG_PART_FLOW)/4_place.def OWN_PLACED_fbc_top=$(CG_TOP_FLOW)/4_place.def \
+  OWN_FINAL_fbc_part=$(CG_PART)/7_final.def OWN_FINAL_fbc_top=$(CG_TOP)/7_final.def
+
+cg-own-checks:
+	$(MAKE) --no-print-directory own-checks $(CG_OWN)
+	$(MAKE) --no-print-directory cg-sram-clock-check
+
+.PHONY: cg-own-checks
+
+# ------------------------------------------------------------------------------
+# Checks of the flow's stages, as for the released levels
+# ------------------------------------------------------------------------------
+
+early-fbc_part_cg: $(CG_PART_FLOW)/4_place.odb
+	$(SIGNOFF_RUN) signoff/fbc_part_cg.toml --early $(CG_PART_FLOW)/4_place.def --out build/signoff/fbc_part_cg.early
+
+early-fbc_top_cg: $(CG_TOP_FLOW)/4_place.odb
+	$(SIGNOFF_RUN) signoff/fbc_top_cg.toml --early $(CG_TOP_FLOW)/4_place.def --out build/signoff/fbc_top_cg.early
+
+floorplan-check-cg: $(CG_PART_FLOW)/4_place.odb $(CG_TOP_FLOW)/4_place.odb
+	FLOW_LEVEL=fbc_part FLOW_BUILD_DIR=$(CG_PART_FLOW) $(PNR_RUN) checks/floorplan_check.tcl
+	FLOW_LEVEL=fbc_top FLOW_BUILD_DIR=$(CG_TOP_FLOW) $(CG_TOP_VARS) $(PNR_RUN) checks/floorplan_check.tcl
+
+# Router violations and negative slack of the flow's routed layouts, unless
+# signoff/pending lists them as LEVEL_cg-route-drc or LEVEL_cg-route-slack
+layout-check-cg: $(CG_PART_FLOW)/6_eco.odb $(CG_TOP_FLOW)/6_eco.odb
+	failed=0; \
+	for level in fbc_part fbc_top; do \
+	  dir=$(CG_DIR)/$${level#fbc_}; drc=$$dir/reports/6_route_drc.rpt; \
+	  for mode in func shift; do \
+	    [ -s $$dir/reports/6_eco_$$mode.drc.rpt ] && drc=$$dir/reports/6_eco_$$mode.drc.rpt; \
+	  done; \
+	  timing=$$dir/reports/6_groute.timing.rpt; \
+	  if [ ! -f $$drc ] || [ ! -f $$timing ]; then echo "layout-check-cg: $$level has no routed layout"; failed=1; continue; fi; \
+	  violations=$$(grep -c "^violation type:" $$drc || true); \
+	  slack=$$(awk '/^worst slack (max|min)/ { v = $$4 + 0; if (!seen || v < worst) { worst = v; seen = 1 } } END { if (seen) print worst }' $$timing); \
+	  echo "layout-check-cg: $$level $$violations router violations, worst slack $$slack ns ($$timing)"; \
+	  if [ -z "$$slack" ]; then echo "layout-check-cg: $$timing holds no slack"; failed=1; fi; \
+	  if [ "$$violations" -gt 0 ] && ! grep -q "^$${level}_cg-route-drc " signoff/pending; then failed=1; fi; \
+	  if awk -v s="$$slack" 'BEGIN { exit !(s < 0) }' && ! grep -q "^$${level}_cg-route-slack " signoff/pending; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+.PHONY: early-fbc_part_cg early-fbc_top_cg floorplan-check-cg layout-check-cg
+
+# ------------------------------------------------------------------------------
+# Hand-off sets of release 2.0
+# ------------------------------------------------------------------------------
+
+# $(call cg_handoff,LEVEL,DIR,TITLE): one level's set from its release 2.0 folder
+define cg_handoff
+handoff-$(1)_cg: $(2)/7_final.gds $(2)/7_final.v $(2)/views/$(1).lef \
+                 $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib) \
+                 $(foreach mode,$(VIEW_MODES),$(2)/views/$(1).$(mode).sdc)
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	{ echo "$(3) hand-off views, release 2.0"; \
+	  echo; \
+	  echo "Commit:  $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD || echo ', with changes')"; \
+	  echo "Run:     $(HANDOFF_RUN), make handoff on $$$$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "Layout:  $(2)/7_final.odb of $$$$(date -u -r $(2)/7_final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; \
+	  printf '%-22s %-9s %-12s %s\n' File View Corner/mode Source; \
+	} > $(HANDOFF_DIR)/$(1)/MANIFEST
+	$$(call handoff_file,$(1),$(1).gds,layout,-,$(2)/7_final.gds)
+	$$(call handoff_file,$(1),$(1).lef,abstract,-,$(2)/views/$(1).lef)
+	$$(call handoff_file,$(1),$(1).v,netlist,-,$(2)/7_final.v)
+	$$(foreach corner,$(VIEW_CORNERS),$$(call handoff_file,$(1),$(1)_$$(corner).lib,timing,$$(corner),$(2)/views/$(1)_$$(corner).lib))
+	$$(foreach corner,$(VIEW_CORNERS),$$(call handoff_file,$(1),$(1)_$$(corner).spef,wires,$$(corner),$(2)/views/$(1)_$$(corner).spef))
+	$$(foreach mode,$(VIEW_MODES),$$(call handoff_file,$(1),$(1).$$(mode).sdc,modes,$$(mode),$(2)/views/$(1).$$(mode).sdc))
+	cd $(HANDOFF_DIR)/$(1) && sha256sum $$$$(ls | grep -v '^SHA256SUMS$$$$') > SHA256SUMS
+	ls -l $(HANDOFF_DIR)/$(1)
+
+.PHONY: handoff-$(1)_cg
+endef
+
+$(eval $(call cg_handoff,fbc_part,$(CG_PART),Partition))
+$(eval $(call cg_handoff,fbc_top,$(CG_TOP),Top))
+
+HANDOFF_PART := handoff-fbc_part_cg
+HANDOFF_TOP  := handoff-fbc_top_cg
+
+# ------------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ------------------------------------------------------------------------------
+
+ECO_BUILDS  += $(CG_DIR) $(CG_PART) $(CG_TOP)
+ECO_FLOW    += cg-synth fbc_part-cg fbc_top-cg
+ECO_CONFIGS += fbc_part_cg fbc_top_cg
+ECO_CHECKS  += cg-own-checks cg-gate-sims equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-rtl
+
+CI_PREP       += $(CG_SRC)/stamp
+CI_BENCH_CG   += bench-fbc_top_cg
+CI_BUILD_ECO  += cg-synth fbc_part-cg cg-top-route
+CI_CHECKS_ECO += layout-check-cg early-fbc_part_cg early-fbc_top_cg floorplan-check-cg sram-clock-test
+CI_PROOFS_CG  += equiv-cg-route equiv-cg-rtl

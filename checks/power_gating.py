@@ -15,6 +15,7 @@ FREQUENCY = {"clk": 125e6, "core_clk": 125e6, "reg_clk": 20e6}
 GATE_CELL = "sg13g2_slgcp_1"
 LOAD_LIMIT = 0.5
 MIN_BITS = 4
+GROUP_FLOPS = 32
 
 
 class InputError(Exception):
@@ -117,6 +118,8 @@ def main():
     parser.add_argument("--counts", type=Path, required=True)
     parser.add_argument("--probe", required=True)
     parser.add_argument("--lib", type=Path, required=True)
+    parser.add_argument("--clocks", default="clk,core_clk",
+                        help="clocks of the core domain, the only ones gated")
     parser.add_argument("--moved", action="append", default=[],
                         help="SYNTHESIZED=FINAL, a flop that a metal fix made from a spare")
     args = parser.parse_args()
@@ -156,11 +159,16 @@ def main():
                 internal += power
                 pin_switching += capacitance_of[cell] * 1e-12 * VOLTAGE ** 2 * frequency
                 flops += 1
+            # One gate for each 32 flops of a large group
+            gates = max(1, -(-flops // GROUP_FLOPS))
             gate = (gate_energy * 1e-12 + gate_capacitance * 1e-12 * VOLTAGE ** 2) * frequency
-            saving = (internal + pin_switching) * (1 - share) - gate
+            saving = (internal + pin_switching) * (1 - share) - gate * gates
             rows.append((group, flops, share, internal, pin_switching, gate, saving))
 
-        candidates = [row for row in rows if row[2] < LOAD_LIMIT and row[1] >= MIN_BITS and row[6] > 0]
+        clocks = args.clocks.split(",")
+        candidates = [row for row in rows if row[2] < LOAD_LIMIT and row[1] >= MIN_BITS and row[6] > 0
+                      and row[0]["clock"] in clocks]
+        others = [row for row in rows if row[2] < LOAD_LIMIT and row[1] >= MIN_BITS and row[0]["clock"] not in clocks]
         candidates.sort(key=lambda row: -row[6])
         print(f"{args.level}: clock gate {GATE_CELL}, {gate_energy:.4f} pJ and {gate_capacitance * 1e3:.2f} fF "
               f"on its clock pin, {gate * 1e6:.2f} uW a gate at 125 MHz")
@@ -185,6 +193,9 @@ def main():
         all_flops = sum(row[1] for row in rows)
         print(f"{args.level}: {len(candidates)} groups of {len(rows)} load in under {LOAD_LIMIT:.0%} of their "
               f"edges, {total[0]} of {all_flops} flops, saving {total[3] * 1e3:.3f} mW")
+        for group, flops, share, *_ in others:
+            print(f"{args.level}: group {group['id']} of {group['unit']} ({flops} flops, {share:.2%}) is on "
+                  f"{group['clock']}, outside the core clock domain, and is not gated")
     except (InputError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"power gating: {error}")
         return 1

@@ -10,7 +10,7 @@ set threads 6
 # Inputs
 # ------------------------------------------------------------------------------
 
-set synth_netlist      build/fbc_part/synth/fbc_part.v
+set synth_netlist      $build_dir/synth/fbc_part.v
 set flow_sdc           constraints/fbc_part.func.sdc
 
 set sram_master        RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -90,7 +90,7 @@ set scan_chains        {
 }
 set scan_enable        {port scan_en}
 set scan_strip_width   40.0
-set scan_chain_file    build/fbc_part/scan_chains.txt
+set scan_chain_file    $build_dir/scan_chains.txt
 
 # Stagger group and its clock: the partition is one group on its own clock port
 set scan_groups        {0 clk}

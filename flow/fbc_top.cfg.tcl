@@ -10,15 +10,16 @@ set threads 4
 # Inputs
 # ------------------------------------------------------------------------------
 
-set synth_netlist build/fbc_top/synth/fbc_top.v
+set synth_netlist $build_dir/synth/fbc_top.v
 set flow_sdc      constraints/fbc_top.func.sdc
 
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set sram_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set part_master fbc_part
 set part_views  [expr {[info exists ::env(PART_VIEW_DIR)] ? $::env(PART_VIEW_DIR) : "build/fbc_part/views"}]
+set part_build  [expr {[info exists ::env(PART_BUILD_DIR)] ? $::env(PART_BUILD_DIR) : "build/fbc_part"}]
 set macro_lefs  [list $sram_dir/lef/$sram_master.lef $part_views/fbc_part.lef]
-set macro_gds   [list $sram_dir/gds/$sram_master.gds build/fbc_part/7_final.gds]
+set macro_gds   [list $sram_dir/gds/$sram_master.gds $part_build/7_final.gds]
 
 array set macro_libs [list \
   slow [list $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib $part_views/fbc_part_slow.lib] \
@@ -123,7 +124,7 @@ set scan_chains {
 }
 set scan_enable      {inst u_tcc.scan_en_q* Q}
 set scan_strip_width 40.0
-set scan_chain_file  build/fbc_top/scan_chains.txt
+set scan_chain_file  $build_dir/scan_chains.txt
 
 # Stagger group and the clock gate at its root
 set scan_groups      {0 u_tcc.u_gate_top.u_icg}

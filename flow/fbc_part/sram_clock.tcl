@@ -70,9 +70,13 @@ proc clock_arrival {iterm} {
 # One tap buffer a macro
 # ------------------------------------------------------------------------------
 
+# Each tap stays below the ungated root that its pins hang from now, so that
+# no macro is clocked through a functional clock gate.
 set macro_pins [dict create]
+set macro_roots [dict create]
 foreach iterm $sram_pins {
   dict lappend macro_pins [[$iterm getInst] getName] $iterm
+  dict set macro_roots [[$iterm getInst] getName] [[clock_root [$iterm getNet]] getName]
 }
 
 set taps [dict create]
@@ -124,7 +128,7 @@ foreach net [$block getNets] {
       lappend points $x $y
     }
   }
-  lappend branches [list $net $start $points]
+  lappend branches [list $net $start $points [[clock_root $net] getName]]
 }
 
 # The tap's own delay is first taken as a guess, then as measured.
@@ -137,8 +141,14 @@ dict for {name tap} $taps {
 
   set ranked {}
   foreach branch $branches {
-    lassign $branch net arrival points
-    lappend ranked [list [expr {abs($arrival + $tap_delay - $target)}] {*}$branch]
+    lassign $branch net arrival points root
+    if {$root ne [dict get $macro_roots $name]} {
+      continue
+    }
+    lappend ranked [list [expr {abs($arrival + $tap_delay - $target)}] {*}[lrange $branch 0 2]]
+  }
+  if {$ranked eq ""} {
+    error "sram_clock: no branch below [dict get $macro_roots $name] for $name"
   }
   set ranked [lsort -real -index 0 $ranked]
 
