@@ -90,7 +90,7 @@ $(CG_TOP)/%:       private THREADS = $(FLOW_THREADS_fbc_top)
 # $(call cg_run,LEVEL,DIR,SCRIPT,LOG,VARIABLES): one stage, its log kept
 define cg_run
 	@mkdir -p $(2)/logs
-	FLOW_LEVEL=$(1) FLOW_BUILD_DIR=$(2) PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" $(5) $(PNR_RUN) $(3) \
+	FLOW_LEVEL=$(1) FLOW_BUILD_DIR=$(2) FLOW_VARIANT=cg PNR_CTS_ARGS="$(PNR_CTS_ARGS_$(1))" $(5) $(PNR_RUN) $(3) \
 	  > $(2)/logs/$(4).log 2>&1 || { tail -40 $(2)/logs/$(4).log; exit 1; }
 	@grep -E "^(floorplan|scan|cts|eco|eco2):|Design area|worst slack|tns " $(2)/logs/$(4).log || true
 endef

@@ -133,6 +133,12 @@ set cts_cluster_size   8
 set cts_buf_distance   400
 set cts_buffers        {sg13g2_buf_8 sg13g2_buf_16}
 
+# Release 2.0 leaves every leaf one sink short of the fanout limit, so that a
+# spare flop can join the leaf beside it.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "cg"} {
+  set cts_cluster_size 7
+}
+
 # SRAM clock pins hang on a branch about this much ahead of the registers.
 set sram_clock_pins    {A_CLK A_BIST_CLK}
 set sram_clock_lead    0.7

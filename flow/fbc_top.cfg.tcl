@@ -205,6 +205,12 @@ set cts_cluster_size 8
 set cts_buf_distance 400
 set cts_buffers      {sg13g2_buf_8 sg13g2_buf_16}
 
+# Release 2.0 leaves every leaf one sink short of the fanout limit, so that a
+# spare flop can join the leaf beside it.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "cg"} {
+  set cts_cluster_size 7
+}
+
 # Every switching port meets a buffer; the clock ports have their trees.
 set port_buffer_cell    sg13g2_buf_2
 set port_buffer_pattern sg13g2_buf_*
