@@ -1166,22 +1166,28 @@ timer        schedule entry                     15    entry fill                
 timer        fetch and flight address           2x8   fetch issue and grant          0.0%   2x1
 timer        load and upcoming beam             2x7   their slot events              0.0%   2x1
 timer        slot, slot beam                    9, 7  slot boundary                  36.2%  2x1
-timer        derived limits                     \-    configuration write            load   \-
-                                                                                     enable
+timer        clamps and indices derived from    73    a setting written in the       load   3
+             the settings                             cycle before                   enable
+cfg. master  command selects (new)              14    access taken into the core     0.8%   1
 MBIST        write, address and data            11    test running                   0.0%   1
 MBIST        March address, drain count         9, 5  their counting conditions      0.0%   2x1
 ============ ================================== ===== ============================== ====== =====
 
-These are 26 groups with 533 of the top's 1,934 register bits under 32
-gates, with the load enables of the last two kinds on top. The register
-clock domain's two groups (the register port's request and response
-registers on ``reg_clk``) meet the rule but are not gated (section 15.4).
+The 26 groups of the rule hold 533 of the top's register bits under 32
+gates. The load enables add 201 bits under 7 gates, and the registered
+command selects (section 15.6) 14 bits under one more, so the top has 40
+gates over 748 bits. The register clock domain's two groups (the register
+port's request and response registers on ``reg_clk``) meet the rule but are
+not gated (section 15.4).
 
 The load enables are the second change of the power breakdown. The
 configuration master captures each partition's read data on every edge,
 although it is used only after that partition's acknowledge, and the
-timer's limits are computed from its configuration registers on every
-edge. Both load only when their inputs can have changed. The SRAM
+timer's clamps and indices are computed from its settings on every edge.
+The read data of a partition now loads only with that partition's
+acknowledge, which is the only cycle in which it is used, and the clamps
+load in the cycle after a setting is written. Their reset values are the
+clamps of the settings' reset values. The SRAM
 wrappers' read data registers, which the breakdown also named, are not
 changed, because the wrappers stay as released. Operand enables on the
 multiplier pipelines, the breakdown's third change, are left out: section
@@ -1221,10 +1227,11 @@ The following table gives what each event does to the gates.
 Event                      Gates
 ========================== =====================================================
 Asynchronous reset         Every gated flop is reset through its own reset pin,
-                           gate open or not. The gate's latch holds its last
-                           enable, and every enable is a function of reset flops
-                           or of ports held during reset, so it is known in the
-                           first cycle after reset.
+                           and every gate over flops with a reset is also open
+                           while that reset is asserted. Every enable is a
+                           function of reset flops or of ports held during
+                           reset, so it is known in the first cycle after
+                           reset.
 Configuration write        The written register's gate opens for the write
                            cycle alone.
 Direction switch and swap  The swap control's and coefficient banks' gates open
@@ -1244,9 +1251,20 @@ insertion delay. The enable is checked at the gate's clock pin, which leads
 its flops by the gate's own delay and the tree below it. In the slow
 library the gate's clock to output delay is 0.36 to 0.66 ns at 39 to 108 fF
 and its enable setup 0.09 to 0.31 ns, so an enable loses about 0.3 to 0.6
-ns against the removed multiplexer. Enables that start deep in logic (the
-configuration slave's and master's address decodes, the gain and timer
-register writes) are therefore registered so that they start at a flop.
+ns against the removed multiplexer. The configuration master therefore
+decodes the held command of the register port in the cycle that takes it
+into the core, so that its gain, timer setting, partition and schedule
+selects are registers, and each write enable is one of them with the access
+strobe. The partition's configuration slave decodes its register writes
+from its input registers in about five levels of logic, which the
+partition's slack carries.
+
+The reset term of the gates is there for simulation. A simulator applies an
+asynchronous reset only on its falling edge, and the reset synchronizers'
+outputs are low from power-up, so without the term a closed gate would keep
+its flops at their power-up values through reset, while without gates the
+clock edges during reset had cleared them. In silicon the reset pin acts
+alone, and the term only opens the gate while the flops are held.
 
 Every SRAM clock pin hangs on a tap buffer on an ungated branch of ``clk``.
 The SRAM clock script chooses each tap among the ungated clock nets only,
