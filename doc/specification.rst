@@ -1114,7 +1114,6 @@ delay line   reference count                    9     reference sample accepted 
 delay line   fill count                         10    BIST, delay write, or tick     6.0%   1
                                                       while not full
 FIR bank     even sums, I and Q                 66    last phase of the tap pair     43.2%  3
-FIR bank     slot pipe and start tap            5     tick                           43.2%  1
 canceller    error, I and Q                     24    tick                           43.2%  1
 estimates    estimate of slot 0 to 3, I and Q   4x36  estimate write to the slot     10.8%  4x2
 estimates    tap, reference, bank and valid     4x29  metadata write to the slot     10.8%  4x1
@@ -1139,8 +1138,12 @@ registers    DELAY                              9     write to DELAY            
 registers    CTRL.ADAPT_EN and MU_SHIFT         6     write to CTRL                  0.0%   1
 ============ ================================== ===== ============================== ====== =====
 
-These are 51 groups with 1,422 of the partition's 2,596 register bits under
-70 gates.
+These are 50 groups with 1,417 of the partition's 2,596 register bits under
+69 gates. The rule also takes the FIR bank's slot pipe and start tap (5
+bits, tick), which stay ungated: the first stage of the slot pipe shares its
+array with four stages that load on every edge, and an array on two clocks
+is read as a memory with two write clocks, which the sign-off's RTL reader
+cannot map to registers.
 
 15.3 Gates of the top
 ---------------------

@@ -24,6 +24,22 @@ figure = "power_mw"
 max = 30.0
 
 # ------------------------------------------------------------------------------
+# Directed runs beside the locked bench
+# ------------------------------------------------------------------------------
+
+# The locked bench catches 24 of the 30 mutants that the derivative's RTL
+# draws. These runs catch two more: a March C- run with a stuck bit planted
+# in one macro, whose fail flag must rise with done and not before, and
+# schedule reads at register clocks slower than 20 MHz while the timer waits
+# for the frame mark. The other four survivors cannot change an output
+# (run record on release 2.0). Extra runs count for the bench's checks, but
+# not at a release.
+[[extra_bench]]
+top = "fbc_extra_tb"
+files = ["tests/bench/fbc_extra_tb.sv"]
+plusargs = ["+test=mbist", "+test=timer"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

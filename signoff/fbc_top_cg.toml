@@ -28,6 +28,22 @@ figure = "power_mw"
 max = 137.0
 
 # ------------------------------------------------------------------------------
+# Directed runs beside the locked bench
+# ------------------------------------------------------------------------------
+
+# The locked bench catches 24 of the 30 mutants that the derivative's RTL
+# draws. These runs catch two more: a March C- run with a stuck bit planted
+# in one macro, whose fail flag must rise with done and not before, and
+# schedule reads at register clocks slower than 20 MHz while the timer waits
+# for the frame mark. The other four survivors cannot change an output
+# (run record on release 2.0). Extra runs count for the bench's checks, but
+# not at a release.
+[[extra_bench]]
+top = "fbc_extra_tb"
+files = ["tests/bench/fbc_extra_tb.sv"]
+plusargs = ["+test=mbist", "+test=timer"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
@@ -197,13 +213,13 @@ reason = "scan flops and their chains are added after synthesis; the RTL ties th
 # Six taps a rail on TopMetal2, three on each of the north and south edges,
 # over the west ring side, the channel strap of the rail and the east ring
 # side, at the centres of the ring's TopMetal2 sides. The power grid stage
-# writes them to build/fbc_top/power_taps.txt, and they follow the die of
-# 2,204.64 x 2,358.72 um.
+# writes them to build/cg/top/power_taps.txt, and they follow the
+# derivative's die of 2,175.84 x 2,328.48 um.
 [power]
 mode = "func"
 
 [power.sources]
-VDD = [["TopMetal2",   45.00,   45.48], ["TopMetal2", 1092.82,   45.48], ["TopMetal2", 2159.64,   45.48],
-       ["TopMetal2",   45.00, 2313.24], ["TopMetal2", 1092.82, 2313.24], ["TopMetal2", 2159.64, 2313.24]]
-VSS = [["TopMetal2",   14.00,   14.48], ["TopMetal2", 1111.82,   14.48], ["TopMetal2", 2190.64,   14.48],
-       ["TopMetal2",   14.00, 2344.24], ["TopMetal2", 1111.82, 2344.24], ["TopMetal2", 2190.64, 2344.24]]
+VDD = [["TopMetal2",   45.00,   45.48], ["TopMetal2", 1078.42,   45.48], ["TopMetal2", 2130.84,   45.48],
+       ["TopMetal2",   45.00, 2283.00], ["TopMetal2", 1078.42, 2283.00], ["TopMetal2", 2130.84, 2283.00]]
+VSS = [["TopMetal2",   14.00,   14.48], ["TopMetal2", 1097.42,   14.48], ["TopMetal2", 2161.84,   14.48],
+       ["TopMetal2",   14.00, 2314.00], ["TopMetal2", 1097.42, 2314.00], ["TopMetal2", 2161.84, 2314.00]]
