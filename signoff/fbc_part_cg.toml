@@ -33,10 +33,21 @@ max = 30.0
 # schedule reads at register clocks slower than 20 MHz while the timer waits
 # for the frame mark. The other four survivors cannot change an output
 # (run record on release 2.0). Extra runs count for the bench's checks, but
-# not at a release.
+# not at a release. As the locked bench does here, the runs name the top's
+# own RTL, which stands around the partition.
 [[extra_bench]]
 top = "fbc_extra_tb"
-files = ["tests/bench/fbc_extra_tb.sv"]
+files = ["build/cg/src/rtl/fbc_sram_256x32.sv",
+         "build/cg/src/rtl/fbc_rx_port.sv",
+         "build/cg/src/rtl/fbc_gain.sv",
+         "build/cg/src/rtl/fbc_timer.sv",
+         "build/cg/src/rtl/fbc_reg_port.sv",
+         "build/cg/src/rtl/fbc_cfg_master.sv",
+         "build/cg/src/rtl/fbc_mbist_ctrl.sv",
+         "build/cg/src/rtl/fbc_sched_ram.sv",
+         "build/cg/src/rtl/fbc_test_clock.sv",
+         "build/cg/src/rtl/fbc_top.sv",
+         "tests/bench/fbc_extra_tb.sv"]
 plusargs = ["+test=mbist", "+test=timer"]
 
 # ------------------------------------------------------------------------------
