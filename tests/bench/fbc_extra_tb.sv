@@ -1,6 +1,6 @@
 // ============================================================================
 // fbc_extra_tb.sv
-// Directed runs for memory BIST and the slot timer
+// Directed runs for BIST, timer, error hold and SRAM map
 // ============================================================================
 `timescale 1ns / 1ps
 
@@ -38,11 +38,12 @@ module fbc_extra_tb;
   localparam int MARCH_CYCLES = 5120;
   localparam int SWAP_LIMIT   = 32;
 
-  // Planted BIST fault: partition 2, uplink macro, word 300, bit 7 stuck at 1
+  // Planted BIST fault: partition 2, uplink macro, word 200, bit 7 stuck at 1
   localparam int FAULT_PART = 2;
+  localparam int FAULT_RAM  = 2;
   localparam int FAULT_WORD = 200;
   localparam int FAULT_BIT  = 7;
-  localparam int FAULT_FLAG = 3 * FAULT_PART + 2;
+  localparam int FAULT_FLAG = 3 * FAULT_PART + FAULT_RAM;
 
   // ==========================================================================
   // Clocks
@@ -378,7 +379,12 @@ module fbc_extra_tb;
 
   // The fault model below is bound into the kit's behavioural SRAM, because
   // the specification requires BIST to report a stuck bit in any macro.
+  // Macros are numbered as the fail flags: 0 delay line, 1 downlink, 2 uplink.
   bit fault_armed = 1'b0;
+  int fault_part  = FAULT_PART;
+  int fault_ram   = FAULT_RAM;
+  int fault_word  = FAULT_WORD;
+  int fault_bit   = FAULT_BIT;
 
   task automatic march(bit faulty, int index);
     longint started;
@@ -531,6 +537,110 @@ module fbc_extra_tb;
   endtask
 
   // ==========================================================================
+  // Run: error_hold
+  // ==========================================================================
+
+  // The partitions' own err_i, err_q and err_valid ports are read through the
+  // hierarchy, because the top shows an error only with its TX strobe.
+  // Between strobes the RX port register carries random data, so an error
+  // register that loads outside a tick shows at once.
+  wire [3:0][11:0] part_err_i     = {dut.u_part3.err_i, dut.u_part2.err_i, dut.u_part1.err_i, dut.u_part0.err_i};
+  wire [3:0][11:0] part_err_q     = {dut.u_part3.err_q, dut.u_part2.err_q, dut.u_part1.err_q, dut.u_part0.err_q};
+  wire [3:0]       part_err_valid = {dut.u_part3.err_valid, dut.u_part2.err_valid,
+                                     dut.u_part1.err_valid, dut.u_part0.err_valid};
+
+  bit          err_checked  = 1'b0;
+  int          err_count[4] = '{0, 0, 0, 0};
+  logic [11:0] err_last_i[4];
+  logic [11:0] err_last_q[4];
+
+  always @(posedge core_clk) begin
+    #(core_sample);
+    if (err_checked)
+      for (int k = 0; k < 4; k++) err_check(k);
+  end
+
+  // With the active bank zero after reset every estimate is zero, so the
+  // error of sample n is the RX sample itself.
+  function automatic void err_check(int k);
+    int n;
+    if (part_err_valid[k] === 1'b1) begin
+      n = err_count[k];
+      if (part_err_i[k] !== rx_hist_i[k][n % HISTORY] || part_err_q[k] !== rx_hist_q[k][n % HISTORY])
+        fail($sformatf("partition %0d sample %0d: error %h/%h, expected %h/%h", k, n, part_err_i[k],
+                       part_err_q[k], rx_hist_i[k][n % HISTORY], rx_hist_q[k][n % HISTORY]));
+      err_count[k]++;
+    end else if (part_err_i[k] !== err_last_i[k] || part_err_q[k] !== err_last_q[k]) begin
+      fail($sformatf("partition %0d: error changed from %h/%h to %h/%h without err_valid", k,
+                     err_last_i[k], err_last_q[k], part_err_i[k], part_err_q[k]));
+    end
+    err_last_i[k] = part_err_i[k];
+    err_last_q[k] = part_err_q[k];
+  endfunction
+
+  task automatic run_error_hold();
+    logic [31:0] data;
+
+    power_up();
+    for (int k = 0; k < 4; k++) begin
+      err_last_i[k] = '0;
+      err_last_q[k] = '0;
+    end
+    err_checked = 1'b1;
+
+    stream_until(256);
+    core_wait(40);
+    for (int p = 0; p < 4; p++) reg_read(part_reg(p, PR_BANKS), data);
+    stream_until(640);
+    core_wait(40);
+
+    err_checked = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (err_count[k] != 640)
+        fail($sformatf("partition %0d strobed %0d errors for 640 RX samples", k, err_count[k]));
+  endtask
+
+  // ==========================================================================
+  // Run: coef_map
+  // ==========================================================================
+
+  // A stuck bit planted in one word of a coefficient macro must show in the
+  // window word of the same index, in that partition and macro only. Each
+  // word holds its own value, so two window words can never share a macro word.
+  localparam int MAP_WORD = 100;
+  localparam int MAP_BIT  = 5;
+
+  function automatic logic [31:0] map_value(int p, bit uplink, int word);
+    return {8'hC0 | 8'(p), 7'(uplink), 1'b0, 16'(word)} & ~(32'(1) << MAP_BIT);
+  endfunction
+
+  task automatic run_coef_map();
+    logic [31:0] want;
+
+    power_up();
+    fault_part  = 1;
+    fault_ram   = 1;
+    fault_word  = MAP_WORD;
+    fault_bit   = MAP_BIT;
+    fault_armed = 1'b1;
+
+    for (int p = 0; p < 4; p++)
+      for (int u = 0; u < 2; u++)
+        for (int w = MAP_WORD - 2; w <= MAP_WORD + 2; w++)
+          reg_write(coef_addr(p, u, w), map_value(p, u, w));
+
+    for (int p = 0; p < 4; p++)
+      for (int u = 0; u < 2; u++)
+        for (int w = MAP_WORD - 2; w <= MAP_WORD + 2; w++) begin
+          want = map_value(p, u, w);
+          if (p == fault_part && u == fault_ram - 1 && w == MAP_WORD) want[MAP_BIT] = 1'b1;
+          reg_expect(coef_addr(p, u, w), want, 32'hFFFF_FFFF, "with a stuck bit in downlink word 100 of partition 1");
+        end
+
+    fault_armed = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -539,6 +649,8 @@ module fbc_extra_tb;
     case (test_name)
       "mbist": run_mbist();
       "timer": run_timer();
+      "error_hold": run_error_hold();
+      "coef_map": run_coef_map();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -553,31 +665,37 @@ module fbc_extra_tb;
 endmodule
 
 // ============================================================================
-// Stuck bit planted in one macro for the BIST run
+// Stuck bit planted in one macro word
 // ============================================================================
 
 module fbc_extra_fault (
   input logic clk
 );
 
-  bit chosen = 1'b0;
+  int part = -1;
+  int ram  = -1;
 
-  function automatic bit holds(string text, string part);
-    for (int n = 0; n + part.len() <= text.len(); n++)
-      if (text.substr(n, n + part.len() - 1) == part) return 1'b1;
+  function automatic bit holds(string text, string piece);
+    for (int n = 0; n + piece.len() <= text.len(); n++)
+      if (text.substr(n, n + piece.len() - 1) == piece) return 1'b1;
     return 1'b0;
   endfunction
 
   // The instance path reads alike in the RTL and in a flattened netlist
   initial begin
     string where;
-    where  = $sformatf("%m");
-    chosen = holds(where, $sformatf("u_part%0d.", fbc_extra_tb.FAULT_PART)) && holds(where, "u_ul_ram");
+    string names[3];
+    names = '{"u_delay_ram", "u_dl_ram", "u_ul_ram"};
+    where = $sformatf("%m");
+    for (int p = 0; p < 4; p++)
+      if (holds(where, $sformatf("u_part%0d.", p))) part = p;
+    for (int r = 0; r < 3; r++)
+      if (holds(where, names[r])) ram = r;
   end
 
   always @(negedge clk) begin
-    if (fbc_extra_tb.fault_armed && chosen)
-      i_SRAM_1P_behavioral_bm_bist.memory[fbc_extra_tb.FAULT_WORD][fbc_extra_tb.FAULT_BIT] = 1'b1;
+    if (fbc_extra_tb.fault_armed && part == fbc_extra_tb.fault_part && ram == fbc_extra_tb.fault_ram)
+      i_SRAM_1P_behavioral_bm_bist.memory[fbc_extra_tb.fault_word][fbc_extra_tb.fault_bit] = 1'b1;
   end
 
 endmodule
