@@ -15,6 +15,22 @@ fbc_part,setup_slack_ns,0.795993
 fbc_part,synth_cells,26714
 fbc_part,timed_endpoints,26684
 fbc_part,wire_length_um,1.53914e+06
+fbc_part_cg,bench_rx_tx_latency_cycles,8
+fbc_part_cg,bench_stream_msps,62.5
+fbc_part_cg,bench_swap_cycles,12
+fbc_part_cg,cell_area_um2,417780
+fbc_part_cg,core_area_um2,995412
+fbc_part_cg,die_area_um2,1.00971e+06
+fbc_part_cg,excepted_endpoints,16
+fbc_part_cg,exceptions,15
+fbc_part_cg,hold_slack_ns,0.081209
+fbc_part_cg,max_delays_ns,4
+fbc_part_cg,period_ns,8
+fbc_part_cg,power_mw,25.6727
+fbc_part_cg,setup_slack_ns,0.648961
+fbc_part_cg,synth_cells,24652
+fbc_part_cg,timed_endpoints,27040
+fbc_part_cg,wire_length_um,1.46868e+06
 fbc_part_eco2,bench_rx_tx_latency_cycles,8
 fbc_part_eco2,bench_stream_msps,62.5
 fbc_part_eco2,bench_swap_cycles,12

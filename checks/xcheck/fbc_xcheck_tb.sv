@@ -1,6 +1,6 @@
 // ============================================================================
 // fbc_xcheck_tb.sv
-// Unknown control outputs after reset, from an all-X start
+// Unknown control outputs and clock gates after reset
 // ============================================================================
 `timescale 1ns / 1ps
 
@@ -142,6 +142,19 @@ module fbc_xcheck_tb;
     end
   end
 
+  // Clock gates report through gate_unknown, from the checker bound into
+  // each of them below.
+  int gates         = 0;
+  int gate_samples  = 0;
+  int gate_unknowns = 0;
+
+  function automatic void gate_unknown(string name, string what, logic value);
+    gate_unknowns++;
+    if (gate_unknowns <= REPORT_LIMIT) begin
+      fail($sformatf("clock gate %s: %s is %b", name, what, value));
+    end
+  endfunction
+
   always @(negedge reg_clk) begin
     if (reg_armed) begin
       reg_samples++;
@@ -239,6 +252,9 @@ module fbc_xcheck_tb;
     end
     $display("xcheck: ID 0x%08h, %0d core and %0d register edges sampled, %0d unknown outputs",
              id, core_samples, reg_samples, unknowns);
+    if (gates == 0) fail("no clock gate was seen");
+    $display("xcheck: clock gates %0d, %0d samples of enable and gated clock, %0d unknown",
+             gates, gate_samples, gate_unknowns);
     if (errors == 0) $display("XCHECK PASS");
     else             $display("XCHECK FAIL");
     $finish;
@@ -252,3 +268,38 @@ module fbc_xcheck_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Clock gate checker
+// ============================================================================
+
+// Bound into the kit's clock gate cell, so that it follows every gate of the
+// RTL and of the netlists alike. The enable is read at the falling edge, where
+// the gate's latch takes it, and the gated clock just after the rising edge,
+// where an unknown latch shows: at the falling edge the gated clock is low
+// whatever the latch holds.
+module fbc_xcheck_gate (
+  input logic clk,
+  input logic gate,
+  input logic gclk
+);
+
+  initial fbc_xcheck_tb.gates++;
+
+  always @(negedge clk) begin
+    if (fbc_xcheck_tb.core_armed) begin
+      fbc_xcheck_tb.gate_samples++;
+      if ($isunknown(gate)) fbc_xcheck_tb.gate_unknown($sformatf("%m"), "enable", gate);
+    end
+  end
+
+  always @(posedge clk) begin
+    #0.1;
+    if (fbc_xcheck_tb.core_armed && $isunknown(gclk)) begin
+      fbc_xcheck_tb.gate_unknown($sformatf("%m"), "gated clock", gclk);
+    end
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 fbc_xcheck_gate u_xcheck_gate (.clk(CLK), .gate(GATE), .gclk(GCLK));
