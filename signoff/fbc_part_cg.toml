@@ -52,6 +52,7 @@ files = ["build/cg/src/rtl/fbc_sram_256x32.sv",
          "build/cg/src/rtl/fbc_test_clock.sv",
          "build/cg/src/rtl/fbc_top.sv",
          "tests/bench/fbc_extra_tb.sv"]
+defines = ["FBC_PARTITION_PORTS"]
 plusargs = ["+test=mbist", "+test=timer", "+test=error_hold", "+test=coef_map"]
 
 # ------------------------------------------------------------------------------

@@ -540,6 +540,10 @@ module fbc_extra_tb;
   // Run: error_hold
   // ==========================================================================
 
+  // The partitions' ports are scopes of their own only where the partition
+  // is built from its RTL, as in the partition's configuration, which defines
+  // FBC_PARTITION_PORTS. A top built as one flat netlist has none.
+`ifdef FBC_PARTITION_PORTS
   // The partitions' own err_i, err_q and err_valid ports are read through the
   // hierarchy, because the top shows an error only with its TX strobe.
   // Between strobes the RX port register carries random data, so an error
@@ -599,6 +603,7 @@ module fbc_extra_tb;
       if (err_count[k] != 640)
         fail($sformatf("partition %0d strobed %0d errors for 640 RX samples", k, err_count[k]));
   endtask
+`endif
 
   // ==========================================================================
   // Run: coef_map
@@ -649,7 +654,9 @@ module fbc_extra_tb;
     case (test_name)
       "mbist": run_mbist();
       "timer": run_timer();
+`ifdef FBC_PARTITION_PORTS
       "error_hold": run_error_hold();
+`endif
       "coef_map": run_coef_map();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
