@@ -22,6 +22,9 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", 
 BUCKET = 20.0
 SLACK = 0.002
 
+# Longest gap between two pieces of one partition pin in the grid model
+GAP_REACH = 2.0
+
 
 class CheckError(Exception):
     pass
@@ -181,6 +184,15 @@ def judge(em_path, shapes, net, limits):
                 first = {shape[8] for shape in shapes.at(net, layer0, x0, y0) if shape[0] == "pin"}
                 second = {shape[8] for shape in shapes.at(net, layer0, x1, y1) if shape[0] == "pin"}
                 pins = [shape for shape in shapes.at(net, layer0, x0, y0)
+                        if shape[0] == "pin" and shape[8] in first & second]
+            # A piece may also lie wholly inside such a gap, where a via of the
+            # top lands between two pieces: the pieces beyond its ends decide.
+            if not pins and (x0 == x1) != (y0 == y1):
+                step_x = GAP_REACH * ((x1 > x0) - (x1 < x0))
+                step_y = GAP_REACH * ((y1 > y0) - (y1 < y0))
+                first = {shape[8] for shape in shapes.at(net, layer0, x0 - step_x, y0 - step_y) if shape[0] == "pin"}
+                second = {shape[8] for shape in shapes.at(net, layer0, x1 + step_x, y1 + step_y) if shape[0] == "pin"}
+                pins = [shape for shape in shapes.at(net, layer0, x0 - step_x, y0 - step_y)
                         if shape[0] == "pin" and shape[8] in first & second]
             if not pins:
                 raise CheckError(f"{em_path}: no shape of {net} on {layer0} holds ({x0}, {y0}) to ({x1}, {y1})")
