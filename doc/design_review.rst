@@ -205,3 +205,32 @@ reviews.
 |       |        | through the page decode, a    |                               |                            |
 |       |        | group that is gated.          |                               |                            |
 +-------+--------+-------------------------------+-------------------------------+----------------------------+
+
+The following table gives the result of each row's check on the
+derivative as built (run record on release 2.0).
+
+===== ======================================================================
+No.   Result
+===== ======================================================================
+DR-17 ``make cg-sram-clock-check``: all 6 SRAM clock pins of the partition and
+      both of the top reach the clock port through buffers, their tap and, at
+      the top, the stagger group gate alone, after the clock tree and in the
+      final layouts. Its bad input, the delay SRAM's tap moved below the
+      canceller's gate, fails it (``make sram-clock-test``). Memory BIST and
+      the workload pass on the final netlists (``make cg-gate-sims``, sign-off
+      gate-level simulation in runs 109 and 111).
+DR-18 ``make power-gating`` under the rule gives 51 groups a partition (3.669
+      mW) and 26 at the top (1.603 mW), the two register clock groups left
+      out. The first routed partition read 25.788 mW against 30.0 mW (run 106)
+      before the top was built, and the signed-off levels 25.673 mW and
+      116.764 mW against 30.0 and 137.0 mW (runs 109 and 111).
+DR-19 Gates clock 5 to 32 flops each and stand within 68 um of their flops'
+      centre after the tree. The command selects of the configuration master
+      are registers. ``--early`` on the placed top passed its constraint
+      checks, but it does not time slack, so the enable slack at every gate
+      comes from ``make cg-clock-gates``: at least +2.444 ns at placement and
+      +2.092 ns on the final top at the slow corner, +2.492 ns in the
+      partition. Sign-off's slack check, which includes the gating checks,
+      passed in every mode and corner (runs 109 and 111), and flat timing
+      gives +0.510 ns at the slow corner.
+===== ======================================================================

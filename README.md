@@ -9,57 +9,57 @@ beam and direction from two more SRAMs. The top holds the slot and guard timer
 with its schedule SRAM, the forward gain stage, the register port, memory BIST
 and the staggered scan clocks.
 
-![Merged top layout of release 1.4: four partitions and 13 SRAMs](doc/pictures/fbc_top_eco3_gds.png)
+![Merged top layout of release 2.0: four partitions and 13 SRAMs](doc/pictures/fbc_top_cg_gds.png)
 
-The merged GDS of the release 1.4 top (ECO 3), drawn by `make
-fbc_top-eco3-picture` from the build of sign-off runs 81 and 82, whose GDS
-files are byte-equal to those of the release run. Each
-partition (blue logic) holds three 512x32 SRAMs (amber), and the spine holds
-the top's own logic (green) with the 256x32 schedule SRAM at its west end.
+The merged GDS of the release 2.0 top, the clock-gated derivative, drawn by
+`make fbc_top-cg-picture` from the layouts of sign-off runs 109 and 111.
+Each partition (blue logic) holds three 512x32 SRAMs (amber), and the spine
+holds the top's own logic (green) with the 256x32 schedule SRAM at its west
+end.
 
 ## Targets and results
 
 The following table holds each target of the specification against the
-measured figure of release 1.4, the ECO 3 partition and top. The figures come
-from its release run: `make signoff`, the own checks, the final-netlist
-simulations and `make handoff` from a clean checkout of commit ac69eb1
-(sign-off runs 92 to 98), and `signoff run --release` on all seven
-configurations from a second clean checkout (runs 99 to 105).
+measured figures of release 1.4, the signed-off release, and of release
+2.0, its clock-gated derivative. Release 1.4's figures come from its release
+run: `make signoff`, the own checks, the final-netlist simulations and `make
+handoff` from a clean checkout of commit ac69eb1 (sign-off runs 92 to 98), and
+`signoff run --release` on all seven configurations from a second clean
+checkout (runs 99 to 105). Release 2.0's come from development runs on the
+layouts of commit 0562346 (sign-off runs 109 and 111, `make cg-own-checks`,
+`make cg-gate-sims` and the proofs); its release run has not been made.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sign-off, partition of releases 1.0 to 1.2 | SIGNOFF PASS | SIGNOFF PASS, 30 checks, also with `--release` | runs 92, 99 |
-| Sign-off, release 1.0 top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release` | runs 95, 102 |
-| Sign-off, release 1.1 top (ECO 1) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, also with `--release` | runs 96, 103 |
-| Sign-off, release 1.3 partition (ECO 2) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release` | runs 93, 100 |
-| Sign-off, release 1.3 top (ECO 2) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, also with `--release` | runs 97, 104 |
-| Sign-off, release 1.4 partition (ECO 3) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release` | runs 94, 101 |
-| Sign-off, release 1.4 top (ECO 3) | SIGNOFF PASS | SIGNOFF PASS, 32 checks, also with `--release` | runs 98, 105 |
-| ECO 1 frozen figures | cells_moved 0, cells_added at most 330, cells_removed at most 63, nets_rerouted at most 900 | 0 moved, 301 added, 63 removed, 0 resized, 775 nets rerouted | run 96 |
-| ECO 3 frozen figures | cells added, removed, moved and resized 0, nets rerouted at most 46 (partition) and 19 (top) | 0, 0, 0, 0; 46 and 19 nets rerouted | runs 94, 98 |
-| Setup, slow corner, every mode | WNS >= 0 | partition +0.785 ns, top +0.502 ns, flat +0.442 ns | runs 94, 98, own flat timing |
-| Hold, fast and typical corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns (fast), +0.170 ns, +0.217 ns, +0.162 ns (typical) | runs 94, 98, own flat timing |
-| RX and TX port registers | within 300 ps of the mean | at most 81 ps from the mean over all registers | own flat timing |
-| Clock insertion from core_clk, skew across all flops | at most 5.1 ns, at most 0.7 ns | 2.617 ns, 0.697 ns (slow) | own clock check |
-| Shift edges of two stagger groups | at least 6 ns apart | 7.554 ns | own stagger check |
-| Hold buffers | under 2% of cell area | 0.367% partition, 0.602% top (spare and decoupling cells apart) | own hold check |
-| Static IR drop, 1.25x | 2% a rail, shares 0.3% and 1.3% at 1x | functional 1.531% in all (top 14.70 mV against 15.60 mV), scan shift 0.642% | own IR check |
-| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.203% (0.087% before ECO 2), 0.538% | runs 94, 98 |
-| Current density, power grids, 1.25x | every wire and via at most 100% of the kit's limit | partition 4.82% (Metal1 rail) and top 8.44% in the functional workload, 2.31% and 4.24% in scan shift | own current density check |
-| Current density, clock and signal nets, 1.25x | every net at most 100% | clock nets 26.56% (partition leaf), 15.10% at the top, other nets 13.27% and 9.08% | own current density check |
-| Antennas across the partition edges | no marker | 0 markers, kit's deck made strict | own antenna check |
-| Global routing overflow | 0 | 0 tracks at both levels | release 1.0 run, the ECOs route incrementally |
-| RX to TX latency, stream rate | at most 9 cycles, at least 61.44 Msps | 8 cycles, 62.5 Msps | bench run workload |
-| Coefficient swap | at most 32 cycles | 12 cycles | bench run tdd |
-| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2, 5,200,100 um2 (2,204.64 x 2,358.72 um) | runs 94, 98 |
-| Utilization at the floorplan | 62% (cells with their scan twins and the macros, over the region) | partition 61.8% (633,694 um2 in 1,015.68 x 1,009.26 um), spine 62.5% (216,249 um2 of cells and the 49,488 um2 SRAM in 2,084.64 x 204.12 um) | log lines of the floorplan stages in the release run (flow/fbc_part/floorplan.tcl, flow/fbc_top/floorplan.tcl) |
-| Utilization at placement | 62% +- 4% | partition 63.9%, spine 65.3% | own region check (checks/floorplan_check.tcl) on the placed designs of the release run |
-| Channels | at most 40 um, buffers, inverters, delay buffers, partition diodes, fill and decap only | 39.84 um, in the final top 165 buffers, one delay buffer, 4 diodes, 531 fill and 2,554 decoupling cells in the south channel, 538 fill and 2,690 decoupling cells in the north | own region check on the placed and final layouts, CI floorplan check |
-| DRC and LVS | clean | 0 violations at both levels and on all four tops, with the kit's extra DRC rules | runs 92 to 98 |
-| Scan, BIST and reset X simulations on the final netlists | pass | pass on all four tops, chain 1 shifted at 960 flops after ECO 1 (952 before), chain 2g+1 of each partition at 1,298 after ECO 3 | make gate-sims and the ECOs' gate-sims targets |
-| Hand-off views read back | pass | pass, 180 arcs within 4.33 ps of flat timing | make handoff |
-| Coverage, mutants | 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control | 98.85%, 98.68%, mutants 26 of 30 and 16 of 20 (patched RTL) | run 98 |
-| Equivalence | ECO 1 netlist proved, ECO 2 netlists equal to release 1.1's, ECO 3 netlists proved | ECO 1 equivalent to the patched RTL, ECO 2 equal at both levels (the 42 and 23 spare flops apart), ECO 3 equivalent to the patched RTL and equal to ECO 2 outside the fix (2,637 and 1,962 registers paired) | make equiv-fbc_top_eco1, make equiv-eco2, make equiv-fbc_part_eco3 equiv-fbc_top_eco3 equiv-eco3-netlists |
+| Target | Limit | Release 1.4 | Release 2.0 | Source |
+|---|---|---|---|---|
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks | runs 94, 101; run 109 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks, also with `--release` | SIGNOFF PASS, 31 checks | runs 98, 105; run 111 |
+| Sign-off, releases 1.0 to 1.3 | SIGNOFF PASS | SIGNOFF PASS on all five configurations, also with `--release` | unchanged | runs 92, 93, 95 to 97, 99, 100, 102 to 104 |
+| Power, functional (sign-off) | release 2.0: at most 30.0 mW a partition, 137.0 mW the chip | 33.335 mW, 152.187 mW | 25.673 mW, 116.764 mW | runs 94, 98; runs 109, 111 |
+| Setup, slow corner, every mode | WNS >= 0 | partition +0.785 ns, top +0.502 ns, flat +0.442 ns | +0.649 ns, +1.379 ns, flat +0.510 ns | sign-off, own flat timing |
+| Enable setup at the clock gates, slow | >= 0 | no gates | partition +2.492 ns, top +2.092 ns | `make cg-clock-gates` |
+| Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | +0.081 ns, +0.112 ns, flat +0.062 ns | sign-off, own flat timing |
+| RX and TX port registers | within 300 ps of the mean | at most 81 ps from the mean | at most 165 ps | own flat timing |
+| Clock insertion from core_clk, skew across all flops | at most 5.1 ns, at most 0.7 ns | 2.617 ns, 0.697 ns (slow) | 2.803 ns, 0.581 ns, gated flops included | own clock check |
+| Shift edges of two stagger groups | at least 6 ns apart | 7.554 ns | 7.503 ns | own stagger check |
+| Hold buffers | under 2% of cell area | 0.367% partition, 0.602% top | 0.345%, 0.773% | own hold check |
+| Static IR drop, 1.25x | 2% a rail, shares 0.3% and 1.3% at 1x | functional 1.531%, scan shift 0.642% | 1.147%, 0.658% | own IR check |
+| Static IR drop, sign-off | partition 0.3%, top 1.3% | 0.203%, 0.538% | 0.098%, 0.377% | sign-off |
+| Current density, power grids, 1.25x | at most 100% of the kit's limit | partition 4.82%, top 8.44% (functional) | 4.70%, 8.08% | own current density check |
+| Current density, clock and signal nets, 1.25x | at most 100% | 26.56% (partition leaf), 15.10% top | 45.08% (a gate's output net), 19.00% | own current density check |
+| Global routing overflow, router violations | 0 | 0 tracks, 0 violations | partition 8 tracks on 7 gcell edges, top 1, both with 0 violations after detailed routing | route logs and reports of the flow |
+| ECO frozen figures | ECO 1: cells_moved 0, added at most 330, removed at most 63; ECO 3: no cell changed, nets rerouted at most 46 and 19 | ECO 1: 0 moved, 301 added, 63 removed; ECO 3: 0, 46 and 19 | not applicable, built from synthesis | runs 94, 96, 98 |
+| Antennas across the partition edges | no marker | 0 markers | 0 markers | own antenna check |
+| RX to TX latency, stream rate | at most 9 cycles, at least 61.44 Msps | 8 cycles, 62.5 Msps | 8 cycles, 62.5 Msps | bench run workload |
+| Coefficient swap | at most 32 cycles | 12 cycles | 12 cycles | bench run tdd |
+| Die area | partition at most 1,050,000 um2, top at most 5,250,000 um2 | 1,039,600 um2, 5,200,100 um2 | 1,009,700 um2 (1,008.00 x 1,001.70 um), 5,066,400 um2 (2,175.84 x 2,328.48 um) | sign-off |
+| Utilization at the floorplan and placement | 62%, then 62% +- 4% | partition 61.8% and 63.9%, spine 62.5% and 65.3% | partition 62%, spine 62.1% and 65.0% | floorplan logs, own region check |
+| Channels | at most 40 um | 39.84 um | 39.84 um | own region check |
+| DRC and LVS | clean | 0 violations, with the kit's extra DRC rules | 0 violations | sign-off |
+| Scan, BIST and reset X simulations on the final netlists | pass | pass on all four tops | pass; chains of 963 and 963 flops at the top, 1,297 and 1,298 in each partition; 321 clock gates with no unknown enable or gated clock | `make cg-gate-sims`, `make cg-gate-sims-test` |
+| SRAM clocks on ungated branches | every SRAM clock pin | not applicable | 8 of 8 pins, after the tree and final | `make cg-sram-clock-check` |
+| Hand-off views read back | pass | pass, 180 arcs within 4.33 ps | pass, 180 arcs within 3.47 ps | `make handoff` |
+| Coverage, mutants | 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control | 98.85%, 98.68%, mutants 26 of 30 and 16 of 20 | top 99.0%, 98.6%; mutants 27 of 30 and 16 of 20 (top), 26 and 14 (partition), with the directed runs of tests/bench | runs 98; 109, 111 |
+| Equivalence | final netlists proved equal to the RTL | proved | both levels proved; partition RTL equal to release 1.4's register by register, the top's by the bench alone | `make equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-rtl` |
 
 At synthesis of release 1.1 (TAPS = 6) a partition held 25,722 cells and the
 top's own logic 11,591, buffers and ties aside (26,714 and 12,092 with them),
@@ -98,6 +98,21 @@ The integration notes break the released design's power down by group, unit
 and register enable, with the changes that the figures support (section
 6.5).
 
+Release 2.0 is release 1.4's function with functional clock gates, 69 in
+each partition and 40 at the top, built again at both levels from synthesis
+(specification, section 15; run record on release 2.0, runs/fbc_cg.rst).
+Both of its configurations gave SIGNOFF PASS in development, the partition
+in run 109 and the top in run 111, with every own check passing, the final
+netlists proved equal to its RTL, and the partition's RTL proved equal to
+release 1.4's register by register. It draws 25.673 mW a partition and
+116.764 mW for the chip, 23% under release 1.4 and under its goals of 30.0
+and 137.0 mW (integration notes, section 6.6). Its release run from clean
+checkouts has not been made, so release 1.4 stays the signed-off release.
+The locked bench alone catches 24 of the partition's and 25 of the top's 30
+drawn mutants, under the 26 that `--release` requires; the directed runs of
+tests/bench/fbc_extra_tb.sv, which bring them to 26 and 27, count in
+development runs only.
+
 The following items stay open (integration notes, section 12):
 
 - The kit's extraction rules are nominal, so every corner scales one extraction.
@@ -109,6 +124,7 @@ The following items stay open (integration notes, section 12):
 - ECO 1 added three leaf buffers to the clock tree, and the top's RX port pocket has 185 um of spare reach instead of 165 um.
 - ECO 3's findings: no clock leaf room for spare flops, a mask set of nine layers because the router rebuilds whole nets, one a21oi 2.8 um beyond its reach, the partition's cover by type, the top page net's nor4_1 at a 1.91 ns slew, and 3 ps of skew left (run record on ECO 3, section 9).
 - Sign-off's and the router's timers read the flops' clock pin tables differently (5.25 mW a partition), and sign-off weighs the SRAM's access energies by independent pin duties (about 1.1 mW under for the delay SRAM).
+- Release 2.0: its release run; the locked bench's mutant score on its draw; the top's RTL, which is not proved equal to release 1.4's (its load enables change register values between loads), so the bench stands for it. Release 2.0 closes ECO 3's leaf room, skew and page net findings in its own layouts.
 
 ## Building
 
@@ -124,21 +140,24 @@ lanes side by side, and keeps each step's log in build/ci. On commit 50994ae
 by the three tops' bench runs with coverage and mutants (454 to 515 seconds).
 
 `make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1,
-ECO 2 and ECO 3, and signs off all seven configurations. Each top runs after
+ECO 2 and ECO 3, builds release 2.0 from synthesis (`make cg-synth
+fbc_part-cg fbc_top-cg`, cg/cg.mk), and signs off all nine configurations. Each top runs after
 its partition, because the top's DRC, LVS and level checks treat the
 partition as a black box only when its own run has passed. The own checks of
 each release (`make own-checks`, `make eco1-own-checks`, `make
-eco2-own-checks`, `make eco3-own-checks`), the final-netlist simulations
-(`make gate-sims` and the ECOs' `gate-sims` targets) and the ECO proofs
-follow. `make handoff` writes the hand-off views of release 1.4 from the
-ECO 3 databases and reads them back (`make handoff HANDOFF_RUN=N` puts the
+eco2-own-checks`, `make eco3-own-checks`, `make cg-own-checks`), the
+final-netlist simulations (`make gate-sims` and each change's `gate-sims`
+target) and the proofs follow. `make handoff` writes the hand-off views of
+release 2.0 from its databases and reads them back (`make handoff HANDOFF_RUN=N` puts the
 run's number into each manifest). `make power-breakdown`, `make
 power-activity` and `make power-gating` split sign-off's power of the
 release by group and unit, count the register loads and SRAM accesses of the
-workload run and estimate clock gating from both.
+workload run and estimate clock gating from both, and `make
+cg-clock-gates` lists release 2.0's gates with their flops, placement and
+enable slack.
 
 The documents are in doc/: the specification, the interface specification,
 the design review and the integration notes, which give the power breakdown
-(section 6.5), the hand-off views (section 11) and the release notes with
+(sections 6.5 and 6.6), the hand-off views (section 11) and the release notes with
 each ECO's targets (section 13). Run
 records are in runs/.
