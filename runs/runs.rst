@@ -118,6 +118,12 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 103 ECO 1 top  6    release    +0.906   0.0   +0.124 n/a      0     247,245
 104 ECO 2 top  6    release    +0.906   0.0   +0.124 n/a      0     251,668
 105 ECO 3 top  6    release    +0.502   0.0   +0.124 n/a      0     251,668
+106 2.0 part   6    sign-off   +0.877   0.0   +0.084 not kept 0     419,750
+107 2.0 part   6    stopped    n/a      n/a   n/a    8        n/a   417,780
+108 2.0 part   6    sign-off   +0.649   0.0   +0.081 8        0     417,780
+109 2.0 part   6    sign-off   +0.649   0.0   +0.081 8        0     417,780
+110 2.0 top    6    sign-off   +1.379   0.0   +0.112 1        0     246,340
+111 2.0 top    6    sign-off   +1.379   0.0   +0.112 1        0     246,340
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -471,3 +477,23 @@ check, final-netlist simulation and ECO check passing on all four tops.
 ``signoff run --release`` from a second clean checkout of the same commit
 gave SIGNOFF PASS on all seven (runs 99 to 105). Runs 94 and 98 judged the
 same layouts as runs 81 and 82 and gave the same figures.
+
+18 Release 2.0
+==============
+
+Runs 106 to 111 judged release 2.0, the clock-gated derivative (run record
+on release 2.0). Run 106, the first whole run of the partition, passed every
+layout, timing, power and drop check at 25.788 mW, and failed the RTL
+comparison, because an array of the FIR bank had writes on two clocks and
+stayed a memory, and with it the mutants' set-aside analysis. The array went
+back to release 1.4's code. Run 107 was stopped when its coverage could not
+build the directed runs, and run 108, the first with ``--record``, failed
+only the mutants (24 of 30). Two more directed runs caught survivors 11 and
+13, and run 109 gave SIGNOFF PASS with 30 checks. Run 110, the top's first
+with ``--record``, failed only the mutants, whose flat netlist lacked the
+partitions' scopes that one directed run reads; with that run limited to the
+partition's configuration, run 111 gave SIGNOFF PASS with 31 checks. The
+global routing of the flow left 8 tracks of overflow on 7 gcell edges in the
+partition and 1 at the top, and detailed routing ended with no violation at
+both levels.
+
