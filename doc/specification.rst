@@ -1034,6 +1034,27 @@ rose to 0.697 ns because the flag's flop takes its clock one buffer above
 the leaves. Drop, current density, power and hold are unchanged to the
 reports' precision.
 
+
+12.6 Release 2.0
+----------------
+
+Release 2.0 (section 15) was built again from synthesis at both levels and
+signed off in development runs 109 (partition) and 111 (top), on the
+layouts of commit 0562346. The following table gives its figures beside
+release 1.4's (integration notes, section 6.6, and the run record on
+release 2.0).
+
+======================== ==================== ====================
+Figure                   Release 1.4          Release 2.0
+======================== ==================== ====================
+Power, partition, chip   33.335, 152.187 mW   25.673, 116.764 mW
+Clock gates              5 (stagger groups)   4 x 69 + 40 + 5
+Setup, flat, slow        +0.442 ns            +0.510 ns
+Insertion, skew, slow    2.617, 0.697 ns      2.803, 0.581 ns
+Die, partition           1,039,600 um2        1,009,700 um2
+Die, top                 5,200,100 um2        5,066,400 um2
+======================== ==================== ====================
+
 13 Verification plan
 ====================
 
@@ -1066,6 +1087,12 @@ the host could not tell when the canceller's error was clipped, which means
 that the cancellation of that stream was lost. The patch adds the
 partition's STATUS.ERR_SAT and sets REVISION to 2, and the fix is made by
 rewiring placed spare cells alone (section 9.1).
+
+Release 2.0 adds the patch set of cg/ (section 15) on the sources of release
+1.4. The reason is the power breakdown of release 1.4 (integration notes,
+section 6.5), which showed 1,422 of the partition's 2,596 register bits
+loading on fewer than half of the edges with no functional clock gate,
+against a goal 10% under release 1.4's power.
 
 15 Release 2.0
 ==============
