@@ -1034,7 +1034,6 @@ rose to 0.697 ns because the flag's flop takes its clock one buffer above
 the leaves. Drop, current density, power and hold are unchanged to the
 reports' precision.
 
-
 12.6 Release 2.0
 ----------------
 
