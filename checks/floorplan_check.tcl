@@ -513,8 +513,9 @@ if {$top_layer eq "" || $limit_layer eq "NULL" || $supply_limit eq "NULL"} {
 # ------------------------------------------------------------------------------
 
 # A flop's group is the group root that its clock reaches back through
-# buffers, inverters and clock muxes. A mux is followed on every input, and
-# roots that are not groups, such as the register clock port, are passed over.
+# buffers, inverters, clock muxes and functional clock gates. A mux is
+# followed on every input, a gate on its clock input alone, and roots that
+# are not groups, such as the register clock port, are passed over.
 proc clock_roots {net depth} {
   if {[info exists ::root_cache($net)]} {
     return $::root_cache($net)
@@ -535,11 +536,17 @@ proc clock_roots {net depth} {
         set matched 1
       }
     }
-    if {!$matched && [regexp {^sg13g2_(buf|inv|mux2)_} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {!$matched && [regexp {^sg13g2_(buf|inv|mux2)_} $master]} {
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
           lappend found {*}[clock_roots [$iterm getNet] [expr {$depth + 1}]]
         }
+      }
+    } elseif {!$matched && [regexp {^sg13g2_s?lgcp_} $master]} {
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        lappend found {*}[clock_roots [$clock getNet] [expr {$depth + 1}]]
       }
     }
   }
