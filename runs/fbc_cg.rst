@@ -52,8 +52,20 @@ Run Configuration Commit     Result
 106 fbc_part_cg   e4a31bc    SIGNOFF FAIL: rtl (error), mutants, record
 107 fbc_part_cg   0562346    stopped: coverage could not build the
                              directed runs
-XX
+108 fbc_part_cg   477843f    SIGNOFF FAIL: mutants (24 of 30); first run
+                             with ``--record``
+109 fbc_part_cg   e4be9fa    SIGNOFF PASS, 30 checks, 37 min
+110 fbc_top_cg    e4be9fa    SIGNOFF FAIL: mutants (the directed runs did
+                             not build on the flat netlist); 29 checks
+                             passed, first run with ``--record``
+111 fbc_top_cg    222c20b    SIGNOFF PASS, 31 checks, 32 min
+112 fbc_part_cg   c30f818    SIGNOFF PASS, 30 checks, 32 min
 === ============= ========== ============================================
+
+Runs 108 to 112 judged the layouts of commit 0562346, which the later
+commits did not change; they changed the directed runs and the
+configurations' lists of them. A whole run of the top before run 110,
+without DRC, LVS and the level check, passed the other 27 checks.
 
 3 Run 106: an array on two clocks
 =================================
@@ -108,7 +120,72 @@ Survivor Change                              Why no output can change
                                              SRAM write or the timer reads it.
 ======== =================================== ======================================
 
-Extra benches do not count at a release, so ``--release`` will judge the
-mutants by the locked bench alone, which misses two of this draw.
+Run 108 showed the same at the partition: 24 of 30, with survivors 11 (the
+error registers' gate held open) and 13 (an address bit of the downlink
+coefficient SRAM inverted). Two more runs catch them: ``error_hold``
+requires each partition's error to hold between strobes (interface
+specification, section 5) and reads the partitions' ports through the
+hierarchy, and ``coef_map`` writes a word pattern around a planted stuck
+bit, which must show in that word alone. The other survivors cannot change
+an output, or need a setting written within a few cycles of a swap, which
+the timer's clamps prevent. With these runs the partition caught 26 of 30
+and 14 of 20 in control logic (run 109), and the top 27 and 16 (run 111).
+The error run reads scopes that the top's flat mutated netlist has not, so
+it is compiled only in the partition's configuration (run 110 failed
+there). Extra benches do not count at a release, so ``--release`` will
+judge the mutants by the locked bench alone, which catches 24 (partition)
+and 25 (top) of these draws.
+
+5 Clock gate mutants
+====================
 
 XX
+
+6 Figures
+=========
+
+The following table gives the main figures of release 2.0 beside release
+1.4's. Sign-off figures are from runs 109 and 111 (release 1.4: runs 94 and
+98), and the own checks (``make cg-own-checks``) and proofs ran on the same
+layouts.
+
+============================== ==================== ====================
+Figure                         Release 1.4          Release 2.0
+============================== ==================== ====================
+Power, partition               33.335 mW            25.673 mW
+Power, chip                    152.187 mW           116.764 mW
+Setup, partition / top / flat  +0.785 / +0.502 /    +0.649 / +1.379 /
+                               +0.442 ns            +0.510 ns
+Hold, partition / top / flat   +0.085 / +0.124 /    +0.081 / +0.112 /
+                               +0.095 ns            +0.062 ns
+Enable setup at the gates      \-                   +2.492 / +2.092 ns
+Insertion, skew (slow)         2.617 ns, 0.697 ns   2.803 ns, 0.581 ns
+Stagger distance               7.554 ns             7.503 ns
+Hold buffers                   0.367%, 0.602%       0.345%, 0.773%
+Drop at 1.25x, own             1.531% func,         1.147% func,
+                               0.642% shift         0.658% shift
+Drop, sign-off                 0.203%, 0.538%       0.098%, 0.377%
+Current density, grid          4.82%, 8.44%         4.70%, 8.08%
+Current density, signal nets   26.56%, 15.10%       45.08%, 19.00%
+Die, partition                 1,039,600 um2        1,009,700 um2
+Die, top                       5,200,100 um2        5,066,400 um2
+Cells at synthesis, partition  26,714                24,652
+Cells at synthesis, top        12,092                11,094
+Leaf nets at 8 sinks           320 of 326           0 of 416
+RX to TX latency, swap         8 cycles, 12 cycles  8 cycles, 12 cycles
+============================== ==================== ====================
+
+The partition's signal current rose from 26.56% to 45.08% of the limit
+because a gate's output net carries the clock of up to 32 flops on a
+single wire, where a leaf buffer drove at most 8. The top's insertion
+rose by 0.19 ns with the gates in the tree, within the 5.1 ns limit. The
+die shrank by 2.9% (partition) and 2.6% (top), because the floorplan
+derives the outline from the synthesized area, which lost the hold
+multiplexers.
+
+7 Not done
+==========
+
+The release run from clean checkouts was not made in this job. The top's
+RTL was not proved equal to release 1.4's (section 2 of the integration
+notes' open items), and the directed runs are not part of the locked bench.

@@ -124,6 +124,7 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 109 2.0 part   6    sign-off   +0.649   0.0   +0.081 8        0     417,780
 110 2.0 top    6    sign-off   +1.379   0.0   +0.112 1        0     246,340
 111 2.0 top    6    sign-off   +1.379   0.0   +0.112 1        0     246,340
+112 2.0 part   6    sign-off   +0.649   0.0   +0.081 8        0     417,780
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -492,7 +493,9 @@ only the mutants (24 of 30). Two more directed runs caught survivors 11 and
 13, and run 109 gave SIGNOFF PASS with 30 checks. Run 110, the top's first
 with ``--record``, failed only the mutants, whose flat netlist lacked the
 partitions' scopes that one directed run reads; with that run limited to the
-partition's configuration, run 111 gave SIGNOFF PASS with 31 checks. The
+partition's configuration, run 111 gave SIGNOFF PASS with 31 checks, and
+run 112 repeated the partition's on the same configuration as run 111's
+commit and passed with 30 checks. The
 global routing of the flow left 8 tracks of overflow on 7 gcell edges in the
 partition and 1 at the top, and detailed routing ended with no violation at
 both levels.

@@ -31,7 +31,7 @@ layouts of commit 0562346 (sign-off runs 109 and 111, `make cg-own-checks`,
 
 | Target | Limit | Release 1.4 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks | runs 94, 101; run 109 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks | runs 94, 101; runs 109, 112 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks, also with `--release` | SIGNOFF PASS, 31 checks | runs 98, 105; run 111 |
 | Sign-off, releases 1.0 to 1.3 | SIGNOFF PASS | SIGNOFF PASS on all five configurations, also with `--release` | unchanged | runs 92, 93, 95 to 97, 99, 100, 102 to 104 |
 | Power, functional (sign-off) | release 2.0: at most 30.0 mW a partition, 137.0 mW the chip | 33.335 mW, 152.187 mW | 25.673 mW, 116.764 mW | runs 94, 98; runs 109, 111 |
@@ -81,7 +81,9 @@ checkouts side by side, at a peak of 23.3 GB of 47, and every routed DEF of
 releases 1.0 to 1.3 came out byte-equal to its release. The record on
 release 1.4 (runs/release_1_4.rst) gives the reports' lines. The spare cover
 by type that ECO 3 leaves in the partition stands in signoff/pending as a
-listed miss, and CI passed on commit 50994ae in 8 minutes 47 seconds.
+listed miss, and CI passed on commit 50994ae in 8 minutes 47 seconds
+(release 1.4) and on commit f295815 in 15 minutes 28 seconds (with release
+2.0).
 
 The following table gives the main figures of ECO 3 from the release run.
 
@@ -134,10 +136,12 @@ route, synthesis, simulation and equivalence tools, and the sign-off command
 runs each step.
 
 `make ci` is the test command. It runs the benches on the RTL, the build of
-both levels and the three ECOs, the layout checks and the equivalence proofs in
-lanes side by side, and keeps each step's log in build/ci. On commit 50994ae
-`.ci/run` passed in 8 minutes 47 seconds with an empty home folder, bounded
-by the three tops' bench runs with coverage and mutants (454 to 515 seconds).
+both levels, the three ECOs and release 2.0 (through detailed routing at
+both levels), the layout checks, `--early` on the placed levels and the
+equivalence proofs in lanes side by side, and keeps each step's log in
+build/ci. On commit f295815 `.ci/run` passed in 15 minutes 28 seconds with
+an empty home folder, bounded by the four tops' bench runs with coverage and
+mutants (724 to 909 seconds).
 
 `make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1,
 ECO 2 and ECO 3, builds release 2.0 from synthesis (`make cg-synth
