@@ -77,6 +77,15 @@ SIM_RANDOM_START = --two-state=random:%SEED% --two-state-module %MODULE%
 
 export SIM_CHECK SIM_RANDOM_START
 
+# Command templates of the clock gate mutant campaign, filled in by
+# checks/gate_mutants.py: one build of the bench in the simulator's Verilator
+# front end, as sign-off builds it, then one run for each mutant and plusarg set.
+GATE_MUTANT_BUILD = $(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL --x-initial unique --x-assign unique -j $(THREADS) --Mdir %DIR% --top-module %TOP% -o %TOP% -f %FILES%
+GATE_MUTANT_RUN   = %DIR%/%TOP% +verilator+seed+1
+
+export GATE_MUTANT_BUILD GATE_MUTANT_RUN
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
