@@ -287,8 +287,8 @@ equiv-cg-rtl: $(CG_REV3)/part/fbc_part.v $(CG_NORESET)/part/fbc_part.v
 	EQUIV_CLOCK_GATES=as_enables $(EQUIV_NETLISTS_RUN) fbc_part $(CG_REV3)/part/fbc_part.v \
 	  $(CG_NORESET)/part/fbc_part.v $(CG_DIR)/equiv_rtl_part
 
-equiv-cg-rtl-top: $(CG_REV3)/top/fbc_top.v $(CG_NORESET)/top/fbc_top.v $(CG_NORESET)/part/fbc_part.v
-	EQUIV_CLOCK_GATES=as_enables EQUIV_PART_NETLIST=$(CG_NORESET)/part/fbc_part.v $(EQUIV_NETLISTS_RUN) fbc_top \
+equiv-cg-rtl-top: $(CG_REV3)/top/fbc_top.v $(CG_NORESET)/top/fbc_top.v $(CG_PART)/7_final.odb
+	EQUIV_CLOCK_GATES=as_enables EQUIV_PART_NETLIST=$(CG_PART)/7_final.v $(EQUIV_NETLISTS_RUN) fbc_top \
 	  $(CG_REV3)/top/fbc_top.v $(CG_NORESET)/top/fbc_top.v $(CG_DIR)/equiv_rtl_top
 
 .PHONY: equiv-cg-rtl equiv-cg-rtl-top
@@ -314,7 +314,12 @@ bench-fbc_top_cg: $(CG_SRC)/stamp
 cg-gate-sims:
 	GATE_REVISION=3 $(MAKE) --no-print-directory gate-sims GATE_TOP=$(CG_TOP)/7_final.v GATE_PART=$(CG_PART)/7_final.v
 
-.PHONY: equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-route bench-fbc_top_cg cg-gate-sims
+# The reset check must fail on the final netlists with one gate's enable
+# unknown.
+cg-gate-sims-test: $(CG_TOP)/7_final.odb $(CG_PART)/7_final.odb
+	GATE_REVISION=3 sh tests/gate_sims/xcheck_gate_unknown.sh $(CG_TOP)/7_final.v $(CG_PART)/7_final.v
+
+.PHONY: equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-route bench-fbc_top_cg cg-gate-sims cg-gate-sims-test
 
 # ------------------------------------------------------------------------------
 # SRAM clocks below ungated branches
@@ -354,8 +359,10 @@ CG_OWN = OWN_DIR=build/own_checks_cg OWN_TOP=$(CG_TOP)/7_final OWN_PART=$(CG_PAR
   OWN_PLACED_fbc_part=$(CG_PART_FLOW)/4_place.def OWN_PLACED_fbc_top=$(CG_TOP_FLOW)/4_place.def \
   OWN_FINAL_fbc_part=$(CG_PART)/7_final.def OWN_FINAL_fbc_top=$(CG_TOP)/7_final.def
 
+# The checks that read the top's layout through its settings need the
+# derivative's partition abstract, which is smaller than the release's.
 cg-own-checks:
-	$(MAKE) --no-print-directory own-checks $(CG_OWN)
+	PART_VIEW_DIR=$(CG_PART)/views PART_BUILD_DIR=$(CG_PART) $(MAKE) --no-print-directory own-checks $(CG_OWN)
 	$(MAKE) --no-print-directory cg-sram-clock-check
 
 .PHONY: cg-own-checks
@@ -440,7 +447,7 @@ HANDOFF_TOP  := handoff-fbc_top_cg
 ECO_BUILDS  += $(CG_DIR) $(CG_PART) $(CG_TOP)
 ECO_FLOW    += cg-synth fbc_part-cg fbc_top-cg
 ECO_CONFIGS += fbc_part_cg fbc_top_cg
-ECO_CHECKS  += cg-own-checks cg-gate-sims equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-rtl
+ECO_CHECKS  += cg-own-checks cg-gate-sims cg-gate-sims-test equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-rtl
 
 CI_PREP       += $(CG_SRC)/stamp
 CI_BENCH_CG   += bench-fbc_top_cg
@@ -491,17 +498,32 @@ cg-clock-gates: $(CG_PART_FLOW)/5_cts.odb $(CG_TOP_FLOW)/5_cts.odb $(CG_PART)/7_
 # Every functional gate with its enable held 1, its enable held 0 and its test
 # enable held 1, each against the bench's runs in order. The five stagger group
 # gates of the test clock controller are left out, because they are not
-# functional gates. Survivors that cannot change an output are explained in
+# functional gates. A mutant that the locked bench misses runs the same runs
+# again with every port compared with release 1.4's in every cycle, which the
+# bench cannot do between its strobes. Survivors of both are explained in
 # cg/gate_mutants.txt.
 CG_MUTANTS       := build/checks/gate_mutants
 GATE_MUTANT_JOBS ?= 3
 
-cg-gate-mutants: $(CG_SRC)/stamp
+cg-gate-mutants: $(CG_SRC)/stamp $(CG_REV3)/src/stamp
 	python3 checks/gate_mutants.py --design cg/design_top.json --rtl $(CG_SRC)/rtl --except fbc_test_clock.sv \
-	  --models "$(KIT_MODELS)" --survivors cg/gate_mutants.txt --jobs $(GATE_MUTANT_JOBS) --out $(CG_MUTANTS)
+	  --models "$(KIT_MODELS)" --golden $(CG_REV3)/src/rtl --compare tests/gate_mutants/fbc_lockstep.sv \
+	  --survivors cg/gate_mutants.txt --jobs $(GATE_MUTANT_JOBS) --out $(CG_MUTANTS)
 
 # The campaign fails on an unlisted survivor and on a listed one that is caught.
 cg-gate-mutants-test:
 	sh tests/gate_mutants/unlisted_survivor.sh build/checks/bad_inputs/gate_mutants "$(KIT_MODELS)"
 
 .PHONY: cg-gate-mutants cg-gate-mutants-test
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The README's picture of release 2.0: the merged top, drawn as the earlier
+# releases' tops were
+fbc_top-cg-picture: flow/fbc_top/gds_picture.py $(CG_TOP)/7_final.gds
+	mkdir -p $(CG_TOP)/pictures
+	$(PYTHON_EXE) $< $(CG_TOP)/7_final.gds $(CG_TOP)/pictures/fbc_top_gds.png 800
+
+.PHONY: fbc_top-cg-picture
