@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Release 2.0: the clock-gated derivative, both levels
-==================================================
+====================================================
 
 Release 2.0 is release 1.4's function with functional clock gates, built
 again at both levels from synthesis (specification, section 15). Its
@@ -107,7 +107,7 @@ too. The other four cannot change an output:
 ======== =================================== ======================================
 Survivor Change                              Why no output can change
 ======== =================================== ======================================
-0        ``wb_started`` set in BIST           It is read only with ``wb_phase``,
+0        ``wb_started`` set in BIST          It is read only with ``wb_phase``,
                                              which BIST clears and only a flip sets,
                                              and the flip clears ``wb_started``.
 1        reference write in every            It writes the next reference, not yet
@@ -214,7 +214,38 @@ die shrank by 2.9% (partition) and 2.6% (top), because the floorplan
 derives the outline from the synthesized area, which lost the hold
 multiplexers.
 
-7 Not done
+7 Report excerpts
+=================
+
+The last lines of the two signed-off runs on the final configuration::
+
+    SIGNOFF PASS fbc_part_cg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fbc_top_cg: 31 passed; not applicable: frozen, rebuilt, faults
+    (top) power_mw=116.76 setup_slack_ns=1.3791 hold_slack_ns=0.11248
+    (partition) power_mw=25.673 setup_slack_ns=0.64896 hold_slack_ns=0.081209
+
+The clock gates at placement, after the tree and on the final layouts
+(``make cg-clock-gates``)::
+
+    fbc_part 4_place at slow, 69 gates, worst enable setup 3.307 ns
+    69 gates of 5 to 32 flops, farthest flop centre 587.8 um
+    fbc_part 5_cts at slow, 69 gates, worst enable setup 2.518 ns
+    69 gates of 5 to 32 flops, farthest flop centre 67.9 um
+    fbc_part 7_final at fast, 69 gates, worst enable hold 0.317 ns
+    fbc_top 4_place at slow, 40 gates, worst enable setup 2.444 ns
+    fbc_top 7_final at slow, 40 gates, worst enable setup 2.092 ns
+    fbc_top 7_final at fast, 40 gates, worst enable hold 0.349 ns
+
+The partition's tree report after the clock tree stage, whose skew counts
+the SRAM clock pins that lead the registers on purpose (specification,
+section 10); the own clock check over the flops alone gives 0.581 ns::
+
+    0.30         network latency u_ul_ram.u_macro/A_CLK
+           1.47 network latency u_swap_ctrl.ram_din[25]$_DFF_P_/CLK
+    0.30    1.47 latency
+            1.17 skew
+
+8 Not done
 ==========
 
 The release run from clean checkouts was not made in this job. The top's
