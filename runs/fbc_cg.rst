@@ -143,34 +143,34 @@ and 25 (top) of these draws.
 gate's enable at 1, its enable at 0 and its test enable at 1, one gate and
 one kind at a time, and runs the locked bench's runs in order until one
 fails. A gate in a partition changes in all four partitions, since they are
-one design. The following table gives its first whole pass on the sources
-of commit 0562346, 109 gates and 327 mutants in 47 minutes, three at a time.
+one design. A mutant that the bench misses runs the same runs again with
+every port of the design compared with release 1.4's RTL in every cycle
+(tests/gate_mutants/fbc_lockstep.sv). The following table gives the pass on
+the sources of commit 0562346, 109 gates and 327 mutants, three at a time in
+82 minutes.
 
-============== ======= ====== ========
-Kind           Mutants Caught Survived
-============== ======= ====== ========
-Enable at 1    109     62     47
-Enable at 0    109     106    3
-Test enable 1  109     62     47
-============== ======= ====== ========
+============== ======= ============ ============== ======== ======
+Kind           Mutants Bench caught Ports compared Survived Listed
+============== ======= ============ ============== ======== ======
+Enable at 1    109     62           1              46       45
+Enable at 0    109     106          2              1        0
+Test enable 1  109     62           1              46       45
+============== ======= ============ ============== ======== ======
 
 An enable held at 1, or a test enable, only makes a register load on more
 edges. Most gated registers then load a value that nothing reads before
-their next real load, or the same value again, and the bench judges the
-outputs at their strobes, so it cannot see it. Each such survivor that
-shows at a port between strobes is caught by a second pass, in which the
-same runs compare every port of the design with release 1.4's RTL in every
-cycle (tests/gate_mutants/fbc_lockstep.sv). The three survivors of an
-enable held at 0 are the swap control's waiting load, held age and swap
-age: no run holds a switch past a load, which only a setting written within
-a few cycles of a swap could do (section 4, survivor 23).
-
-The second pass was still running when this record was written, so the
-survivors are not yet listed with their reasons in cg/gate_mutants.txt, and
-the campaign fails as a listed miss (signoff/pending, cg-gate-mutants). The
-campaign's bad input, a reduced design with one survivor left off the list
-and one caught mutant on it, fails it as it must (``make
-cg-gate-mutants-test``).
+their next real load, or the same value again, so no port changes.
+cg/gate_mutants.txt gives that reason for each of the 90 listed survivors,
+for example that the configuration master's read data is read only in the
+cycle after the partition's acknowledge. The compared ports caught the
+canceller's error gate held open (the error changes between strobes) and
+the swap control's held age and swap age gates held shut (SWAP_CYCLES reads
+wrong). Three survivors are not yet listed: the swap control's waiting load
+held shut, and the timer's fetch address gate held open, as enable and as
+test enable. The campaign therefore fails, and stands as a listed miss in
+signoff/pending (cg-gate-mutants). Its bad input, a reduced design with one
+survivor left off the list and one caught mutant on it, fails it as it must
+(``make cg-gate-mutants-test``).
 
 6 Figures
 =========

@@ -126,7 +126,7 @@ The following items stay open (integration notes, section 12):
 - ECO 1 added three leaf buffers to the clock tree, and the top's RX port pocket has 185 um of spare reach instead of 165 um.
 - ECO 3's findings: no clock leaf room for spare flops, a mask set of nine layers because the router rebuilds whole nets, one a21oi 2.8 um beyond its reach, the partition's cover by type, the top page net's nor4_1 at a 1.91 ns slew, and 3 ps of skew left (run record on ECO 3, section 9).
 - Sign-off's and the router's timers read the flops' clock pin tables differently (5.25 mW a partition), and sign-off weighs the SRAM's access energies by independent pin duties (about 1.1 mW under for the delay SRAM).
-- Release 2.0: its release run; the clock gate mutant campaign, whose 97 survivors of the locked bench await the port-by-port pass and their reasons (signoff/pending); the locked bench's mutant score on its draw; the top's RTL, which is not proved equal to release 1.4's (its load enables change register values between loads), so the bench stands for it. Release 2.0 closes ECO 3's leaf room, skew and page net findings in its own layouts.
+- Release 2.0: its release run; the clock gate mutant campaign, in which 3 of the 93 mutants that change no port are not yet listed with their reason (signoff/pending); the locked bench's mutant score on its draw; the top's RTL, which is not proved equal to release 1.4's (its load enables change register values between loads), so the bench stands for it. Release 2.0 closes ECO 3's leaf room, skew and page net findings in its own layouts.
 
 ## Building
 
