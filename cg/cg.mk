@@ -447,7 +447,8 @@ HANDOFF_TOP  := handoff-fbc_top_cg
 ECO_BUILDS  += $(CG_DIR) $(CG_PART) $(CG_TOP)
 ECO_FLOW    += cg-synth fbc_part-cg fbc_top-cg
 ECO_CONFIGS += fbc_part_cg fbc_top_cg
-ECO_CHECKS  += cg-own-checks cg-gate-sims cg-gate-sims-test equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-rtl
+ECO_CHECKS  += cg-own-checks cg-gate-sims cg-gate-sims-test cg-gate-mutants-test equiv-fbc_part_cg equiv-fbc_top_cg \
+               equiv-cg-rtl
 
 CI_PREP       += $(CG_SRC)/stamp
 CI_BENCH_CG   += bench-fbc_top_cg

@@ -165,10 +165,20 @@ for example that the configuration master's read data is read only in the
 cycle after the partition's acknowledge. The compared ports caught the
 canceller's error gate held open (the error changes between strobes) and
 the swap control's held age and swap age gates held shut (SWAP_CYCLES reads
-wrong). Three survivors are not yet listed: the swap control's waiting load
-held shut, and the timer's fetch address gate held open, as enable and as
-test enable. The campaign therefore fails, and stands as a listed miss in
-signoff/pending (cg-gate-mutants). Its bad input, a reduced design with one
+wrong). Without a mutant the derivative's ports equal release 1.4's in every
+cycle of all 12 runs outside scan test and core reset, which adds to the
+bench's account of the top's RTL comparison. The reasons of the list come
+from reading the RTL and from the compared runs, not from a proof.
+
+Three survivors are not listed, because each can change an output in a
+case that no run reaches. With the swap control's waiting load held shut, a
+load strobe during a write-back later preloads the power-up set; the timer
+does this only if a setting is written just after a swap. With the timer's
+fetch address gate held open (as enable or as test enable), a fetch that
+waits during memory BIST takes the newer address and skips the refetch,
+which can move a schedule access or a preload by a cycle just after BIST.
+Each needs a new directed run. The campaign therefore fails, and stands as
+a listed miss in signoff/pending (cg-gate-mutants). Its bad input, a reduced design with one
 survivor left off the list and one caught mutant on it, fails it as it must
 (``make cg-gate-mutants-test``).
 
