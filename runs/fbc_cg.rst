@@ -255,7 +255,20 @@ section 10); the own clock check over the flops alone gives 0.581 ns::
     0.30    1.47 latency
             1.17 skew
 
-8 Not done
+8 Continuous integration
+========================
+
+``.ci/run`` passed in a clean copy with an empty home folder on commit
+f295815 in 928 s, beside the mutant campaign's three jobs, and on commit
+178afd2 in 749 s, alone on the machine. The release 2.0 lanes build both
+levels through detailed routing, prove the last netlists and the
+partition's RTL against release 1.4, run ``--early`` on both placed levels,
+the floorplan check and the SRAM clock check's bad input, and the bench
+with coverage and mutants (734 s, the longest lane). A first run on
+0562346's successors failed the floorplan check, whose scan group trace did
+not pass through a functional gate (fixed in f295815).
+
+9 Not done
 ==========
 
 The release run from clean checkouts was not made in this job. The top's

@@ -82,7 +82,7 @@ releases 1.0 to 1.3 came out byte-equal to its release. The record on
 release 1.4 (runs/release_1_4.rst) gives the reports' lines. The spare cover
 by type that ECO 3 leaves in the partition stands in signoff/pending as a
 listed miss, and CI passed on commit 50994ae in 8 minutes 47 seconds
-(release 1.4) and on commit f295815 in 15 minutes 28 seconds (with release
+(release 1.4) and on commit 178afd2 in 12 minutes 29 seconds (with release
 2.0).
 
 The following table gives the main figures of ECO 3 from the release run.
@@ -139,9 +139,9 @@ runs each step.
 both levels, the three ECOs and release 2.0 (through detailed routing at
 both levels), the layout checks, `--early` on the placed levels and the
 equivalence proofs in lanes side by side, and keeps each step's log in
-build/ci. On commit f295815 `.ci/run` passed in 15 minutes 28 seconds with
+build/ci. On commit 178afd2 `.ci/run` passed in 12 minutes 29 seconds with
 an empty home folder, bounded by the four tops' bench runs with coverage and
-mutants (724 to 909 seconds).
+mutants (562 to 734 seconds).
 
 `make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1,
 ECO 2 and ECO 3, builds release 2.0 from synthesis (`make cg-synth
