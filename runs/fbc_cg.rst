@@ -264,9 +264,9 @@ f295815 in 928 s, beside the mutant campaign's three jobs, and on commit
 levels through detailed routing, prove the last netlists and the
 partition's RTL against release 1.4, run ``--early`` on both placed levels,
 the floorplan check and the SRAM clock check's bad input, and the bench
-with coverage and mutants (734 s, the longest lane). A first run on
-0562346's successors failed the floorplan check, whose scan group trace did
-not pass through a functional gate (fixed in f295815).
+with coverage and mutants (734 s, the longest lane). A first run on commit
+ec73f32 failed the floorplan check, whose scan group trace did not pass
+through a functional gate, and was stopped; f295815 fixed the trace.
 
 9 Not done
 ==========
