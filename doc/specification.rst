@@ -302,7 +302,11 @@ stages with the rounding and saturation of section 4. A sample whose RX
 sample fell in a guard period (section 6.3) is muted: it leaves as zero with
 ``tx_valid`` high and ``tx_guard`` high, and it is also the reference that
 returns to the partition, so the delay line holds zeros for the muted time.
-``tx_dir`` gives the direction of the sample's slot.
+``tx_dir`` gives the direction of the sample's slot. The stage's registers
+and the TX registers load on every edge, so between strobes ``tx_i`` and
+``tx_q`` hold the last sample of each stream as long as GAINk and the guard
+level do not change, because each partition's error register loads only at a
+tick (section 5.4).
 
 From release 1.1 (ECO 1), stage 2 also reports each stream whose valid,
 unmuted sample it saturated, on the I or the Q part. The configuration master

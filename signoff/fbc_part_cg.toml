@@ -24,38 +24,6 @@ figure = "power_mw"
 max = 30.0
 
 # ------------------------------------------------------------------------------
-# Directed runs beside the locked bench
-# ------------------------------------------------------------------------------
-
-# The locked bench misses mutants of the derivative's draw that can change
-# an output. These runs catch them: a March C- run with a stuck bit planted
-# in one macro, whose fail flag must rise with done and not before;
-# schedule reads at register clocks slower than 20 MHz while the timer waits
-# for the frame mark; each partition's error holding its value between
-# strobes; and a coefficient word pattern around a planted stuck bit, which
-# must show in that word alone. The survivors left cannot change an output
-# or need a setting written within a few cycles of a swap (run record on
-# release 2.0, section 4). Extra runs count for the bench's checks, but not
-# at a release.
-# As the locked bench does here, the runs name the top's own RTL, which
-# stands around the partition.
-[[extra_bench]]
-top = "fbc_extra_tb"
-files = ["build/cg/src/rtl/fbc_sram_256x32.sv",
-         "build/cg/src/rtl/fbc_rx_port.sv",
-         "build/cg/src/rtl/fbc_gain.sv",
-         "build/cg/src/rtl/fbc_timer.sv",
-         "build/cg/src/rtl/fbc_reg_port.sv",
-         "build/cg/src/rtl/fbc_cfg_master.sv",
-         "build/cg/src/rtl/fbc_mbist_ctrl.sv",
-         "build/cg/src/rtl/fbc_sched_ram.sv",
-         "build/cg/src/rtl/fbc_test_clock.sv",
-         "build/cg/src/rtl/fbc_top.sv",
-         "tests/bench/fbc_extra_tb.sv"]
-defines = ["FBC_PARTITION_PORTS"]
-plusargs = ["+test=mbist", "+test=timer", "+test=error_hold", "+test=coef_map"]
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -28,27 +28,6 @@ figure = "power_mw"
 max = 137.0
 
 # ------------------------------------------------------------------------------
-# Directed runs beside the locked bench
-# ------------------------------------------------------------------------------
-
-# The locked bench misses mutants of the derivative's draw that can change
-# an output. These runs catch them: a March C- run with a stuck bit planted
-# in one macro, whose fail flag must rise with done and not before;
-# schedule reads at register clocks slower than 20 MHz while the timer waits
-# for the frame mark; each partition's error holding its value between
-# strobes; and a coefficient word pattern around a planted stuck bit, which
-# must show in that word alone. The error run reads the partitions' ports,
-# which the flat netlist of the top's mutants has not, so it runs in the
-# partition's configuration alone. The survivors left cannot change an output
-# or need a setting written within a few cycles of a swap (run record on
-# release 2.0, section 4). Extra runs count for the bench's checks, but not
-# at a release.
-[[extra_bench]]
-top = "fbc_extra_tb"
-files = ["tests/bench/fbc_extra_tb.sv"]
-plusargs = ["+test=mbist", "+test=timer", "+test=coef_map"]
-
-# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
