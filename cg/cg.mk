@@ -502,14 +502,16 @@ cg-clock-gates: $(CG_PART_FLOW)/5_cts.odb $(CG_TOP_FLOW)/5_cts.odb $(CG_PART)/7_
 # functional gates. A mutant that the locked bench misses runs the same runs
 # again with every port compared with release 1.4's in every cycle, which the
 # bench cannot do between its strobes. Survivors of both are explained in
-# cg/gate_mutants.txt.
-CG_MUTANTS       := build/checks/gate_mutants
+# cg/gate_mutants.txt. GATE_MUTANTS picks mutants by number, in a folder of
+# their own, and skips the list's check for mutants left out.
+CG_MUTANTS       := build/checks/gate_mutants$(if $(GATE_MUTANTS),_picked)
 GATE_MUTANT_JOBS ?= 3
 
 cg-gate-mutants: $(CG_SRC)/stamp $(CG_REV3)/src/stamp
 	python3 checks/gate_mutants.py --design cg/design_top.json --rtl $(CG_SRC)/rtl --except fbc_test_clock.sv \
 	  --models "$(KIT_MODELS)" --golden $(CG_REV3)/src/rtl --compare tests/gate_mutants/fbc_lockstep.sv \
-	  --survivors cg/gate_mutants.txt --jobs $(GATE_MUTANT_JOBS) --out $(CG_MUTANTS)
+	  --survivors cg/gate_mutants.txt --jobs $(GATE_MUTANT_JOBS) --out $(CG_MUTANTS) \
+	  $(if $(GATE_MUTANTS),--mutants $(GATE_MUTANTS))
 
 # The campaign fails on an unlisted survivor and on a listed one that is caught.
 cg-gate-mutants-test:

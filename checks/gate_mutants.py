@@ -466,7 +466,7 @@ def build(design, rtl, out_rtl, models, build_dir, extra=()):
 
 
 def run_name(plusargs):
-    names = re.findall(r"\+(?:test|then)=(\S+)", plusargs)
+    names = re.findall(r"\+(?:test|then|next)=(\S+)", plusargs)
     return ",".join(names) if names else plusargs.strip().lstrip("+").replace(" ", ",")
 
 
