@@ -530,3 +530,5 @@ fbc_top-cg-picture: flow/fbc_top/gds_picture.py $(CG_TOP)/7_final.gds
 	$(PYTHON_EXE) $< $(CG_TOP)/7_final.gds $(CG_TOP)/pictures/fbc_top_gds.png 800
 
 .PHONY: fbc_top-cg-picture
+
+include cg/analysis.mk
