@@ -95,94 +95,255 @@ fails on any configuration's first run, which must run with ``--record``.
 
 The locked bench caught 24 of the 30 mutants that the derivative's RTL
 draws over all modules at the top (``make bench-fbc_top_cg`` on e4a31bc),
-against 26 required. tests/bench/fbc_extra_tb.sv adds two directed runs,
-which both sign-off configurations list as extra benches. Its ``mbist``
-run plants a stuck bit in one macro, requires ``mbist_fail`` to rise with
-``mbist_done`` and not before, and returns to function with swaps. Its
-``timer`` run reads the schedule at register clocks of 50 to 72 ns while the
-timer waits for the frame mark. They catch survivors 7 (``mbist_fail``
-update) and 8 (``entry_valid`` stuck at 0). Each passes on release 1.4's RTL
-too. The other four cannot change an output:
+against 26 required, and 24 of 30 with 13 of 20 in control logic at the
+partition (run 108). Runs 109 to 112 added a development bench
+(tests/bench/fbc_extra_tb.sv, listed as an extra bench), which extra benches
+count for but a release does not.
+
+Release 2.0's bench patch (cg/bench.patch) therefore adds four runs to
+fbc_tb itself. The bench holds at most twelve runs, so each follows a
+passing run of the locked bench in the same simulation, from a fresh
+power-up (``+next=NAME``). No run, check, tolerance, watchdog, case or
+expected value of the locked bench changes. The following table gives the
+runs and the mutants that only they catch.
+
+=========== ========== ============================================ ================
+Run         Follows    Mutant caught                                Specification
+=========== ========== ============================================ ================
+swap_wait   beam       partition 1: a load that waits for a         5.6
+                       write-back never starts its preload; gate
+                       mutant u_cg_waiting held shut
+error_hold  mirror     partition 11: the error register's gate      5.4, 6.2
+                       held open
+timer_reads capture    top 8: ``entry_valid`` stuck at 0 on the     6.3
+                       fetch path
+bist_load   saturation partition 102: load strobes not ignored in   5.6, 5.8
+                       memory BIST
+=========== ========== ============================================ ================
+
+swap_wait writes SLOT_LEN 64 samples longer in each of 16 slots, aimed so
+that the write lands between the slot's switch strobe and its last sample.
+The preload point then falls within the write-back and the timer sends the
+load again. A write took 12 to 18 core cycles to reach the timer in the
+simulator, so the writes start 14 cycles ahead of the switch sample's take
+and can land at most one cycle before the last sample, where the timer
+model would part from the design. In the RTL simulation of the bench's run
+(behind beam, which fixes the timing) 10 of the 16 writes landed inside the
+window and the other 6 before the switch, which then moves instead. error_hold checks that ``tx_i`` and ``tx_q`` hold between
+strobes with the timer off, which the specification now states (section
+6.2). The first error run read the partitions' ports through the hierarchy.
+
+The check of the bench alone, ``signoff run --only
+design,bench,gatesim,coverage,mutants`` with its own output folder on the
+sources of commit 98040d3 (four threads each), gave the following results.
+
+============= ============= ============= ================ ============ ===============
+Configuration All mutants   Control logic Lines, branches  Bench time   Mutants' time
+============= ============= ============= ================ ============ ===============
+fbc_part_cg   26 of 30      14 of 20      99.14%, 98.65%   56 s         957 s
+fbc_top_cg    26 of 30      16 of 20      99.17%, 98.82%   49 s         867 s
+============= ============= ============= ================ ============ ===============
+
+Every run passed on the RTL and on the synthesized and final netlists
+(gatesim, 24 of 24 items at each level). The sign-off command notes that
+the runs take over 40 s together (56 s and 49 s, against 44 s and 58 s in
+runs 112 and 111). Each run stays far under the bench's 40 s limit a run.
+
+The development bench also held two runs that planted a stuck bit in the
+kit's behavioural SRAM through a bind: ``mbist`` (the fail flag must rise
+with done) and ``coef_map`` (a word pattern around the bit). The sign-off
+command's design check fails a bench that reaches inside the design (its
+first try reported 13 places at the partition and the bind at the top), so
+these runs were not moved into fbc_tb, and the extra bench was removed.
+Their mutants stay survivors. Partition 13 (bit 0 of the downlink macro's
+address inverted at the macro) only permutes words that the function reads
+and writes alike. Partition 97 (the BIST write enable inverted) and top 7
+(the drain condition of ``mbist_fail`` inverted) change nothing while the
+macro has no fault. Top 30 (partition 3's BIST write enable stuck at 1)
+survived the development bench too.
+
+The other survivors are the following. Top 1 and 9 are explained in the
+table below. Partition 7 is the ``tdd_load`` input register without reset,
+which loads the port on every edge and so holds its value from the first
+edge. Partition 17 (``issue_tap[0]`` stuck at 0 in the last-tap compare)
+lets a preload issue past its last tap, but preload_done ends it three
+cycles later, before those words return, and no swap or window access can
+take the macro while the preload is active. Partition 23 (``held_age[3]``
+stuck at 0) changes SWAP_CYCLES only for a switch held 8 cycles or more.
+The timer sends a switch at least 12 samples after a load, so that needs a
+switch aimed a few samples after a load that waits for a write-back, which
+takes two timed SLOT_LEN writes in one slot. No run makes it, so it stays a
+survivor that a port could show.
 
 ======== =================================== ======================================
 Survivor Change                              Why no output can change
 ======== =================================== ======================================
-0        ``wb_started`` set in BIST          It is read only with ``wb_phase``,
-                                             which BIST clears and only a flip sets,
-                                             and the flip clears ``wb_started``.
 1        reference write in every            It writes the next reference, not yet
          cycle without a tick                written, at its own address, which
                                              reads as not written until then.
 9        tap compare bit 1 in bank 0,        Slot 3 serves odd samples and the tap
          tap 0                               is the sample count modulo 6, so slot 3
                                              never updates tap 2.
-18       ``pending_wdata`` not reset         Every access start loads it before the
-                                             SRAM write or the timer reads it.
 ======== =================================== ======================================
-
-Run 108 showed the same at the partition: 24 of 30, with survivors 11 (the
-error registers' gate held open) and 13 (an address bit of the downlink
-coefficient SRAM inverted). Two more runs catch them: ``error_hold``
-requires each partition's error to hold between strobes (interface
-specification, section 5) and reads the partitions' ports through the
-hierarchy, and ``coef_map`` writes a word pattern around a planted stuck
-bit, which must show in that word alone. The other survivors cannot change
-an output, or need a setting written within a few cycles of a swap, which
-the timer's clamps prevent. With these runs the partition caught 26 of 30
-and 14 of 20 in control logic (run 109), and the top 27 and 16 (run 111).
-The error run reads scopes that the top's flat mutated netlist has not, so
-it is compiled only in the partition's configuration (run 110 failed
-there). Extra benches do not count at a release, so ``--release`` will
-judge the mutants by the locked bench alone, which catches 24 (partition)
-and 25 (top) of these draws.
 
 5 Clock gate mutants
 ====================
 
 ``make cg-gate-mutants`` (checks/gate_mutants.py) holds each functional
 gate's enable at 1, its enable at 0 and its test enable at 1, one gate and
-one kind at a time, and runs the locked bench's runs in order until one
-fails. A gate in a partition changes in all four partitions, since they are
-one design. A mutant that the bench misses runs the same runs again with
-every port of the design compared with release 1.4's RTL in every cycle
+one kind at a time, and runs the bench's runs in order until one fails. A
+gate in a partition changes in all four partitions, since they are one
+design. A mutant that the bench misses runs the same runs again with every
+port of the design compared with release 1.4's RTL in every cycle
 (tests/gate_mutants/fbc_lockstep.sv). The following table gives the pass on
-the sources of commit 0562346, 109 gates and 327 mutants, three at a time in
-82 minutes.
+the sources of commit 95392a9, with the derivative's bench (section 4): 109
+gates and 327 mutants, three at a time, in 92 minutes beside the release
+run.
 
 ============== ======= ============ ============== ======== ======
 Kind           Mutants Bench caught Ports compared Survived Listed
 ============== ======= ============ ============== ======== ======
-Enable at 1    109     62           1              46       45
-Enable at 0    109     106          2              1        0
-Test enable 1  109     62           1              46       45
+Enable at 1    109     63           0              46       46
+Enable at 0    109     107          2              0        0
+Test enable 1  109     63           0              46       46
 ============== ======= ============ ============== ======== ======
 
-An enable held at 1, or a test enable, only makes a register load on more
-edges. Most gated registers then load a value that nothing reads before
-their next real load, or the same value again, so no port changes.
-cg/gate_mutants.txt gives that reason for each of the 90 listed survivors,
-for example that the configuration master's read data is read only in the
-cycle after the partition's acknowledge. The compared ports caught the
-canceller's error gate held open (the error changes between strobes) and
-the swap control's held age and swap age gates held shut (SWAP_CYCLES reads
-wrong). Without a mutant the derivative's ports equal release 1.4's in every
-cycle of all 12 runs outside scan test and core reset, which adds to the
-bench's account of the top's RTL comparison. The reasons of the list come
-from reading the RTL and from the compared runs, not from a proof.
+Every mutant is caught or listed, and the campaign passes. An enable held
+at 1, or a test enable, only makes a register load on more edges. Most
+gated registers then load a value that nothing reads before their next real
+load, or the same value again, so no port changes. cg/gate_mutants.txt gives
+that reason for each of the 92 listed survivors, for example that the
+configuration master's read data is read only in the cycle after the
+partition's acknowledge. The compared ports caught the swap control's held
+age and swap age gates held shut (SWAP_CYCLES reads wrong). Without a mutant
+the derivative's ports equal release 1.4's in every cycle of all 12 runs
+outside scan test and core reset, which adds to the bench's account of the
+top's RTL comparison. The reasons of the list come from reading the RTL and
+from the compared runs, not from a proof.
 
-Three survivors are not listed, because each can change an output in a
-case that no run reaches. With the swap control's waiting load held shut, a
-load strobe during a write-back later preloads the power-up set; the timer
-does this only if a setting is written just after a swap. With the timer's
-fetch address gate held open (as enable or as test enable), a fetch that
-waits during memory BIST takes the newer address and skips the refetch,
-which can move a schedule access or a preload by a cycle just after BIST.
-Each needs a new directed run. The campaign therefore fails, and stands as
-a listed miss in signoff/pending (cg-gate-mutants). Its bad input, a reduced design with one
-survivor left off the list and one caught mutant on it, fails it as it must
-(``make cg-gate-mutants-test``).
+The first pass, on the sources of commit 0562346 with the locked bench
+alone, left three survivors unlisted. Two are now caught or listed:
 
-6 Figures
+- The swap control's waiting load held shut (mutant 254) made a load strobe
+  during a write-back later preload a stale set. The bench's swap_wait run
+  now catches it, and the canceller's error gate held open is caught by
+  error_hold instead of by the compared ports.
+- The timer's fetch address gate held open, as enable or as test enable
+  (mutants 319 and 321), loads ``fetch_addr`` while a request waits.
+  ``fetch_addr`` is read only in a grant cycle, and outside memory BIST a
+  request is granted in the cycle after ``fetch_addr`` was loaded for it, so
+  only a request that waits through BIST can meet a newer ``wanted_addr``.
+  The two designs then hold different entries for a few cycles after BIST,
+  read from a schedule macro that BIST leaves to be written again
+  (specification, section 5.8), so only a value that the specification does
+  not define can change. Both are listed with this argument. It comes from
+  reading the RTL and is not a proof.
+
+The campaign's bad input, a reduced design with one survivor left off the
+list and one caught mutant on it, fails it as it must (``make
+cg-gate-mutants-test``).
+
+6 Overflow and gates at placement
+================================
+
+The partition's global routing ends with 8 tracks of overflow on 7 gcell
+edges in release 2.0, where release 1.4's ended with none, and detailed
+routing clears it with no violation. ``make cg-overflow`` routes the post-CTS
+database again with the settings of flow/common/route.tcl and four threads
+(cg/analysis/overflow_edges.tcl) and gave the same 8 tracks on 7 edges and a
+congestion report equal to the flow's byte for byte. The router gives the
+layer of each edge only in its totals: Metal2 carries 7 tracks of vertical
+overflow and Metal3 one of horizontal overflow. The following table gives
+the edges, with densities in 20 um windows around each (release 1.4's
+partition at the same place in brackets). Across the die the median window
+density is 0.655 and the 90th percentile 0.763.
+
+==== ==================== ============ ================== ========== ==============
+Edge Edge line (um)       Layer        Capacity, usage    Strap      Density
+==== ==================== ============ ================== ========== ==============
+E1   x 446.4, y 468-475   Metal3       22, 17 (1 over)    no         0.60 (0.64)
+E2   y 424.8, x 432-439   Metal2       12, 14 (2 over)    yes        0.69 (0.78)
+E3   y 403.2, x 396-403   Metal2       16, 17 (1 over)    beside     0.44 (0.77)
+E4   y 468.0, x 439-446   Metal2       18, 18 (1 over)    no         0.60 (0.57)
+E5   y 468.0, x 468-475   Metal2       12, 13 (1 over)    yes        0.58 (0.57)
+E6   y 475.2, x 454-461   Metal2       18, 19 (1 over)    no         0.57 (0.77)
+E7   y 475.2, x 468-475   Metal2       12, 13 (1 over)    yes        0.53 (0.61)
+==== ==================== ============ ================== ========== ==============
+
+All seven lie in an 80 um spot near the die's centre, where the placer put
+the coefficient banks' read multiplexers beside the swap control's select
+logic. Their pin density is 0.14 to 0.26 pins/um2 around the edges,
+against a die median of 0.133. In release 1.4 the banks sat in the east,
+and the same spot held FIR logic with 0.06 to 0.13 pins/um2 at six of the
+seven edges. Most nets crossing the edges are repair buffer nets of six to
+eight pins. Three edges lie under TopMetal1 supply straps, whose via stacks
+cut the vertical capacity from 18 to 12 tracks. E2 also carries the clock
+net that feeds both coefficient SRAMs' tap buffers, whose non-default rule
+counts three tracks, and those two extra tracks are exactly its overflow.
+No SRAM, halo, clock gate or blockage lies within 40 um of an edge, and the
+windows' cell density (0.44 to 0.69) is close to the die's median, so it is
+not crowding of cells. Release 1.4 used more Metal2 in all (41,212 tracks against
+37,088); release 2.0's residue only lands where straps cut the capacity.
+Picture: doc/pictures/fbc_part_cg_metal2_demand.png.
+
+Each change below was tried on a scratch copy and judged at global route.
+
+=========================================================== ============ ============== ====================
+Change                                                      Overflow     Wire length    Setup at global route
+=========================================================== ============ ============== ====================
+none                                                        8 on 7       1,989,545 um   +0.62 ns
+Metal2 adjustment 0.55 instead of 0.6 (45% counted)         0            1,989,855 um   +0.63 ns
+region adjustment 0.5 on Metal2 over the spot               27 on 21     1,992,656 um   +0.62 ns
+Metal2 obstruction over the spot                            4 on 4       1,985,895 um   +0.60 ns
+two sites of padding on the spot's 406 cells, legalized     3 on 3       1,989,401 um   +0.63 ns
+placed again with padding on the swap control               8 on 6       2,016,656 um   +0.94 ns
+placed again under a 50% placement blockage over the spot   7 on 7       2,014,184 um   +0.84 ns
+=========================================================== ============ ============== ====================
+
+No placement or blockage change removes it. Each moves the spot elsewhere
+(the delay SRAM's corner for the two placed again) or makes it worse.
+Counting Metal2 at 45% removes it, for 0.02% more wire, but its cost in
+detailed routing time was not measured. The layout was not changed for the
+release: a change would need its own development sign-off, the detailed
+router already clears the 8 tracks with no violation, and the router
+reports free tracks on every one of the 7 edges. It stays open with its
+figure.
+
+The clock gates sit far from their flops at placement, because the placer
+does not weigh clock nets, and the tree builder then moves every gate to the
+centre of its flops (all 69 in the partition, up to 599 um, and all 40 at
+the top). ``make cg-gate-stages`` times each gate's enable at the three
+stages, slow corner, as ``make cg-clock-gates`` does (ideal clocks at
+placement). The following table gives the results.
+
+========== ======== ============================ ==================== ===================
+Level      Stage    Distance max, median (um)    Enable setup worst,  Enable hold worst
+                                                 median (ns)          (ns)
+========== ======== ============================ ==================== ===================
+partition  placed   587.8, 94.0                  +3.307, +5.061       +0.397
+partition  tree     67.9, 11.2                   +2.518, +4.107       +0.858
+partition  final    67.9, 11.2                   +2.492, +4.251       +0.879
+top        placed   673.5, 84.3                  +2.444, +5.315       +0.489
+top        tree     21.9, 8.3                    +2.321, +4.412       +0.971
+top        final    21.9, 8.3                    +2.092, +4.290       +0.976
+========== ======== ============================ ==================== ===================
+
+From placement to the final layout the median enable slack falls by 0.809
+ns in the partition and 1.016 ns at the top. Most of it is the tree: the
+flops that launch an enable sit deeper in it than the gate (median latency
++1.376 ns against +0.818 ns for the gate in the partition, +2.560 against
++1.905 at the top). The enable wire grows too, because the tree moves the
+gate away from its enable logic: by a median 0.32 ns (partition) and
+0.71 ns (top) for gates moved over 100 um. A trial that put each partition
+gate at its flops' centre before the tree (cg/analysis/gate_pull.tcl) made
+the enable wires 3.3 times as long at placement and the worst enable slack
++3.047 ns, and after the tree +2.389 ns against +2.518, with 0.12 ns more
+tree latency and the design's setup slack down from +0.65 to +0.60 ns. The
+placed figure only becomes more realistic, the tree already does the move,
+and the enables keep over 2 ns at both levels, so such a step is not worth
+a later run.
+
+7 Figures
 =========
 
 The following table gives the main figures of release 2.0 beside release
@@ -224,7 +385,7 @@ die shrank by 2.9% (partition) and 2.6% (top), because the floorplan
 derives the outline from the synthesized area, which lost the hold
 multiplexers.
 
-7 Report excerpts
+8 Report excerpts
 =================
 
 The last lines of the two signed-off runs on the final configuration::
@@ -255,7 +416,7 @@ section 10); the own clock check over the flops alone gives 0.581 ns::
     0.30    1.47 latency
             1.17 skew
 
-8 Continuous integration
+9 Continuous integration
 ========================
 
 ``.ci/run`` passed in a clean copy with an empty home folder on commit
@@ -268,8 +429,8 @@ with coverage and mutants (734 s, the longest lane). A first run on commit
 ec73f32 failed the floorplan check, whose scan group trace did not pass
 through a functional gate, and was stopped; f295815 fixed the trace.
 
-9 Not done
-==========
+10 Not done
+===========
 
 The release run from clean checkouts was not made in this job. The top's
 RTL was not proved equal to release 1.4's (section 2 of the integration
