@@ -60,11 +60,18 @@ Run Configuration Commit     Result
                              passed, first run with ``--record``
 111 fbc_top_cg    222c20b    SIGNOFF PASS, 31 checks, 32 min
 112 fbc_part_cg   c30f818    SIGNOFF PASS, 30 checks, 32 min
+120 fbc_part_cg   95392a9    SIGNOFF PASS, 30 checks, 59 min (release run,
+                             ``make signoff``)
+121 fbc_top_cg    95392a9    SIGNOFF PASS, 31 checks, 28 min (release run)
+122 fbc_part_cg   95392a9    SIGNOFF PASS, 30 checks, 20 min, ``--release``
+123 fbc_top_cg    95392a9    SIGNOFF PASS, 31 checks, 14 min, ``--release``
 === ============= ========== ============================================
 
-Runs 108 to 112 judged the layouts of commit 0562346, which the later
+Runs 108 to 123 judged the layouts of commit 0562346, which the later
 commits did not change; they changed the directed runs and the
-configurations' lists of them. A whole run of the top before run 110,
+configurations' lists of them. Runs 120 to 123 belong to the release run
+(record on release 2.0), with the derivative's bench in place of the
+development bench. A whole run of the top before run 110,
 without DRC, LVS and the level check, passed the other 27 checks.
 
 3 Run 106: an array on two clocks
@@ -244,7 +251,7 @@ list and one caught mutant on it, fails it as it must (``make
 cg-gate-mutants-test``).
 
 6 Overflow and gates at placement
-================================
+=================================
 
 The partition's global routing ends with 8 tracks of overflow on 7 gcell
 edges in release 2.0, where release 1.4's ended with none, and detailed
@@ -432,6 +439,10 @@ through a functional gate, and was stopped; f295815 fixed the trace.
 10 Not done
 ===========
 
-The release run from clean checkouts was not made in this job. The top's
-RTL was not proved equal to release 1.4's (section 2 of the integration
-notes' open items), and the directed runs are not part of the locked bench.
+The release run from clean checkouts was made on commit 95392a9 and passed
+(record on release 2.0). The top's RTL was not proved equal to release
+1.4's (integration notes, section 12), so the bench stands for it. The two
+directed runs that planted a stuck bit in an SRAM model are not part of the
+bench, and their four mutants stay survivors (section 4). The layout change
+that would clear the partition's overflow at global route was not made, and
+its cost in detailed routing was not measured (section 6).

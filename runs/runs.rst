@@ -125,6 +125,17 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 110 2.0 top    6    sign-off   +1.379   0.0   +0.112 1        0     246,340
 111 2.0 top    6    sign-off   +1.379   0.0   +0.112 1        0     246,340
 112 2.0 part   6    sign-off   +0.649   0.0   +0.081 8        0     417,780
+113 fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+114 ECO 2 part 6    sign-off   +0.794   0.0   +0.085 n/a      0     434,166
+115 ECO 3 part 6    sign-off   +0.785   0.0   +0.085 n/a      0     434,166
+116 fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+117 ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
+118 ECO 2 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     251,668
+119 ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      0     251,668
+120 2.0 part   6    sign-off   +0.649   0.0   +0.081 8        0     417,780
+121 2.0 top    6    sign-off   +1.379   0.0   +0.112 1        0     246,340
+122 2.0 part   6    release    +0.649   0.0   +0.081 8        0     417,780
+123 2.0 top    6    release    +1.379   0.0   +0.112 1        0     246,340
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -499,4 +510,20 @@ commit and passed with 30 checks. The
 global routing of the flow left 8 tracks of overflow on 7 gcell edges in the
 partition and 1 at the top, and detailed routing ended with no violation at
 both levels.
+
+19 Release 2.0 release run
+==========================
+
+Runs 113 to 123 are the release run of commit 95392a9, which the record on
+release 2.0 gives in full. ``make signoff`` from a clean checkout rebuilt
+every level, each routed DEF equal to the earlier builds' byte for byte, and
+gave SIGNOFF PASS on all nine configurations: the partitions of releases
+1.0, ECO 2 and ECO 3 (runs 113 to 115), the tops of releases 1.0, ECO 1,
+ECO 2 and ECO 3 (runs 116 to 119), and the release 2.0 partition and top
+(runs 120 and 121), with every own check, final-netlist simulation, proof
+and ECO check passing. ``signoff run --release`` from a second clean
+checkout gave SIGNOFF PASS on the release 2.0 partition (run 122) and top
+(run 123). The release 2.0 runs judged the same layouts as runs 109, 111 and
+112 and gave the same figures; their bench now holds the four directed runs,
+and the mutants and coverage are the bench's alone.
 

@@ -12,7 +12,8 @@ and the staggered scan clocks.
 ![Merged top layout of release 2.0: four partitions and 13 SRAMs](doc/pictures/fbc_top_cg_gds.png)
 
 The merged GDS of the release 2.0 top, the clock-gated derivative, drawn by
-`make fbc_top-cg-picture` from the layouts of sign-off runs 109 and 111.
+`make fbc_top-cg-picture` from the released layouts (sign-off runs 120 and
+121, the same as those of runs 109 and 111).
 Each partition (blue logic) holds three 512x32 SRAMs (amber), and the spine
 holds the top's own logic (green) with the 256x32 schedule SRAM at its west
 end.
@@ -20,21 +21,22 @@ end.
 ## Targets and results
 
 The following table holds each target of the specification against the
-measured figures of release 1.4, the signed-off release, and of release
-2.0, its clock-gated derivative. Release 1.4's figures come from its release
-run: `make signoff`, the own checks, the final-netlist simulations and `make
-handoff` from a clean checkout of commit ac69eb1 (sign-off runs 92 to 98), and
-`signoff run --release` on all seven configurations from a second clean
-checkout (runs 99 to 105). Release 2.0's come from development runs on the
-layouts of commit 0562346 (sign-off runs 109 and 111, `make cg-own-checks`,
-`make cg-gate-sims` and the proofs); its release run has not been made.
+measured figures of release 2.0, the signed-off release, and of release 1.4
+before it. Release 2.0, the clock-gated derivative, is commit 95392a9. Its
+figures come from its release run: `make signoff`, the own checks, the
+final-netlist simulations, the proofs and `make handoff` from a clean
+checkout (sign-off runs 113 to 121, the derivative's being 120 and 121), and
+`signoff run --release` on both of its configurations from a second clean
+checkout (runs 122 and 123). Release 1.4's come from its own release run on
+commit ac69eb1 (runs 92 to 105); the release 2.0 run rebuilt and signed off
+its layouts again with the same figures (runs 113 to 119).
 
 | Target | Limit | Release 1.4 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks | runs 94, 101; runs 109, 112 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks, also with `--release` | SIGNOFF PASS, 31 checks | runs 98, 105; run 111 |
-| Sign-off, releases 1.0 to 1.3 | SIGNOFF PASS | SIGNOFF PASS on all five configurations, also with `--release` | unchanged | runs 92, 93, 95 to 97, 99, 100, 102 to 104 |
-| Power, functional (sign-off) | release 2.0: at most 30.0 mW a partition, 137.0 mW the chip | 33.335 mW, 152.187 mW | 25.673 mW, 116.764 mW | runs 94, 98; runs 109, 111 |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 31 checks, also with `--release` | SIGNOFF PASS, 30 checks, also with `--release` | runs 94, 101; runs 120, 122 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks, also with `--release` | SIGNOFF PASS, 31 checks, also with `--release` | runs 98, 105; runs 121, 123 |
+| Sign-off, releases 1.0 to 1.4 | SIGNOFF PASS | SIGNOFF PASS on all five configurations of 1.0 to 1.3, also with `--release` | all seven again, DEFs equal to their releases | runs 92, 93, 95 to 97, 99, 100, 102 to 104; 113 to 119 |
+| Power, functional (sign-off) | release 2.0: at most 30.0 mW a partition, 137.0 mW the chip | 33.335 mW, 152.187 mW | 25.673 mW, 116.764 mW | runs 94, 98; runs 120, 121 |
 | Setup, slow corner, every mode | WNS >= 0 | partition +0.785 ns, top +0.502 ns, flat +0.442 ns | +0.649 ns, +1.379 ns, flat +0.510 ns | sign-off, own flat timing |
 | Enable setup at the clock gates, slow | >= 0 | no gates | partition +2.492 ns, top +2.092 ns | `make cg-clock-gates` |
 | Hold, fast corner, every mode | WNS >= 0 | partition +0.085 ns, top +0.124 ns, flat +0.095 ns | +0.081 ns, +0.112 ns, flat +0.062 ns | sign-off, own flat timing |
@@ -58,7 +60,7 @@ layouts of commit 0562346 (sign-off runs 109 and 111, `make cg-own-checks`,
 | Scan, BIST and reset X simulations on the final netlists | pass | pass on all four tops | pass; chains of 963 and 963 flops at the top, 1,297 and 1,298 in each partition; 321 clock gates with no unknown enable or gated clock | `make cg-gate-sims`, `make cg-gate-sims-test` |
 | SRAM clocks on ungated branches | every SRAM clock pin | not applicable | 8 of 8 pins, after the tree and final | `make cg-sram-clock-check` |
 | Hand-off views read back | pass | pass, 180 arcs within 4.33 ps | pass, 180 arcs within 3.47 ps | `make handoff` |
-| Coverage, mutants | 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control | 98.85%, 98.68%, mutants 26 of 30 and 16 of 20 | top 99.0%, 98.6%; mutants 27 of 30 and 16 of 20 (top), 26 and 14 (partition), with the directed runs of tests/bench | runs 98; 109, 111 |
+| Coverage, mutants | 90% of lines and branches, mutants 26 of 30 and 14 of 20 in control | 98.85%, 98.68%, mutants 26 of 30 and 16 of 20 | by the bench alone: top 99.17%, 98.82%, mutants 26 of 30 and 16 of 20; partition 99.14%, 98.65%, 26 and 14 | runs 98; 120 to 123 |
 | Equivalence | final netlists proved equal to the RTL | proved | both levels proved; partition RTL equal to release 1.4's register by register, the top's by the bench alone | `make equiv-fbc_part_cg equiv-fbc_top_cg equiv-cg-rtl` |
 
 At synthesis of release 1.1 (TAPS = 6) a partition held 25,722 cells and the
@@ -68,7 +70,9 @@ against the planned 28,000 and 16,000. No function was added or cut for size.
 ## State
 
 A layout is signed off only when the sign-off command gives SIGNOFF PASS on
-it. Release 1.4 (commit ac69eb1) is signed off. It adds ECO 3, the
+it. Release 2.0 (commit 95392a9) is the signed-off release, and the
+paragraphs below after the ECO 3 table describe it. Release 1.4 (commit
+ac69eb1), signed off before it, adds ECO 3, the
 partition's STATUS.ERR_SAT flag and ID.REVISION 2, made by rewiring 15 spare
 cells of the partition and 5 of the top with no cell added, removed, moved or
 resized (run record on ECO 3, runs/fbc_eco3.rst). In its release run all
@@ -102,18 +106,29 @@ and register enable, with the changes that the figures support (section
 
 Release 2.0 is release 1.4's function with functional clock gates, 69 in
 each partition and 40 at the top, built again at both levels from synthesis
-(specification, section 15; run record on release 2.0, runs/fbc_cg.rst).
-Both of its configurations gave SIGNOFF PASS in development, the partition
-in run 109 and the top in run 111, with every own check passing, the final
-netlists proved equal to its RTL, and the partition's RTL proved equal to
-release 1.4's register by register. It draws 25.673 mW a partition and
-116.764 mW for the chip, 23% under release 1.4 and under its goals of 30.0
-and 137.0 mW (integration notes, section 6.6). Its release run from clean
-checkouts has not been made, so release 1.4 stays the signed-off release.
-The locked bench alone catches 24 of the partition's and 25 of the top's 30
-drawn mutants, under the 26 that `--release` requires; the directed runs of
-tests/bench/fbc_extra_tb.sv, which bring them to 26 and 27, count in
-development runs only.
+(specification, section 15; run record on release 2.0, runs/fbc_cg.rst). Its
+release run started 46 minutes into its session on two clean checkouts of
+commit 95392a9 (record on release 2.0, runs/release_2_0.rst). `make
+signoff` gave SIGNOFF PASS on all nine configurations (runs 113 to 121),
+with every own check, final-netlist simulation, proof and ECO check of every
+release passing, and `signoff run --release` gave SIGNOFF PASS on the
+derivative's partition and top (runs 122 and 123). Every routed DEF of
+releases 1.0 to 1.4 came out byte-equal to its release, and the derivative's
+DEFs and GDS files equal in both checkouts and in the development build.
+The same build caught every bad input of the own checks and tests, and `make
+handoff` read its sets back within 3.47 ps. The run took 130 minutes at a
+peak of 28.3 GB of 47.
+
+Release 2.0 draws 25.673 mW a partition and 116.764 mW for the chip, 23%
+under release 1.4 and under its goals of 30.0 and 137.0 mW (integration
+notes, section 6.6). Its bench is the locked bench with four runs more
+(swap_wait, error_hold, timer_reads and bist_load), each following a passing
+run, and by itself catches 26 of 30 drawn mutants and 14 of 20 (partition)
+or 16 of 20 (top) in control logic, with 99.1% of lines and 98.7% of
+branches or more. All 327 clock gate mutants are caught (235) or listed with
+their reason (92, cg/gate_mutants.txt; `make cg-gate-mutants`, 92 minutes).
+The partition's global routing leaves 8 tracks of overflow on 7 gcell edges,
+which detailed routing clears (run record on release 2.0, section 6).
 
 The following items stay open (integration notes, section 12):
 
@@ -126,7 +141,7 @@ The following items stay open (integration notes, section 12):
 - ECO 1 added three leaf buffers to the clock tree, and the top's RX port pocket has 185 um of spare reach instead of 165 um.
 - ECO 3's findings: no clock leaf room for spare flops, a mask set of nine layers because the router rebuilds whole nets, one a21oi 2.8 um beyond its reach, the partition's cover by type, the top page net's nor4_1 at a 1.91 ns slew, and 3 ps of skew left (run record on ECO 3, section 9).
 - Sign-off's and the router's timers read the flops' clock pin tables differently (5.25 mW a partition), and sign-off weighs the SRAM's access energies by independent pin duties (about 1.1 mW under for the delay SRAM).
-- Release 2.0: its release run; the clock gate mutant campaign, in which 3 of the 93 mutants that change no port are not yet listed with their reason (signoff/pending); the locked bench's mutant score on its draw; the top's RTL, which is not proved equal to release 1.4's (its load enables change register values between loads), so the bench stands for it. Release 2.0 closes ECO 3's leaf room, skew and page net findings in its own layouts.
+- Release 2.0: the top's RTL is not proved equal to release 1.4's (its load enables change register values between loads), so the bench stands for it; four drawn mutants change an output only with a faulty SRAM, which the bench may not plant, and one (a switch held 8 cycles or more) no run reaches; the partition's overflow at global route (8 tracks on 7 edges, cleared by detailed routing) was not removed. Release 2.0 closes ECO 3's leaf room, skew and page net findings in its own layouts.
 
 ## Building
 
@@ -158,7 +173,10 @@ power-activity` and `make power-gating` split sign-off's power of the
 release by group and unit, count the register loads and SRAM accesses of the
 workload run and estimate clock gating from both, and `make
 cg-clock-gates` lists release 2.0's gates with their flops, placement and
-enable slack.
+enable slack. `make cg-gate-mutants` holds each of release 2.0's gates open
+or shut against the bench, `make cg-gate-stages` times the gates' enables
+from placement to the final layout, and `make cg-overflow` routes the
+partition's post-CTS layout again to survey its overflow edges.
 
 The documents are in doc/: the specification, the interface specification,
 the design review and the integration notes, which give the power breakdown
