@@ -434,7 +434,9 @@ partition's RTL against release 1.4, run ``--early`` on both placed levels,
 the floorplan check and the SRAM clock check's bad input, and the bench
 with coverage and mutants (734 s, the longest lane). A first run on commit
 ec73f32 failed the floorplan check, whose scan group trace did not pass
-through a functional gate, and was stopped; f295815 fixed the trace.
+through a functional gate, and was stopped; f295815 fixed the trace. With
+the derivative's bench, ``.ci/run`` passed on commit 2364f4b in 732 s, the
+bench lane of the release 2.0 top taking 720 s.
 
 10 Not done
 ===========

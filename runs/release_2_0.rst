@@ -233,6 +233,12 @@ floorplan-check-test`` a flipped partition, and within ``make signoff`` the
 X check's unknown enable and the gate mutant campaign's unlisted survivor
 were caught.
 
+CI (``.ci/run``) then ran on commit 2364f4b, which adds only the records
+to the release commit and changes no input of the layouts, in a clean copy
+with an empty home folder on the idle machine, and passed in 12 minutes 12
+seconds; the release 2.0 top's bench run with coverage and mutants, 720
+seconds, was its longest step.
+
 6 Not run, failed or cut
 ========================
 

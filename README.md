@@ -86,7 +86,7 @@ releases 1.0 to 1.3 came out byte-equal to its release. The record on
 release 1.4 (runs/release_1_4.rst) gives the reports' lines. The spare cover
 by type that ECO 3 leaves in the partition stands in signoff/pending as a
 listed miss, and CI passed on commit 50994ae in 8 minutes 47 seconds
-(release 1.4) and on commit 178afd2 in 12 minutes 29 seconds (with release
+(release 1.4) and on commit 2364f4b in 12 minutes 12 seconds (release
 2.0).
 
 The following table gives the main figures of ECO 3 from the release run.
@@ -154,9 +154,10 @@ runs each step.
 both levels, the three ECOs and release 2.0 (through detailed routing at
 both levels), the layout checks, `--early` on the placed levels and the
 equivalence proofs in lanes side by side, and keeps each step's log in
-build/ci. On commit 178afd2 `.ci/run` passed in 12 minutes 29 seconds with
-an empty home folder, bounded by the four tops' bench runs with coverage and
-mutants (562 to 734 seconds).
+build/ci. On commit 2364f4b, the records of release 2.0's release run,
+`.ci/run` passed in 12 minutes 12 seconds with an empty home folder on the
+idle machine, bounded by the tops' bench runs with coverage and mutants (548
+to 720 seconds, the release 2.0 bench with its four runs the longest).
 
 `make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1,
 ECO 2 and ECO 3, builds release 2.0 from synthesis (`make cg-synth
