@@ -14,7 +14,7 @@
 # byte-equal to release 1.4's.
 CG_DIR := build/cg
 CG_SRC := $(CG_DIR)/src
-CG_PATCHES := $(addprefix cg/,rtl.patch model.patch bench.patch)
+CG_PATCHES := $(addprefix cg/,rtl.patch model.patch bench.patch mend_assert.patch mend_rtl.patch)
 CG_CASES := $(shell find cg/cases -type f 2>/dev/null)
 
 CG_PART_FILES := $(patsubst rtl/%,$(CG_SRC)/rtl/%,$(PART_FILES))
@@ -45,6 +45,29 @@ $(CG_SRC)/stamp: $(ECO3_SRC)/stamp $(CG_PATCHES) $(CG_CASES)
 cg-sources: $(CG_SRC)/stamp
 
 .PHONY: cg-sources
+
+# ------------------------------------------------------------------------------
+# Runs of release 2.1 before and after its mends
+# ------------------------------------------------------------------------------
+
+# Release 2.1 mends release 2.0's timer, memory BIST controller and register
+# port (mend_rtl.patch). The sources before the mends keep the port's new
+# assertion and the new runs, and each new run must fail on them and pass on
+# the mended sources.
+CG_BEFORE := $(CG_DIR)/before_mends
+CG_MEND_RUNS := tdd:slot_index cadence:frame_entry mbist:bist_start resets:reset_read
+
+$(CG_BEFORE)/stamp: $(CG_SRC)/stamp
+	rm -rf $(CG_BEFORE)
+	cp -r $(CG_SRC) $(CG_BEFORE)
+	patch --no-backup-if-mismatch -s -R -p1 -d $(CG_BEFORE) < cg/mend_rtl.patch
+	touch $@
+
+cg-mend-tests: private THREADS = 2
+cg-mend-tests: $(CG_BEFORE)/stamp cg/mend_tests.sh
+	sh cg/mend_tests.sh $(CG_BEFORE) $(CG_SRC) $(CG_DIR)/mend_tests $(CG_MEND_RUNS)
+
+.PHONY: cg-mend-tests
 
 # ------------------------------------------------------------------------------
 # Synthesis

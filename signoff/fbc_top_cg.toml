@@ -161,6 +161,11 @@ from = ["u_reg_port.ack_level"]
 reason = "acknowledge level of the core side, taken back to the register clock by a two-stage synchronizer that resets to busy"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.reg_tick"]
+reason = "register clock toggle, taken into the core by a two-stage synchronizer, by which the core side counts register clock edges after a core reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.command_we", "u_reg_port.command_addr", "u_reg_port.command_wdata"]
 reason = "command registers, held for the whole access and taken into the core only while the synchronized request level is high"
@@ -168,7 +173,7 @@ reason = "command registers, held for the whole access and taken into the core o
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.core_rdata"]
-reason = "read data, held while the acknowledge level is high and taken on the register clock only once the synchronized acknowledge is seen"
+reason = "read data, held while the acknowledge level is high and taken on the register clock only once the synchronized acknowledge is seen; after a core reset it is not loaded until the core side has seen two register clock edges, by which time an acknowledge that the register side sampled before the reset has been taken"
 
 [[crossing]]
 scheme = "synchroniser"
