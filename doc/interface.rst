@@ -41,7 +41,7 @@ Port            Dir   Width   Description
 The RX ports are on the west edge and are sampled on ``core_clk``. Stream k
 uses bits 12k+11 to 12k. A sample is one valid cycle. A valid in the cycle
 that follows an accepted valid of the same stream is dropped and sets
-``STATUS.RX_OVERRUN[k]``.
+``STATUS.RX_OVERRUN[k]``. A dropped valid carries no frame mark.
 
 =============== ===== ======= ===============================================
 Port            Dir   Width   Description
@@ -67,7 +67,7 @@ Port            Dir   Width   Description
 ``tx_q``        out   48      Quadrature samples, signed
 ``tx_valid``    out   4       Sample strobe of each stream
 ``tx_dir``      out   1       Direction of the slot of the sample
-                              (0 downlink, 1 uplink)
+                              (0 downlink, 1 uplink), and 0 outside a slot
 ``tx_guard``    out   1       The sample lies in a guard period and is muted
 =============== ===== ======= ===============================================
 
@@ -92,6 +92,12 @@ Port            Dir   Width   Description
 ``reg_rdata``   out   32      Read data, valid while ``reg_ack`` is high
 =============== ===== ======= ===============================================
 
+In normal operation ``reg_ack`` rises within 6 register cycles and 50 cycles
+of the rise of ``reg_req`` (700 ns at 20 and 125 MHz), the 40 cycles of a
+partition's configuration slave (section 3) included. If ``core_rst_n`` is
+asserted during an access, ``reg_ack`` rises within 6 register cycles and 52
+cycles of its release (716 ns).
+
 2.5 Test and memory BIST
 ------------------------
 
@@ -104,12 +110,14 @@ partition p), and ``scan_out`` is numbered alike.
 Port             Dir   Width   Description
 ================ ===== ======= ==============================================
 ``test_mode``    in    1       Scan test
-``scan_en``      in    1       Shift (1) or capture (0), taken at phase 0
+``scan_en``      in    1       Shift (1) or capture (0), taken at the edge
+                               that ends phase 3
 ``scan_in``      in    10      Chain inputs
 ``scan_out``     out   10      Chain outputs
 ``test_phase0``  out   1       High in the cycle of stagger phase 0
 ``mbist_mode``   in    1       Memory BIST mode
-``mbist_start``  in    1       Starts the March test on its rising edge
+``mbist_start``  in    1       Starts the March test (specification,
+                               section 6.6)
 ``mbist_done``   out   1       The March test has ended
 ``mbist_fail``   out   1       Some macro failed
 ================ ===== ======= ==============================================
@@ -206,11 +214,15 @@ Address     Name          Type  Reset        Fields
 =========== ============= ===== ============ ================================
 
 TT in ID is the value of TAPS, and RR is the revision (sections 4.1 and 4.2).
-TIMER_RUN is set from the frame mark until TIMER_EN is cleared, and TIMER_STATE reads zero while the timer does not run. The timer uses SLOT_LEN, GUARD_LEN and
-LOAD_LEAD clamped to at least 512, 24 and 16, and a SCHED_LEN of 0 or above
-256 as 256. The registers read back as written. The MBIST fail flags are
-bit 3p for partition p's delay line, 3p+1 for its downlink macro, 3p+2 for
-its uplink macro and bit 12 for the schedule macro.
+TIMER_RUN is set from the frame mark until TIMER_EN is cleared, and
+TIMER_STATE reads zero while the timer does not run. TIMER_STATE moves to the
+next slot in the cycle after the slot's last sample is in the RX port
+register. The timer uses SLOT_LEN, GUARD_LEN and LOAD_LEAD clamped to at
+least 512, 24 and 16, and a SCHED_LEN of 0 or above 256 as 256. Write
+SLOT_LEN, GUARD_LEN and LOAD_LEAD only while CTRL.TIMER_EN is 0. The
+registers read back as written. The MBIST fail flags are bit 3p for
+partition p's delay line, 3p+1 for its downlink macro, 3p+2 for its uplink
+macro and bit 12 for the schedule macro.
 
 4.1 Changes of ECO 1 (release 1.1)
 ----------------------------------
@@ -258,7 +270,9 @@ Address     Name          Type  Reset        Fields
                                              [16] standby loaded,
                                              [17] standby direction,
                                              [29:24] standby beam,
-                                             [31] swap busy
+                                             [31] swap busy: a preload,
+                                             write-back or held strobe is
+                                             in progress
 0x004       SWAP_CYCLES   RO    0            [7:0] cycles of the last swap,
                                              saturating at 255
 0x005       INFO          RO    0x09TT       [7:0] TAPS, [15:8] least D

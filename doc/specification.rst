@@ -191,14 +191,14 @@ k = m mod TAPS if all of these hold:
 - the bank that estimate m used is the bank that the FIR started at this same
   tick reads.
 
-The product is pipelined over three cycles after the error register. The
-update is added to tap k of the bank that estimate m used at the tick of
-sample m+3, in the same clock edge at which that tick's FIR is about to read
-the bank. So estimate m contains every update from samples up to m-6 and
-none later, whatever the spacing of the samples. If the bank has been
-flipped out before that tick, the update is added as soon as it is ready.
-Updates made within three samples touch different taps, because TAPS is at
-least 4.
+MU_SHIFT is taken at the tick of sample m. The product is pipelined over
+three cycles after the error register. The update is added to tap k of the
+bank that estimate m used at the tick of sample m+3, in the same clock edge
+at which that tick's FIR is about to read the bank. So estimate m contains
+every update from samples up to m-6 and none later, whatever the spacing of
+the samples. If the bank has been flipped out before that tick, the update
+is added as soon as it is ready. Updates made within three samples touch
+different taps, because TAPS is at least 4.
 
 5.6 Coefficient banks and swap
 ------------------------------
@@ -235,9 +235,12 @@ are still cancelled with the old set, and their updates are dropped, so the
 set written back contains the updates of samples up to SLOT_LEN-4.
 
 A swap takes TAPS+6 cycles from the strobe to the last write-back write
-(12 at TAPS = 6) when the stream runs, because the write-back starts in the
-cycle after the last update has been added, against the limit of 32. With no
-traffic it takes TAPS+2 cycles, and one or two when nothing is written back.
+(12 at TAPS = 6) when an LMS update of the old bank is in flight at the
+strobe, because the write-back starts in the cycle after the last update has
+been added, against the limit of 32. With the stream running and no update
+in flight (ADAPT_EN 0, for example) it takes TAPS+3 cycles (9 at TAPS = 6).
+With no traffic it takes TAPS+2 cycles, and one or two when nothing is
+written back.
 Updates that a flip makes due together are added in the same cycle, since
 they touch different taps. A switch strobe during a
 preload or write-back is held until it has ended. A load strobe during a
@@ -270,9 +273,10 @@ its input register until the collar releases the functional port, at least
 taps (and LMS updates still pending are dropped), the
 LMS is frozen, reference writes are dropped, load and switch strobes are
 ignored, and SRAM window accesses read zero and drop writes. Both banks'
-loaded flags are cleared on entry. On exit the base of the delay line is set
-to the RX sample count (section 5.2). Memory BIST destroys the contents of
-every macro, so the schedule and the coefficient sets must be written again.
+loaded flags are cleared on entry. The banks keep their coefficients. On
+exit the base of the delay line is set to the RX sample count (section 5.2).
+Memory BIST destroys the contents of every macro, so the schedule and the
+coefficient sets must be written again.
 
 5.9 Reset
 ---------
@@ -322,22 +326,28 @@ The timer counts the samples of stream 0 at the RX port register. The four
 streams are expected to strobe together. With CTRL.TIMER_EN low the timer is
 idle and sends no strobe. After TIMER_EN is set the timer reads schedule
 entry 0 and waits for a sample with ``rx_frame`` high, which is sample 0 of
-slot 0. Later frame marks are ignored until the timer is enabled again.
+slot 0. Later frame marks are ignored until the timer is enabled again. A
+write of 1 while TIMER_EN is 1 changes nothing.
 
 Every slot has SLOT_LEN samples, numbered 0 to SLOT_LEN-1. At slot sample
-SLOT_LEN-LOAD_LEAD the timer reads the entry of the next slot
-((slot+1) mod SCHED_LEN). If its direction or beam differs from the current
-slot's, the timer sends ``tdd_load`` with the new direction and beam, and
-sends ``tdd_switch`` at slot sample SLOT_LEN-4. If the direction differs,
-samples 0 to GUARD_LEN-1 of the new slot are a guard period. A GUARD_LEN
-above SLOT_LEN guards the whole slot and no more. An entry with a
-beam of 48 or more also sets STATUS.BEAM_ERR. The timer sends it as any
-other, and the partitions ignore its load, so the switch finds no loaded
+SLOT_LEN-LOAD_LEAD the timer reads the entry of the next slot (slot+1, or 0
+where slot+1 is SCHED_LEN or more), and the next slot takes the index of
+that entry. If its direction or beam differs from the current slot's, the
+timer sends ``tdd_load`` with the new direction and beam, and sends
+``tdd_switch`` at slot sample SLOT_LEN-4. If the direction differs, samples
+0 to GUARD_LEN-1 of the new slot are a guard period. A GUARD_LEN above
+SLOT_LEN guards the whole slot and no more. An entry with a beam of 48 or
+more sets STATUS.BEAM_ERR whenever the timer reads it for the next slot or
+for slot 0, whether or not a load is sent. The timer sends such a load as
+any other, and the partitions ignore it, so the switch finds no loaded
 standby bank and the active set stays.
 
 The timer fetches the next slot's entry early and follows register writes to
-it, so the entry is used as it stands at the preload point. A SCHED_LEN write
-less than three cycles before a preload point takes effect one slot later.
+it, so the entry is used as it stands at the preload point. After a SCHED_LEN
+write the next slot's entry is fetched again, and it is ready five cycles
+after the register has taken the new length. A SCHED_LEN write less than
+five cycles before a preload point therefore takes effect one slot later. A
+write after a preload point acts from the next one.
 
 The first slot after the timer is enabled always loads, switches and
 guards: the load is sent at sample 0, the switch at sample 16 (so the set
@@ -349,6 +359,11 @@ enabled and still waits for the frame mark. Guarded samples are muted at the
 TX port and their LMS updates are dropped. TIMER_EN should be changed while
 the streams pause, since a sample that meets the change in flight is guarded
 or not as its cycle decides.
+
+A frame mark that reaches the RX port register in the first five cycles in
+which TIMER_EN is 1 comes before entry 0 has been read. It is ignored, and
+slot 0 starts at the next frame mark. These cycles end before the CTRL
+write's ``reg_ack`` rises (section 6.4).
 
 The timer works on the sample in the RX port register. The strobes, the
 direction, the beam and the guard level pass through the same number of
@@ -370,12 +385,22 @@ acknowledge level low, and raises its acknowledge level when done. The
 acknowledge level crosses back by a two-stage synchronizer whose stages reset
 to the busy value. The register side raises ``reg_ack`` when it sees the
 acknowledge, then waits for ``reg_req`` to fall, lowers its request level and
-waits for the acknowledge level to fall before it takes the next request.
+waits for the acknowledge level to fall before it takes the next request. A
+write takes effect before the core side raises its acknowledge level, and so
+more than two register cycles before ``reg_ack`` rises.
 
 A core reset alone clears the core side. A request level that is still high
 afterwards is performed again, so an access pending at a core reset
-completes after the release, against the reset state. A register reset alone
-clears the register side. An access already in the core still takes effect,
+completes after the release, against the reset state. An acknowledge that
+the register side's synchronizer took before the reset is still answered,
+with the read data taken up to two register clock edges later. After a core
+reset the core side therefore answers no access until it has seen at least
+two register clock edges after the release, at most 3 register cycles and 7
+cycles after it. An access that completes sooner takes effect unanswered and
+is performed again, so a write pending at a core reset takes effect without
+waiting for those edges. ``reg_rdata`` is then a whole word, either the value
+read before the reset or the one read again. A register reset alone clears
+the register side. An access already in the core still takes effect,
 its response is dropped, and the port takes no new request until it has seen
 the core side idle through its synchronizer.
 
@@ -391,17 +416,24 @@ configuration bus, and returns zero for unmapped reads.
 
 ``mbist_mode`` and ``mbist_start`` are synchronized on ``core_clk``. While
 ``mbist_mode`` is high the controller drives ``mbist_en`` to every collar,
-the schedule macro's included. On a rising edge of ``mbist_start``, at least
-8 cycles after ``mbist_en`` rose, it clears the fail flags and runs March C-
-on all 13 macros in parallel over addresses 0 to 511: up (w0); up (r0, w1);
+the schedule macro's included, and the collars are ready 8 cycles after
+``mbist_en`` rises. A start clears the fail flags and runs March C- on all 13
+macros in parallel over addresses 0 to 511: up (w0); up (r0, w1);
 up (r1, w0); down (r0, w1); down (r1, w0); up (r0). That is 5,120 access
 cycles. The schedule macro's collar masks its enables and compares for
 addresses 256 and above, because that macro decodes eight address bits. At
 the end ``mbist_done`` rises and ``mbist_fail`` gives the OR of the 13 fail
 flags. Both hold until the next start or reset. The flags stay readable in
-the MBIST register. A start that comes before the collars are ready is held
-until they are, and a fall of ``mbist_mode`` during the test aborts it and
-leaves ``mbist_done`` low.
+the MBIST register.
+
+Every ``mbist_start`` pulse that is still high when ``mbist_mode`` rises, or
+that rises later while ``mbist_mode`` is high, is held until the collars are
+ready. ``mbist_done`` then rises 5,139 cycles after the first ``core_clk``
+edge that samples ``mbist_start`` high, or 5,147 cycles after the first edge
+that samples ``mbist_mode`` high if that is later. A start 8 or more cycles
+after ``mbist_mode`` finds the collars ready and gives 5,139 cycles, and a
+start raised with ``mbist_mode`` gives 5,147. A fall of ``mbist_mode`` during
+the test aborts it and leaves ``mbist_done`` low.
 
 6.7 Test clock controller
 -------------------------
@@ -422,9 +454,9 @@ once a rotation, at the start of phase 0:
 
 A group's pulse is the clock edge at the end of its phase cycle.
 ``scan_en`` is registered on ``core_clk``, and the level taken at the edge
-that ends phase 3 decides the kind of the next rotation. At the start of each phase 0 the
-controller compares it with the pattern of the last rotation. If it differs,
-the rotation is idle, and the scan enable that drives every scan flop takes
+that ends phase 3 decides the kind of the next rotation. At the start of each
+phase 0 the controller compares it with the scan enable that drives the scan
+flops. If it differs, the rotation is idle, and the flops' scan enable takes
 the new value at the end of that idle phase 0. The flops therefore see it
 8 ns after the last pulse of the previous rotation and a whole 40 ns before
 the next pulse. The
@@ -483,7 +515,9 @@ lowering ``test_mode`` with ``core_rst_n`` and ``reg_rst_n`` both low, and
 hold each for its minimum length afterwards, because the chains leave
 unknown state in both clock domains. To run memory BIST, raise
 ``mbist_mode``, wait 8 cycles, pulse ``mbist_start`` for at least 3 cycles and
-wait for ``mbist_done``.
+wait for ``mbist_done``. Clear CTRL.TIMER_EN before raising ``mbist_mode``,
+because a running timer would load sets from the destroyed words after the
+exit.
 
 Every scan chain stays inside one stagger group, two chains a group, so no
 chain needs a lockup latch. The test clock controller's registers and the
