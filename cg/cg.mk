@@ -1,6 +1,6 @@
 # ==============================================================================
 # cg.mk
-# Release 2.0: sources of the clock-gated derivative
+# Releases 2.0 and 2.1: the clock-gated derivative
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -14,7 +14,7 @@
 # byte-equal to release 1.4's.
 CG_DIR := build/cg
 CG_SRC := $(CG_DIR)/src
-CG_PATCHES := $(addprefix cg/,rtl.patch model.patch bench.patch mend_assert.patch mend_rtl.patch)
+CG_PATCHES := $(addprefix cg/,rtl.patch model.patch bench.patch mend_assert.patch mend_rtl.patch mend_bench.patch)
 CG_CASES := $(shell find cg/cases -type f 2>/dev/null)
 
 CG_PART_FILES := $(patsubst rtl/%,$(CG_SRC)/rtl/%,$(PART_FILES))
@@ -55,7 +55,7 @@ cg-sources: $(CG_SRC)/stamp
 # assertion and the new runs, and each new run must fail on them and pass on
 # the mended sources.
 CG_BEFORE := $(CG_DIR)/before_mends
-CG_MEND_RUNS := tdd:slot_index cadence:frame_entry mbist:bist_start resets:reset_read
+CG_MEND_RUNS := tdd:slot_index cadence:frame_entry mbist:bist_start regs:reset_read
 
 $(CG_BEFORE)/stamp: $(CG_SRC)/stamp
 	rm -rf $(CG_BEFORE)
@@ -427,17 +427,17 @@ layout-check-cg: $(CG_PART_FLOW)/6_eco.odb $(CG_TOP_FLOW)/6_eco.odb
 .PHONY: early-fbc_part_cg early-fbc_top_cg floorplan-check-cg layout-check-cg
 
 # ------------------------------------------------------------------------------
-# Hand-off sets of release 2.0
+# Hand-off sets of release 2.1
 # ------------------------------------------------------------------------------
 
-# $(call cg_handoff,LEVEL,DIR,TITLE): one level's set from its release 2.0 folder
+# $(call cg_handoff,LEVEL,DIR,TITLE): one level's set from its derivative folder
 define cg_handoff
 handoff-$(1)_cg: $(2)/7_final.gds $(2)/7_final.v $(2)/views/$(1).lef \
                  $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib) \
                  $(foreach mode,$(VIEW_MODES),$(2)/views/$(1).$(mode).sdc)
 	rm -rf $(HANDOFF_DIR)/$(1)
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	{ echo "$(3) hand-off views, release 2.0"; \
+	{ echo "$(3) hand-off views, release 2.1"; \
 	  echo; \
 	  echo "Commit:  $$$$(git rev-parse --short HEAD)$$$$(git diff --quiet HEAD || echo ', with changes')"; \
 	  echo "Run:     $(HANDOFF_RUN), make handoff on $$$$(date -u '+%Y-%m-%d %H:%M UTC')"; \
@@ -522,17 +522,17 @@ cg-clock-gates: $(CG_PART_FLOW)/5_cts.odb $(CG_TOP_FLOW)/5_cts.odb $(CG_PART)/7_
 # Every functional gate with its enable held 1, its enable held 0 and its test
 # enable held 1, each against the bench's runs in order. The five stagger group
 # gates of the test clock controller are left out, because they are not
-# functional gates. A mutant that the locked bench misses runs the same runs
-# again with every port compared with release 1.4's in every cycle, which the
-# bench cannot do between its strobes. Survivors of both are explained in
+# functional gates. A mutant that the bench misses runs the same runs again
+# with every port compared in every cycle with those of the sources without
+# mutants, which the bench cannot do between its strobes. Survivors of both are explained in
 # cg/gate_mutants.txt. GATE_MUTANTS picks mutants by number, in a folder of
 # their own, and skips the list's check for mutants left out.
 CG_MUTANTS       := build/checks/gate_mutants$(if $(GATE_MUTANTS),_picked)
 GATE_MUTANT_JOBS ?= 3
 
-cg-gate-mutants: $(CG_SRC)/stamp $(CG_REV3)/src/stamp
+cg-gate-mutants: $(CG_SRC)/stamp
 	python3 checks/gate_mutants.py --design cg/design_top.json --rtl $(CG_SRC)/rtl --except fbc_test_clock.sv \
-	  --models "$(KIT_MODELS)" --golden $(CG_REV3)/src/rtl --compare tests/gate_mutants/fbc_lockstep.sv \
+	  --models "$(KIT_MODELS)" --golden $(CG_SRC)/rtl --compare tests/gate_mutants/fbc_lockstep.sv \
 	  --survivors cg/gate_mutants.txt --jobs $(GATE_MUTANT_JOBS) --out $(CG_MUTANTS) \
 	  $(if $(GATE_MUTANTS),--mutants $(GATE_MUTANTS))
 
@@ -546,7 +546,7 @@ cg-gate-mutants-test:
 # Picture
 # ------------------------------------------------------------------------------
 
-# The README's picture of release 2.0: the merged top, drawn as the earlier
+# The README's picture of release 2.1: the merged top, drawn as the earlier
 # releases' tops were
 fbc_top-cg-picture: flow/fbc_top/gds_picture.py $(CG_TOP)/7_final.gds
 	mkdir -p $(CG_TOP)/pictures

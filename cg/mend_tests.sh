@@ -7,7 +7,8 @@
 # Usage: cg/mend_tests.sh BEFORE_SRC AFTER_SRC OUT_DIR HOST:RUN...
 #
 # Each RUN follows its HOST run (+next). On the sources before the mends the
-# host must pass and the run must fail; on the mended sources both must pass.
+# host must hand on to the run and the run must fail; on the mended sources
+# both must pass.
 
 set -u
 
@@ -73,12 +74,13 @@ for pair in "$@"; do
     handed_on=$(grep -c "run $host passed, then run $run" "$log")
     passed=$(grep -c "^BENCH PASS" "$log")
     errors=$(grep -c "^ERROR" "$log")
+    errors_in_run=$(sed -n "/run $host passed, then run $run/,\$p" "$log" | grep -c "^ERROR")
     if [ "$handed_on" -ne 1 ]; then
       result="host did not pass"
       failures=$((failures + 1))
     elif [ $side = before ]; then
-      if [ $status -ne 0 ] && [ "$errors" -gt 0 ]; then
-        result="fails, $errors errors"
+      if [ $status -ne 0 ] && [ "$errors_in_run" -gt 0 ]; then
+        result="fails, $errors_in_run errors"
       else
         result="passes (unexpected)"
         failures=$((failures + 1))

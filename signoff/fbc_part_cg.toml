@@ -4,8 +4,9 @@
 # ==============================================================================
 
 include = "signoff/fbc_part.limits.toml"
-# The partition of release 2.0: release 1.4's function with functional
-# clock gates, built again from synthesis.
+# The partition of releases 2.0 and 2.1: release 1.4's function with
+# functional clock gates, built again from synthesis. Its bench holds the
+# top's RTL, so it changes with the top's mends of release 2.1.
 design  = "cg/design_part.json"
 
 [files]

@@ -4,8 +4,9 @@
 # ==============================================================================
 
 include = "signoff/fbc_top.limits.toml"
-# The top of release 2.0 over the release 2.0 partition: release 1.4's
-# function with functional clock gates, built again from synthesis.
+# The top of release 2.1 over the release 2.0 partition: release 1.4's
+# function with functional clock gates and the mends of release 2.1, built
+# again from synthesis.
 design  = "cg/design_top.json"
 
 # The partition's views; -D part_views=DIR points an early run at others.

@@ -1,16 +1,13 @@
 // ============================================================================
 // fbc_lockstep.sv
-// Ports of fbc_top against release 1.4 every cycle
+// Ports of fbc_top against a golden copy every cycle
 // ============================================================================
-// The release's RTL is compiled beside the design with every module and
-// package renamed golden_*, and this checker is bound into fbc_top, so that
-// the locked testbench drives both. Outputs are compared at each falling
-// edge of core_clk, where no register of either clock domain changes.
-// Nothing is compared in scan test or while the core reset is asserted. In
-// shift the gates are open and the gated flops load, where the release's
-// held, and without chains in the RTL that difference is no function: it
-// reaches the TX port only through flops without reset, which the reset
-// that ends scan test flushes.
+// The design's RTL without mutants is compiled beside the mutated design
+// with every module and package renamed golden_*, and this checker is bound
+// into fbc_top, so that the testbench drives both. Outputs are compared at
+// each falling edge of core_clk, where no register of either clock domain
+// changes. Nothing is compared in scan test or while the core reset is
+// asserted.
 module fbc_lockstep
   import fbc_pkg::*;
 (
@@ -93,7 +90,7 @@ module fbc_lockstep
   function automatic void compare(string name, logic [63:0] value, logic [63:0] golden);
     if (value !== golden) begin
       differences++;
-      $display("LOCKSTEP %0.1f ns: %s is %h, release 1.4 gives %h", $realtime, name, value, golden);
+      $display("LOCKSTEP %0.1f ns: %s is %h, the golden copy gives %h", $realtime, name, value, golden);
     end
   endfunction
 
@@ -111,7 +108,7 @@ module fbc_lockstep
       compare("mbist_done", 64'(mbist_done), 64'(golden_mbist_done));
       compare("mbist_fail", 64'(mbist_fail), 64'(golden_mbist_fail));
       if (differences > 0) begin
-        $error("LOCKSTEP FAIL: the ports part from release 1.4");
+        $error("LOCKSTEP FAIL: the ports part from the golden copy");
       end
     end
   end
