@@ -63,11 +63,23 @@ $(CG_BEFORE)/stamp: $(CG_SRC)/stamp
 	patch --no-backup-if-mismatch -s -R -p1 -d $(CG_BEFORE) < cg/mend_rtl.patch
 	touch $@
 
-cg-mend-tests: private THREADS = 2
+cg-mend-tests cg-mend-tests-test: private THREADS = 2
 cg-mend-tests: $(CG_BEFORE)/stamp cg/mend_tests.sh
 	sh cg/mend_tests.sh $(CG_BEFORE) $(CG_SRC) $(CG_DIR)/mend_tests $(CG_MEND_RUNS)
 
-.PHONY: cg-mend-tests
+# The check fails with the mended sources standing for those before.
+cg-mend-tests-test: $(CG_SRC)/stamp cg/mend_tests.sh
+	@mkdir -p build/checks/bad_inputs
+	if sh cg/mend_tests.sh $(CG_SRC) $(CG_SRC) build/checks/bad_inputs/mend_tests regs:reset_read \
+	     > build/checks/bad_inputs/mend_tests.log 2>&1; then \
+	  cat build/checks/bad_inputs/mend_tests.log; \
+	  echo "cg-mend-tests-test: the mended sources passed as those before the mends"; exit 1; \
+	fi
+	grep -q "reset_read   passes (unexpected)" build/checks/bad_inputs/mend_tests.log \
+	  || { cat build/checks/bad_inputs/mend_tests.log; echo "cg-mend-tests-test: failed for another reason"; exit 1; }
+	@echo "cg-mend-tests-test: caught, $$(tail -1 build/checks/bad_inputs/mend_tests.log)"
+
+.PHONY: cg-mend-tests cg-mend-tests-test
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -471,13 +483,13 @@ ECO_BUILDS  += $(CG_DIR) $(CG_PART) $(CG_TOP)
 ECO_FLOW    += cg-synth fbc_part-cg fbc_top-cg
 ECO_CONFIGS += fbc_part_cg fbc_top_cg
 ECO_CHECKS  += cg-own-checks cg-gate-sims cg-gate-sims-test cg-gate-mutants-test equiv-fbc_part_cg equiv-fbc_top_cg \
-               equiv-cg-rtl
+               equiv-cg-rtl cg-mend-tests cg-mend-tests-test
 
 CI_PREP       += $(CG_SRC)/stamp
 CI_BENCH_CG   += bench-fbc_top_cg
 CI_BUILD_ECO  += cg-synth fbc_part-cg cg-top-route
 CI_CHECKS_ECO += layout-check-cg early-fbc_part_cg early-fbc_top_cg floorplan-check-cg sram-clock-test
-CI_PROOFS_CG  += equiv-cg-route equiv-cg-rtl
+CI_PROOFS_CG  += equiv-cg-route equiv-cg-rtl cg-mend-tests cg-mend-tests-test
 
 # ------------------------------------------------------------------------------
 # Clock gates: flops, placement and enable slack
