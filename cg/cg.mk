@@ -542,10 +542,15 @@ cg-clock-gates: $(CG_PART_FLOW)/5_cts.odb $(CG_TOP_FLOW)/5_cts.odb $(CG_PART)/7_
 CG_MUTANTS       := build/checks/gate_mutants$(if $(GATE_MUTANTS),_picked)
 GATE_MUTANT_JOBS ?= 3
 
+# A run's time limit. The bench's own 40 s is too close to the compared runs
+# of resets and regs, which take up to 40 s on a loaded machine, and a run
+# that hangs is ended by the bench's watchdog anyway.
+GATE_MUTANT_SECONDS ?= 150
+
 cg-gate-mutants: $(CG_SRC)/stamp
 	python3 checks/gate_mutants.py --design cg/design_top.json --rtl $(CG_SRC)/rtl --except fbc_test_clock.sv \
 	  --models "$(KIT_MODELS)" --golden $(CG_SRC)/rtl --compare tests/gate_mutants/fbc_lockstep.sv \
-	  --survivors cg/gate_mutants.txt --jobs $(GATE_MUTANT_JOBS) --out $(CG_MUTANTS) \
+	  --survivors cg/gate_mutants.txt --jobs $(GATE_MUTANT_JOBS) --seconds $(GATE_MUTANT_SECONDS) --out $(CG_MUTANTS) \
 	  $(if $(GATE_MUTANTS),--mutants $(GATE_MUTANTS))
 
 # The campaign fails on an unlisted survivor and on a listed one that is caught.
