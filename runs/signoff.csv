@@ -82,19 +82,19 @@ fbc_top,wire_length_um,1.09087e+06
 fbc_top_cg,bench_rx_tx_latency_cycles,8
 fbc_top_cg,bench_stream_msps,62.5
 fbc_top_cg,bench_swap_cycles,12
-fbc_top_cg,cell_area_um2,246339
+fbc_top_cg,cell_area_um2,246691
 fbc_top_cg,core_area_um2,4.53831e+06
 fbc_top_cg,die_area_um2,5.0664e+06
-fbc_top_cg,excepted_endpoints,812
+fbc_top_cg,excepted_endpoints,872
 fbc_top_cg,exceptions,46
-fbc_top_cg,hold_slack_ns,0.112475
+fbc_top_cg,hold_slack_ns,0.117159
 fbc_top_cg,max_delays_ns,8
 fbc_top_cg,period_ns,8
-fbc_top_cg,power_mw,116.764
-fbc_top_cg,setup_slack_ns,1.37909
-fbc_top_cg,synth_cells,11094
-fbc_top_cg,timed_endpoints,22471
-fbc_top_cg,wire_length_um,1.11043e+06
+fbc_top_cg,power_mw,116.859
+fbc_top_cg,setup_slack_ns,1.19707
+fbc_top_cg,synth_cells,11127
+fbc_top_cg,timed_endpoints,22628
+fbc_top_cg,wire_length_um,1.13202e+06
 fbc_top_eco1,bench_rx_tx_latency_cycles,8
 fbc_top_eco1,bench_stream_msps,62.5
 fbc_top_eco1,bench_swap_cycles,12
