@@ -393,7 +393,9 @@ A core reset alone clears the core side. A request level that is still high
 afterwards is performed again, so an access pending at a core reset
 completes after the release, against the reset state. An acknowledge that
 the register side's synchronizer took before the reset is still answered,
-with the read data taken up to two register clock edges later. After a core
+at one of the first two register clock edges after the reset is asserted
+(or the third, where the assertion meets the edge that samples the
+acknowledge), and ``reg_rdata`` then gives the word read before the reset. After a core
 reset the core side therefore answers no access until it has seen at least
 two register clock edges after the release, at most 3 register cycles and 7
 cycles after it. An access that completes sooner takes effect unanswered and
