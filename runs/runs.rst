@@ -136,6 +136,22 @@ No. Level      TAPS Stage      WNS (ns) TNS   Hold   Overflow DRC   Area (um2)
 121 2.0 top    6    sign-off   +1.379   0.0   +0.112 1        0     246,340
 122 2.0 part   6    release    +0.649   0.0   +0.081 8        0     417,780
 123 2.0 top    6    release    +1.379   0.0   +0.112 1        0     246,340
+124 2.1 part   6    sign-off   +0.649   0.0   +0.081 8        0     417,780
+125 2.1 top    6    sign-off   +1.197   0.0   +0.117 1        0     246,691
+126 2.1 top    6    bench      n/a      n/a   n/a    1        n/a   246,691
+127 2.1 part   6    bench      n/a      n/a   n/a    8        n/a   417,780
+128 2.1 top    6    bench      n/a      n/a   n/a    1        n/a   246,691
+129 fbc_part   6    sign-off   +0.796   0.0   +0.085 0        0     426,088
+130 ECO 2 part 6    sign-off   +0.794   0.0   +0.085 n/a      0     434,166
+131 ECO 3 part 6    sign-off   +0.785   0.0   +0.085 n/a      0     434,166
+132 fbc_top    6    sign-off   +2.049   0.0   +0.124 0        0     244,677
+133 ECO 1 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     247,245
+134 ECO 2 top  6    sign-off   +0.906   0.0   +0.124 n/a      0     251,668
+135 ECO 3 top  6    sign-off   +0.502   0.0   +0.124 n/a      0     251,668
+136 2.1 part   6    sign-off   +0.649   0.0   +0.081 8        0     417,780
+137 2.1 top    6    sign-off   +1.197   0.0   +0.117 1        0     246,691
+138 2.1 part   6    release    +0.649   0.0   +0.081 8        0     417,780
+139 2.1 top    6    release    +1.197   0.0   +0.117 1        0     246,691
 === ========== ==== ========== ======== ===== ====== ======== ===== ==========
 
 Runs 49 to 52 are the sign-off runs of the ECO 2 layouts on the development
@@ -526,4 +542,30 @@ checkout gave SIGNOFF PASS on the release 2.0 partition (run 122) and top
 (run 123). The release 2.0 runs judged the same layouts as runs 109, 111 and
 112 and gave the same figures; their bench now holds the four directed runs,
 and the mutants and coverage are the bench's alone.
+
+20 Release 2.1
+==============
+
+Runs 124 to 128 judged release 2.1, which mends four faults of release
+2.0's top, on the development build (run record on release 2.1). Run 124
+signed off the partition, whose layout is release 2.0's, with the first
+bench of the mends and release 2.0's figures. Run 125, the new top's first
+whole run with ``--record``, passed every check but the mutants (25 of 30):
+a new mutant of the mends, the core side's register clock toggle seen
+inverted, survived. Run 126 ran the bench checks alone with reset_read at
+slower register clocks and still missed it, because sign-off's mutants run
+on a netlist without the port's assertion. Run 127 checked the partition's
+bench alike, and run 128, with reset_read's check at the ports, caught 26
+of 30 and 16 of 20.
+
+Runs 129 to 139 are the release run of commit d8963b4. ``make signoff`` from
+a clean checkout rebuilt every level, each routed DEF of releases 1.0 to 2.0
+equal to the earlier builds' byte for byte, and gave SIGNOFF PASS on all
+nine configurations: the partitions of releases 1.0, ECO 2 and ECO 3 (runs
+129 to 131), the tops of releases 1.0, ECO 1, ECO 2 and ECO 3 (runs 132 to
+135), and the release 2.1 partition and top (runs 136 and 137), with every
+own check, final-netlist simulation, proof and ECO check passing.
+``signoff run --release`` from a second clean checkout gave SIGNOFF PASS on
+the release 2.1 partition (run 138) and top (run 139). The release 2.1 runs
+judged the same layouts as runs 124 and 125 and gave the same figures.
 
