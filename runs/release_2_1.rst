@@ -340,3 +340,12 @@ within 3.70 ps.
   the ID register.
 - The timing of a core reset's wait is checked at 50, 74 and 90 ns of
   reg_clk only, and every run uses core_clk at 8 ns.
+
+8 Continuous integration
+========================
+
+``.ci/run`` passed on commit f690a1a in a clean clone with an empty home
+folder on the idle machine, its lanes ending in 1,123 s. The longest lane
+was the release 2.1 top's bench with coverage and mutants (1,113 s), and
+``make cg-mend-tests`` took 60 s and its bad input 28 s in the derivative's
+proof lane.

@@ -89,8 +89,8 @@ releases 1.0 to 1.3 came out byte-equal to its release. The record on
 release 1.4 (runs/release_1_4.rst) gives the reports' lines. The spare cover
 by type that ECO 3 leaves in the partition stands in signoff/pending as a
 listed miss, and CI passed on commit 50994ae in 8 minutes 47 seconds
-(release 1.4) and on commit 2364f4b in 12 minutes 12 seconds (release
-2.0).
+(release 1.4), on commit 2364f4b in 12 minutes 12 seconds (release 2.0) and
+on commit f690a1a in 18 minutes 43 seconds (release 2.1).
 
 The following table gives the main figures of ECO 3 from the release run.
 
@@ -189,10 +189,11 @@ runs each step.
 both levels, the three ECOs and release 2.1 (through detailed routing at
 both levels), the layout checks, `--early` on the placed levels, the
 equivalence proofs and the runs before and after release 2.1's mends in
-lanes side by side, and keeps each step's log in build/ci. On commit 2364f4b, the records of release 2.0's release run,
-`.ci/run` passed in 12 minutes 12 seconds with an empty home folder on the
-idle machine, bounded by the tops' bench runs with coverage and mutants (548
-to 720 seconds, the release 2.0 bench with its four runs the longest).
+lanes side by side, and keeps each step's log in build/ci. On commit f690a1a, the records of release 2.1's release run,
+`.ci/run` passed with its lanes ending in 18 minutes 43 seconds, with an
+empty home folder on the idle machine, bounded by the tops' bench runs with
+coverage and mutants (757 to 1,113 seconds, the release 2.1 bench with its
+eight added runs the longest).
 
 `make signoff` rebuilds release 1.0 from a clean checkout, applies ECO 1,
 ECO 2 and ECO 3, builds release 2.1 from synthesis (`make cg-synth
